@@ -1,0 +1,166 @@
+Bengaline-ACL Design Review
+===========================
+
+Each row is a fault that was shown on the architecture with a concrete case before design work
+began, together with its severity, the change made to the design and the testbench run or flow
+check that covers it. DR-17 to DR-22 were found on the architecture after the first sixteen fixes
+had been made. The rules that resulted are stated in Bengaline-ACL Specification and Bengaline-ACL
+Interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A rule narrowed in one chunk table was held off for the whole 4,096-cycle copy. About
+       3,800 lookups that both the old and the new rule deny fell through to a permit rule.
+     - serious
+     - A one-table commit keeps the rule in use, and its new priority takes effect with the swap.
+       Only a multi-table commit holds the rule.
+     - commit_traffic
+   * - DR-02
+     - The copy read the staging registers live. Staging the next rule during a copy mixed two
+       rules' values in one table and loaded the wrong priority, with no status.
+     - serious
+     - The engine latches the rule number and every staged field at acceptance. Staging writes,
+       direct writes and commits are refused while busy and flagged in status.
+     - commit_refusal
+   * - DR-03
+     - With a port bank registered for the idle epoch all eleven banks were in use but busy read 0.
+       A chunk commit then overwrote the registered bank and every rule matched every port.
+     - serious
+     - A registration holds busy until its copy-back ends. Configuration accesses complete in
+       order, and a busy read after a commit sees it.
+     - boundary_change
+   * - DR-04
+     - The epoch swap was a toggle. A retried swap during the copy-back switched back to a partly
+       overwritten port bank.
+     - serious
+     - The swap names its target epoch and is refused, with a status bit, unless every slice has
+       a registered bank for it and none is copying.
+     - epoch_swap
+   * - DR-05
+     - A reset of one side left the handshake toggles unequal, so the core executed a stale command
+       again. A core reset during a read returned reset data with status OK.
+     - serious
+     - Each reset reaches the other side and resets the handshake there. The stop ignores the
+       acknowledge while the core is in reset and answers CORE_RESET. Refined by DR-17.
+     - ring_reset, core_reset, reset_sweep
+   * - DR-06
+     - Change 1 adds 70 to 95 ps at SS to the index path with OR gates from distant groups, and
+       A0 kept only 60 ps with no cell to add in B1.
+     - serious
+     - A0 keeps at least 100 ps of setup slack at the index D pins and places a spare group with
+       the OR2 gates beside the index register.
+     - front end placed timing report (index D pins), B1 ECO sign-off
+   * - DR-07
+     - Rebuilding the top for B1 with new partition views gives it a new clock tree and
+       placement, and the XOR below M1 fails.
+     - serious
+     - B1 keeps the A0 top database, swaps in the new partition views and GDS, streams out and
+       signs off again.
+     - B1 XOR run and the top's frozen check
+   * - DR-08
+     - A slice draws 32 mW of SRAM power in about 0.02 mm2. With one source point per 50 um bump
+       the top drops about 2.7% against a 2.0% share.
+     - serious
+     - The share is 2.5% for the top and 0.5% for each partition. M8 and M9 straps are at least
+       1.6 um wide and the sources are points on the M9 straps under each 16 um pad.
+     - top ir check
+   * - DR-09
+     - The fake SRAM Liberty already charges about 3 mW a macro, so adding the specified macro
+       power counts it twice (about 6 mW a macro).
+     - serious
+     - The flow's run-time copy of each SRAM view drops its internal power.
+     - slice power check
+   * - DR-10
+     - 19,000 cells at 0.11 to 0.13 um2 fill only 44 to 52% of a 40 x 120 um front end, against
+       a starting utilization of 58%.
+     - serious
+     - Every outline is derived from the first synthesis as (cell area + macro area) / starting
+       utilization.
+     - floorplan check in CI
+   * - DR-11
+     - 15/16 of 1.125 GHz is only 0.45% over 1.05 G lookups/s. Pipeline fill can pull a short
+       measurement under the target.
+     - minor
+     - The workload measures in steady state over at least 10,000 lookups.
+     - workload
+   * - DR-12
+     - A read sent right after a write found the write in flight and was refused.
+     - minor
+     - One request waits for the acknowledge of the other and is still answered inside the
+       12-cycle delay.
+     - ring_traffic
+   * - DR-13
+     - A rule staged with the highest port index set the reserved entry that B1 uses for
+       fragments.
+     - minor
+     - The reserved entry (63) is computed from the any flag alone.
+     - key_limits
+   * - DR-14
+     - ASAP7 has no multiplexer cell for the spare groups.
+     - minor
+     - AO22 with an inverter serves as the multiplexer.
+     - spare-cell check
+   * - DR-15
+     - ``key_ready`` stayed 1 at the edge where reset began, so a key was taken into logic that was
+       being reset.
+     - minor
+     - ``key_ready`` is cleared first and the core reset asserts one cycle later (see DR-20).
+     - core_reset
+   * - DR-16
+     - The 8-cycle minimum ring reset is shorter than the 12-stage delay line, which a reset that
+       shifts through the line would not clear.
+     - minor
+     - Every stage of the line has its own reset.
+     - ring_reset
+   * - DR-17
+     - A reset copy asserted asynchronously reaches two synchronous handshake flops on different
+       edges, so they differ for one cycle and the last command is replayed. A replayed
+       multi-table commit holds a rule off for thousands of cycles.
+     - serious
+     - Resets cross on both edges through synchronizers. Each side's own toggle is cleared only
+       once the other side is seen in reset.
+     - ring_reset, reset_sweep
+   * - DR-18
+     - A ring reset that ends between words of a packet misframes the stop, which takes data words
+       as a header and can write a wrong register. Downstream, a cut packet is completed with
+       words of the next one.
+     - serious
+     - A packet is four words in consecutive cycles. A cycle with valid 0 discards a partial
+       packet, and after a reset the stop waits for valid 0 before framing.
+     - ring_reset
+   * - DR-19
+     - With a 7-bit index and only 0 to 60 used in A0, bit 6 is constant. Synthesis removes its
+       register and the A0 top never times the route that B1 makes live.
+     - serious
+     - The index is six bits and 63 is the reserved entry. Every bit is live in A0 and B1 needs
+       six OR2.
+     - key_limits, front end placed timing report (index D pins), B1 ECO sign-off
+   * - DR-20
+     - ``key_ready`` forced low by the asynchronous reset changes inside the parser's setup window,
+       so part of the parser sees the key accepted and part does not.
+     - serious
+     - ``key_ready`` comes from a ``clk`` flop fed by the synchronized reset request, and the core
+       reset asserts one cycle after it falls.
+     - core_reset, reset_sweep
+   * - DR-21
+     - Software and the copy engine both wrote the rule's valid bit. A disable written during a
+       multi-table commit was undone at its end, and an enable exposed a partly updated rule.
+     - serious
+     - Software owns ``enable`` and the engine owns ``hold``. Lookups use enable and not hold,
+       and enable writes are accepted at any time.
+     - enable_hold
+   * - DR-22
+     - The hop rule and the form of a taken packet were open. Under one reading a write to
+       instance 0 leaves with hop count 0 and instance 1 executes it too.
+     - serious
+     - A stop takes a request that arrives with hop count 0 and otherwise decrements it. A taken
+       packet leaves as a response, which every later stop forwards unchanged.
+     - ring_traffic

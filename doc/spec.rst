@@ -1,0 +1,618 @@
+Bengaline-ACL Specification
+===========================
+
+Bengaline-ACL is the range-and-prefix security-group classifier of the DPU. It takes one 112-bit
+key per cycle on a valid/ready link, matches it against 256 rules and returns a 32-bit result
+exactly 9 cycles after the key was accepted. It is built in ASAP7 for a core clock of 1.125 GHz
+(888.8 ps) as a top level with five hardened partitions, one key front end and four copies of one
+rule slice.
+
+The front end maps the destination port to an interval index against 60 programmable boundaries
+and cuts the two IPv4 addresses into eight 8-bit chunks. Each slice holds 64 rules as ten tables
+with one bit per rule. Every chunk, the protocol and the interval index read their own table, the
+slice ANDs the ten words and picks the enabled match with the lowest priority. The top merges the
+four slice winners into the result. A rule is changed while lookups go on, by copying a table with
+that rule's column rewritten into a spare bank, which then replaces it. One cycle in 16 carries
+no key and is kept for these copies. Configuration arrives on a 16-bit register ring in its own
+clock domain.
+
+The DPU carries four instances, for ingress and egress of two 400 GbE ports. Everything that is
+seen at the ports and registers is specified in Bengaline-ACL Interface. This document gives the
+design and the numbers behind it.
+
+Levels and names
+----------------
+
+These names are used by the limits, the flow, the scripts and the documents.
+
+=============  ================  ================================
+Level          Module            Instances
+=============  ================  ================================
+top            ``acl_top``       one
+key front end  ``acl_frontend``  ``u_frontend``
+rule slice     ``acl_slice``     ``u_slice0`` to ``u_slice3``
+=============  ================  ================================
+
+- Clocks are ``clk`` (core, 888.8 ps) and ``ring_clk`` (ring, 4.0 ns, asynchronous to ``clk``).
+- Resets are ``rst_n`` for the core domain and ``ring_rst_n`` for the ring domain, both active low
+  and asynchronous at the pins.
+- Modes are ``func`` and ``shift`` (scan shift, both clocks at 10 ns).
+- Top port prefixes are ``key_``, ``result_``, ``pt_``, ``ring_`` and ``scan_``. The partition
+  buses are ``lu_`` (front end to slices), ``win_`` (slice winner to top) and ``cfg_``
+  (configuration).
+- The parameter ``RULES`` sets the rules per slice, 64 by default with 48 to 64 accepted. Bank
+  width stays 64 and throughput does not depend on it.
+- Utilization is (standard cells + macros) / core area, as OpenROAD reports it at the floorplan.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``acl_sram_256x64``,
+``acl_sram_128x64``, ``acl_clock_gate`` and ``acl_sync``. Every flop has a synchronous reset or
+none, because ASAP7 scan flops have no asynchronous reset.
+
+Key and result
+--------------
+
+================  ========  ======================================
+Field             Key bits  Use
+================  ========  ======================================
+source IPv4       111:80    chunks 0 to 3, chunk 0 is bits 111:104
+destination IPv4  79:48     chunks 4 to 7
+destination port  47:32     interval index
+protocol          31:24     protocol table
+fragment          23        1 for a non-first fragment
+tag               22:0      returned with the result
+================  ========  ======================================
+
+The result is ``{tag[22:0], hit, rule_id[7:0]}`` with ``rule_id = {slice[1:0], rule[5:0]}``. A miss
+returns hit 0 and rule_id 0. The lowest priority value wins. A tie goes to the lowest rule within a
+slice and to the lowest slice across slices.
+
+Lookup pipeline
+---------------
+
+Every partition registers its inputs and its outputs at its pins. Every path between partitions
+therefore runs from a flop through the top's wires to a flop. Edge 0 is the edge at which ``key_valid`` and
+``key_ready`` are both 1.
+
+====  =========  ===========================================  =============================================
+Edge  Level      Register                                     Work in the cycle before it
+====  =========  ===========================================  =============================================
+0     top        key register with slot marker and epoch      ``key_valid && key_ready``
+1     front end  input register                               top wire
+2     front end  thermometer (60 bits) and fragment bit       port against the boundaries of the key's epoch
+3     front end  index (6 bits), ``lu_*`` outputs             count of ones in the thermometer
+4     slice      ``lu_*`` input register                      top wire, fan-out along the south strip
+5     slice      SRAM address (the macro is the register)     bank address multiplexer
+6     slice      masked match vector                          SRAM read, OR with the inactive flag, AND of
+                                                              11 banks, AND with enable and not hold
+7     slice      priority stage 1                             64 to 8, in 8 groups of 8
+8     slice      winner, ``win_*`` outputs                    8 to 1
+9     top        result register                              merge of the four winners
+====  =========  ===========================================  =============================================
+
+``result_valid`` and ``result_data`` are driven from the result register. A key accepted at edge 0
+gives its result in the cycle after edge 9. The tag and valid bit travel from the key
+register to the result register on a delay line in the top's south strip. Results come in key
+order, one for every accepted key, and none is dropped except across a core reset.
+
+The bound is 14 cycles, which leaves 5 cycles spare. We keep them unused in A0 rather than spend them
+ahead of need. The likely uses, found at placement, are a second stage between the SRAM read and
+the AND, and one stage each on the ``lu_*`` fan-out and on the ``win_*`` return. Any added stage
+moves the result edge and is a change to this specification.
+
+Reserved slot
+~~~~~~~~~~~~~
+
+A free-running 4-bit counter in the top is cleared by the core reset and is 0 in the first cycle
+after it. In every cycle in which the counter is 15 ``key_ready`` is 0, the key register loads no
+key and carries the slot marker instead. The marker travels down the pipeline like a key. Each
+slice uses its slot cycle to read a source bank for the copy engine and to make bank-map changes.
+
+At most 15 keys are taken in 16 cycles, which gives 15/16 x 1.125 GHz = 1.0547 G lookups/s. The margin over the required 1.05 G lookups/s is 0.45%. Pipeline fill alone
+can pull a short measurement under the target. The workload therefore measures in steady state
+over at least 10,000 lookups.
+
+Tables and rule updates
+-----------------------
+
+Banks and the bank map
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slice has 11 physical banks. B0 to B9 are ``fakeram_256x64`` and B10 is ``fakeram7_128x64``. Ten
+logical tables are mapped onto them: chunks 0 to 7, protocol and port. One 256-deep bank is the
+spare. A 4-bit code per bank gives its table (codes in Bengaline-ACL Interface, section Slice
+registers). The port table has two codes, one per epoch.
+
+- Each bank's address is the one-hot AND-OR multiplexer of the ten table indices and the copy
+  address.
+- Each bank's read data is ORed with its inactive flag before the AND. The spare, a retired bank
+  and the port bank of the other epoch read as all ones, and the read data needs no demultiplexer.
+- The port table has 64 entries (index 0 to 63) in the low half of B10. Indices 0 to 60 are produced
+  in A0. Index 63 is reserved for non-first fragments in B1 and its column bit is the any-port flag
+  alone, in both revisions.
+- Read data is used only in the cycle after a read. The macro's output is undefined in any other
+  cycle.
+
+The macro sizes are 16.72 x 42.00 um (702.2 um2) for the 256x64 and 16.72 x 21.60 um (361.2 um2)
+for the 128x64. A slice has 10 x 702.2 + 361.2 = 7,383.6 um2 of macros and 172,032 bits. The four
+slices carry 44 macros with 29,534 um2.
+
+Commit and copy engine
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software stages a rule's fields (a value and a mask for every chunk and the protocol, low and high
+interval index, an any flag and the priority) and then writes COMMIT with the rule number r and a
+mask of tables. When it accepts the commit the copy engine latches r, the mask and every staged
+field. Later staging writes cannot reach a running copy. For each table in the mask, in the order
+chunk 0 to 7, protocol and port, the engine:
+
+1. reads every entry of the table's current bank (for the port table, the port bank of the
+   current epoch),
+2. replaces bit r with the bit recomputed from the latched fields and writes the word to the same
+   entry of the spare,
+3. after the last write, swaps at the next slot. The spare becomes the table's bank and the old
+   bank becomes the spare.
+
+Source reads use the slot cycle and any cycle in which no valid lookup is in the slice's address
+stage. Writes to the spare go in any cycle, since no lookup reads it. Under full traffic only slot
+cycles are free, and a 256-entry table takes 256 x 16 = 4,096 cycles, or 3.64 us. A port table
+takes 64 x 16 = 1,024 cycles (0.91 us) and the same again for its copy-back. A commit of all ten
+tables makes 9 x 256 + 2 x 64 = 2,432 reads, which is 38,912 cycles (34.6 us) plus one slot of
+wait per swap.
+
+The new ``priority[r]`` is loaded at the swap that makes the last table's new content visible. A
+commit with mask 0 changes the priority alone, at the next slot.
+
+Port copy-back
+~~~~~~~~~~~~~~
+
+A commit of the port table leaves it in the 256-deep spare, and after that swap B10 is the spare.
+The engine then copies the 64 entries back into B10 unchanged and swaps again at a slot. B10 is
+then the port bank and the spare is 256 deep again. Because the copy-back changes no content,
+priority and hold are settled at the first swap.
+
+One table, several tables
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit of one table is hitless. Every lookup sees the old column or the new one, and both agree
+wherever the change does not apply. The rule stays in use throughout.
+
+A commit of two or more tables swaps them one at a time, and a lookup must never see a mix of old
+and new columns of one rule. The engine therefore sets ``hold[r]`` from acceptance until the slot
+of the swap that makes its last table visible. A lookup matches rule r only when ``enable[r]`` is 1
+and ``hold[r]`` is 0.
+
+- ``enable[r]`` belongs to software and is written at any time, also during a commit. The engine
+  never writes it.
+- ``hold[r]`` belongs to the engine and software can only read it.
+- Hitless replacement of a rule that spans several tables uses a free rule number. Software commits
+  the new rule there, enables it and then disables the old one.
+
+Bank-map, priority and hold changes made at one slot take effect together. Every lookup ahead of
+the slot marker sees all old state and every lookup behind it sees all new state.
+
+Busy and refusals
+~~~~~~~~~~~~~~~~~
+
+A slice is busy while the copy engine runs (commit, pending TABLE_REPLACE or copy-back) and while a
+port registration is held. A registration leaves no idle bank for a copy. While busy the slice
+refuses staging writes, direct writes, PORT_REGISTER=1 and TABLE_REPLACE and records the refusal in
+a status bit. A COMMIT received while busy is dropped. A0 records nothing for it and B1 adds a
+sticky flag. Configuration accesses complete in order. A status read after a commit therefore sees
+busy unless the commit has already ended.
+
+Bulk load and direct writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software can write the spare directly, one 64-bit entry at a time, at an entry pointer that
+increments after each write. A filled spare is used in two ways:
+
+- TABLE_REPLACE names a chunk or protocol table. At the next slot the spare becomes that table's
+  bank and its old bank becomes the spare. This loads a whole table at once, for example after a
+  core reset.
+- PORT_REGISTER registers the spare as the port bank of the idle epoch, which is step 2 of a
+  boundary change.
+
+Front end and epochs
+--------------------
+
+The front end holds two sets of 60 16-bit boundaries in flops, one per epoch. Every key carries an
+epoch bit from the top's epoch register, and the front end and every slice select the boundary set
+and the port bank by the epoch that the key carries. No lookup sees a mix of epochs.
+
+- Thermometer bit i is (port >= boundary i) for the key's set. The index is the count of ones, 0
+  to 60. Software keeps each set sorted so that the index is the interval number.
+- The fragment bit is registered beside the thermometer and feeds the fragment counter. B1 ORs it
+  into the six index bits.
+- Boundary writes to the set of the front end's current epoch are refused. The front end's epoch
+  is the epoch of the last lookup or slot marker it has seen.
+
+Boundary change
+~~~~~~~~~~~~~~~
+
+A boundary change is hitless and runs in four steps.
+
+1. Software writes the idle epoch's boundary set in the front end.
+2. For each slice, software fills the spare with the new port table (64 direct writes) and writes
+   PORT_REGISTER=1. The spare becomes the idle epoch's port bank at once, since no lookup reads it
+   yet, and the slice is busy from then on.
+3. Software writes EPOCH_SWAP in the top with the target epoch. The top accepts it only if every
+   slice reports a registered port bank for the target and no copy, and no swap is pending. An
+   accepted swap is applied at the next slot. The slot marker and every later key carry the new
+   epoch.
+4. When a slice sees the new epoch it retires the old port bank, copies the new table from the
+   256-deep bank into B10 (1,024 cycles under full traffic), swaps at a slot and stops being busy.
+
+A registration can be cancelled with PORT_REGISTER=0 until its epoch arrives. The cancel is applied
+at the next slot marker that the slice sees, unless that marker already carries the registered
+epoch, in which case the swap wins and the cancel is refused. The top checks the slices' readiness
+again in the slot cycle and drops a swap whose registration has gone. Together these rules let a
+cancel and a swap cross in either order without a lookup ever meeting a missing port bank.
+
+Configuration ring
+------------------
+
+The ring stop sits in the top's north region on ``ring_clk``. The four instances of the DPU are
+stops on one ring.
+
+Packets
+~~~~~~~
+
+A ring word is ``ring_in_valid`` with ``ring_in_data[15:0]``. A packet is exactly four valid words in
+consecutive cycles: header, address, data0 (bits 31:16) and data1 (bits 15:0). The header holds an
+opcode (read request, write request, response), a status and an 8-bit hop count. The address holds
+an 8-bit block select and the 8-bit register address. The formats and codes are in Bengaline-ACL
+Interface, section Configuration ring.
+
+- A request that arrives with hop count 0 is taken by this stop. A request with a larger count is
+  forwarded with the count less one.
+- A taken packet leaves as a response with hop count 0 and a status (OK, CORE_RESET, BAD_ADDRESS
+  or NO_TIME). A read response carries the read data in its data words. A write response carries
+  its data words unchanged.
+- Responses and the reserved opcode are forwarded unchanged. A packet is therefore executed at most
+  once on the ring.
+
+Every word passes through a fixed line of 12 ``ring_clk`` stages. A word on ``ring_in`` in cycle
+n appears on ``ring_out`` in cycle n+12. The line gives the stop time to see the whole packet before
+its first word leaves, and to complete a read before the header leaves with its status.
+
+Framing
+~~~~~~~
+
+A cycle with ``ring_in_valid`` 0 before a packet's fourth word discards the partial packet. It is
+not executed and none of its words leaves the stop. After a ring reset the stop ignores words, and
+forwards none, until it has seen ``ring_in_valid`` 0 once. A reset in mid-packet therefore costs at
+most that packet, at this stop and at every stop downstream.
+
+Crossing to the core
+~~~~~~~~~~~~~~~~~~~~
+
+The stop and the top's configuration master exchange a request toggle and an acknowledge toggle,
+each through a two-flop ``acl_sync``. The ring side holds the command (write, address, data) stable
+while the request crosses and changes it only at a launch. The core side holds the read data and
+status stable while the acknowledge crosses. Neither side's reset changes these holding registers.
+
+The master executes one command at a time on the registered ``cfg_*`` bus, which has a fixed
+latency of three ``clk`` cycles from command to sampled read data. The request takes at most
+3 ``clk`` cycles to cross and the bus 3 more, and the acknowledge toggles at most 5.3 ns after the
+launch. It is seen in the ring domain two ``ring_clk`` edges later. A round trip fits in 4 ring
+cycles. One request can wait while another is in flight, and it is still answered inside the
+12-cycle delay. Back-to-back packets at full rate (one every 4 ring cycles) are therefore all
+answered OK. A third request that finds two outstanding is refused with NO_TIME.
+
+The register map of every block is given in Bengaline-ACL Interface, section Registers.
+
+Resets
+------
+
+Scope
+~~~~~
+
+- ``rst_n`` resets the core domain. It holds ``key_ready`` at 0 and clears the pipeline's valid
+  bits, the tag line, every register, both boundary sets, the epoch and the copy engine. The bank
+  map returns to chunks 0 to 7 on B0 to B7, protocol on B8, B9 spare and the port table of epoch 0
+  on B10. SRAM contents are kept, but every rule is disabled and nothing matches until software
+  loads the tables again. Every port gets index 60 until the first boundary change.
+- ``ring_rst_n`` resets the ring domain. It clears the 12-stage line, the framing and the stop's
+  request state. ``ring_out_valid`` is 0 while it lasts. The core keeps classifying and keeps its
+  registers.
+
+Core reset sequence
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` goes through a two-flop ``acl_sync`` on assertion and release alike. Its output
+``rst_req`` first clears ``key_ready``, which is a ``clk`` flop, and one cycle later the internal
+core reset ``rst_core`` asserts. ``rst_core`` is registered again and reaches the partitions as the
+active-high synchronous ``rst_sync``. ``key_ready`` therefore changes only at a ``clk`` edge, no key
+is accepted from the edge at which it falls, and every register behind the key link is out of reset
+before the next key can arrive. Keys still in the pipeline when ``rst_core`` asserts are discarded
+and return no result. The exact edges are in Bengaline-ACL Interface, section Resets.
+
+``ring_rst_n`` is synchronized into ``ring_clk`` in the same way and gives ``ring_rst``. In
+``shift`` mode ``scan_mode`` bypasses both synchronizers.
+
+Handshake across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side's reset is also synchronized, on both edges, into the other clock. The handshake flops of
+a side are reset by that side's own reset or by the synchronized copy of the other's. A side's own
+toggle (the ring side's request, the core side's acknowledge) is cleared only once the other side
+is seen in reset, when the copy of the other side's handshake reset has been sent back and has
+returned. Neither side therefore sees a toggle edge that a reset caused, and no command is executed
+twice.
+
+While the ring side sees the core domain in reset, including the return window, the stop launches
+no request and answers core accesses with CORE_RESET. An acknowledge that arrives for a request
+launched before the core reset is ignored and that packet gets CORE_RESET too.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last until the other side has seen it, sent it back and cleared its own toggle, with
+both clocks running.
+
+- ``rst_n`` lasts at least 32 ``clk`` cycles (28.4 ns). The core side's acknowledge clears after
+  the core reset has crossed into ``ring_clk`` (at most 3 ring cycles, 12 ns) and come back (at
+  most 3 ``clk`` cycles, 2.7 ns), which is about 17 ``clk`` cycles. The cleared toggle then crosses
+  while the ring side is still held. 32 cycles give about twice the need and also cover the
+  synchronizer and the two flops before ``rst_sync``.
+- ``ring_rst_n`` lasts at least 8 ``ring_clk`` cycles (32 ns). The request toggle clears after the
+  ring reset has crossed into ``clk`` (2.7 ns) and come back (12 ns), which is under 4 ring cycles,
+  and 8 cycles give twice the need. Every stage of the line has its own reset, and one cycle clears
+  it.
+
+Clocks and modes
+----------------
+
+``clk`` enters at the centre of the south edge. The top's tree feeds the five partition clock pins,
+which are on their south edges, and the top's own registers. Its insertion is matched to each
+partition's internal latency as given by the partition's timing view. Inside a slice the SRAM clock
+pins lead the slice registers by about 60 ps (target for the tree). This helps the read-and-AND
+path and covers the macros' 50 ps input hold without long buffer chains.
+
+``ring_clk`` enters at the centre of the north edge and clocks the ring stop only.
+
+=========  ========  ============  ==========================
+Mode       ``clk``   ``ring_clk``  ``scan_en``, ``scan_mode``
+=========  ========  ============  ==========================
+``func``   888.8 ps  4.0 ns        0, 0
+``shift``  10 ns     10 ns         1, 1
+=========  ========  ============  ==========================
+
+The targets are SS at 0.63 V and 100 C with 5% OCV for setup, FF as well for hold, and an
+uncertainty of 25 ps (setup) and 8 ps (hold) on ``clk`` and 120 ps on ``ring_clk``. Clock gates are
+``acl_clock_gate`` with the test enable on ``scan_en``. They gate the boundary sets, the priorities,
+the staging registers and the copy engine.
+
+Scan
+----
+
+Scan flops (``SDFH*``) are swapped in and stitched by the project's own script, because the flow's
+``scan_replace`` does not work on ASAP7. Each chain has its own ``scan_in`` and ``scan_out`` bit,
+and the chains of one level are balanced to within 5% of each other. A chain stays inside one clock
+domain and needs no lockup latch.
+
+==============================  ==============  ======  ============
+``scan_in``, ``scan_out`` bits  Level           Chains  Clock
+==============================  ==============  ======  ============
+3:0                             ``u_frontend``  4       ``clk``
+7:4                             ``u_slice0``    4       ``clk``
+11:8                            ``u_slice1``    4       ``clk``
+15:12                           ``u_slice2``    4       ``clk``
+19:16                           ``u_slice3``    4       ``clk``
+23:20                           top             4       ``clk``
+24                              top             1       ``ring_clk``
+==============================  ==============  ======  ============
+
+In RTL the partitions' ``scan_out`` pins are tied 0 and passed up, and the top's own five are tied
+0. The flow replaces them when it stitches the chains.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                        north: ring_*, scan_*, ring_clk
+    +----+------+---+------+---+-----------+---+------+---+------+----+
+    |    |      |   |      |   | ring stop |   |      |   |      |    |
+    |    |  S0  |P1 |  S1  |   | master    |   |  S2  |P2 |  S3  |    |
+   W|    |      |   |      |   +-----------+   |      |   |      |    |E
+    |    |      |   |      |   | front end |   |      |   |      |    |
+    +----+------+---+------+---+-----------+---+------+---+------+----+
+    |  south strip: key register, fan-out, tag line, merge, result    |
+    +-----------------------------------------------------------------+
+                   south: key_*, result_*, clk, rst_n
+
+Sizes
+~~~~~
+
+Every outline is derived as core area = (cell area + macro area) / starting utilization and is
+rounded to the row and site grid. The cell figures below are early estimates, at an
+assumed 0.12 um2 a cell (the range is 0.11 to 0.13). They are replaced by the first synthesis
+figures, and the outlines are then derived again with the same rules.
+
+.. table:: Estimates, to be replaced by the first-synthesis figures
+
+   ===============  =========  ==========  ===========  ===========  ===========  ====================
+   Level            Cells      Cell area   Macro area   Start util.  Core needed  Outline
+   ===============  =========  ==========  ===========  ===========  ===========  ====================
+   slice            23,000     2,760 um2   7,383.6 um2  52%          19,507 um2   80 x 246 um (51.5%)
+   front end        19,000     2,280 um2   none         58%          3,931 um2    36 x 110 um (57.6%)
+   top (own cells)  12,000     1,440 um2   none         not set      none         die 420 x 280 um
+   ===============  =========  ==========  ===========  ===========  ===========  ====================
+
+Slice
+~~~~~
+
+The slice height is set by its east column and the width follows from the area.
+
+- Macros keep a 2 um halo, stand 2 um apart in a column and 2 um from the slice edge.
+- B0 to B4 stack in the west column, mirrored (MY) so their pins face east. B5 to B9 and B10 stack
+  in the east column in R0, whose pins face west. The macros' pins are on their west edge on M4.
+- The east column needs 2 + 5 x 42.0 + 21.6 + 5 x 2 + 2 = 245.6 um, rounded to 246 um.
+- The width is 19,507 / 246 = 79.3 um, rounded to 80 um. The spine between the halos is then
+  80 - 2 x (2 + 16.72 + 2) = 38.6 um wide and holds all the logic. The AND tree for each rule bit
+  collects along the spine.
+- The west column ends at 220 um. The 26 um above it holds row sites.
+- ``lu_*``, ``win_*``, ``clk`` and ``rst_sync`` pins are on the south edge and ``cfg_*`` and
+  ``scan_*`` on the north edge, all on M5 within the spine. The south edge takes 98 pins, which at
+  three tracks (0.144 um) use 14.1 um of the 38.6 um spine.
+
+Because the eleven banks are spread over 240 um of column, the read-and-AND path from edge 5 to
+edge 6 is the slice's critical path. Its SRAM clock lead is described in section Clocks and modes.
+
+Front end
+~~~~~~~~~
+
+The front end is 36 x 110 um (estimate) in the centre column, directly above the south strip. Its
+key inputs and ``lu_*`` outputs are both on the south edge, 175 pins on M5, which at three tracks
+use 25.2 um of the 36 um edge. ``cfg_*`` and ``scan_*`` are on the north edge.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+The die keeps 3:2 with the long side east-west. Plain channels between partitions are 12 um.
+
+- Width is 8 + 4 x 80 + 4 x 12 + 36 + 8 = 420 um, with the 8 um margins at the west and east edges.
+- Height is 420 / 1.5 = 280 um. That leaves 8 um at the north edge and a 26 um south strip below
+  the partitions.
+- The slices stand in the order S0, P1, S1, channel, centre column, channel, S2, P2, S3 from west to
+  east. The centre column holds the front end and, 12 um above it, the ring stop, the configuration
+  master and the epoch logic (36 x 124 um of top area).
+- The macros are 29,534 um2 of the 117,600 um2 die (25%). All cells and macros together are an
+  estimated 44,300 um2 (38%).
+
+The south strip carries the key register, the ``lu_*`` fan-out to four slices, the ``win_*``
+return, the tag line, the merge and the result register. Its 26 um give about 540 M4 and 400 M6
+tracks east-west. The busiest point is beside the front end, where the 81-bit ``lu_*`` bus leaves
+in each direction with two 15-bit ``win_*`` buses, about 110 wires a side (estimate). The farthest
+slice input is about 160 um from the front end's pins, which is one cycle with repeaters in the
+strip.
+
+Pass-through
+~~~~~~~~~~~~
+
+A neighbour's 576-bit bus crosses from ``pt_in`` on the west edge to ``pt_out`` on the east edge in
+exactly two cycles. Its stage 1 sits in channel P1 (x = 88 to 100 um) and stage 2 in P2 (x = 320 to
+332 um). The run splits into 94, 232 and 94 um. The two outer runs each have 888.8 - 445 - 25 =
+419 ps less the flop's own setup or clock-to-output time, and the middle run has a full cycle.
+
+- The bus runs east-west on M6 over the partitions. 576 wires at four tracks (0.256 um) take a band
+  147 um tall, about half of the die height.
+- Each stage is 576 scan flops (``SDFHx1``, 0.36 um2), which fill 210 um2 or 7% of a
+  12 x 246 um channel.
+- Repeaters can stand only in the top's area. The longest stretch without one is a slice width
+  (80 um).
+- The flops are not reset and sit on the top's ``clk`` chains.
+
+Pins
+~~~~
+
+=====  ==============================================  ====  =====  ==================
+Edge   Ports                                           Pins  Layer  Length used
+=====  ==============================================  ====  =====  ==================
+south  ``key_*``, ``result_*``, ``clk``, ``rst_n``     149   M7     38 um at 0.256 um
+north  ``ring_*``, ``scan_*``                          88    M7     23 um at 0.256 um
+west   ``pt_in``                                       576   M6     147 um at 0.256 um
+east   ``pt_out``                                      576   M6     147 um at 0.256 um
+=====  ==============================================  ====  =====  ==================
+
+Partitions route M1 to M5 and the top routes up to M7. M8 and M9 carry power only.
+
+Power grid and bumps
+--------------------
+
+Partitions have M1 and M2 followpins and M4 and M5 straps (0.12 um wide, 5.4 um pair pitch), with
+their supply pins on M5. Each macro's M4 supply pins are strapped on M5. The top has M8 (east-west)
+and M9 (north-south) straps, each at least 1.6 um wide with 10 um pitch per rail, VDD and VSS
+alternating 5 um apart. Via stacks through M6 and M7 join the M8 straps to the partitions' M5
+straps and to the top's own areas.
+
+Bump map
+~~~~~~~~
+
+The top is fed from an area array of 16 um pads at 50 um pitch per rail.
+
+- Bump columns are at x = 22.5 + 25k um (k = 0 to 15), VDD on even k and VSS on odd k.
+- Bump rows are at y = 40 + 50j um (j = 0 to 4).
+- That gives 40 VDD and 40 VSS bumps, each rail on a 50 um grid.
+- The M9 straps are placed so that two straps of the pad's rail lie under every pad (VDD straps at
+  x = 17.5 + 10m um, VSS at 22.5 + 10m um).
+- A pad connects only to the straps of its own rail.
+- The analysis takes as sources points on those two straps inside the pad outline, one every 4 um
+  along each strap, which makes eight points a pad.
+
+Drop budget
+~~~~~~~~~~~
+
+Static IR drop must stay within 3% per rail. The drops of the top and of a partition add, and the
+limit is shared out as 2.5% for the top and 0.5% for each partition (at 0.63 V, 15.8 mV and
+3.2 mV). A partition fed over its M5 straps drops about 0.2% (estimate), which leaves margin in
+its share. The top's share is the larger one because a slice draws its SRAM power in a small area.
+
+- Macro power is 3 mW per ``fakeram_256x64`` and 2 mW per ``fakeram7_128x64``. A slice draws
+  10 x 3 + 2 = 32 mW of macro power, 1.63 W/mm2 over its 0.0197 mm2, and the four slices 128 mW.
+- With macro power alone each VDD bump carries 128 mW / 0.63 V / 40 = 5.1 mA (estimate). Logic
+  power comes from the workload run's activity.
+- The fake SRAM Liberty charges about 3 mW a macro of its own (2.69 pJ a cycle). The flow's run-time
+  copy of each SRAM view drops that internal power. Each macro then counts once, at the
+  figures above.
+
+Spares and the B1 revision
+--------------------------
+
+Spare groups
+~~~~~~~~~~~~
+
+Every level carries spare groups on a grid such that every row site has a group within 25 um
+(Manhattan distance) and the groups hold at least 2% of the level's cell area. A group holds:
+
+- two scan flops (``SDFHx1``), D tied low, on a clock leaf and in a chain,
+- two each of NAND2, NOR2, OR2, AOI21 and AO22 (AO22 with an inverter serves as the
+  multiplexer, which ASAP7 lacks),
+- four inverters and one TIEHI and one TIELO.
+
+From the kit's cell sizes a group is 2.01 um2. The counts follow from the grid and the 2% floor
+(estimates, derived again at the floorplan).
+
+.. table:: Spare groups (estimates)
+
+   =========  ===============================================================  ========  ===========
+   Level      Grid                                                             Groups    Cell area
+   =========  ===============================================================  ========  ===========
+   slice      two columns in the spine, 17.6 um row pitch, one above the west  29        2.1%
+              column
+   front end  two columns, 9.2 um row pitch, plus the index group              25        2.2%
+   top        along the strips, margins and channels                           about 80  about 11%
+   =========  ===============================================================  ========  ===========
+
+The front end's index group sits beside the index register and carries eight OR2 instead of two.
+
+B1 changes
+~~~~~~~~~~
+
+A0 ships without the two changes and both revisions are delivered. Each change uses at most 30
+spare gates.
+
+1. The index of a non-first fragment is forced to 63, which only any-port rules cover. Six OR2 of
+   the index group OR the registered fragment bit into the six index D inputs. OR gates taken from
+   distant groups would add 70 to 95 ps at SS (estimate), so the index group sits beside the
+   register and A0 keeps at least 100 ps of setup slack at the index D pins.
+2. A sticky flag marks a commit received while the slice is busy. It is readable and clearable as
+   slice STATUS bit 3, which reads 0 in A0. The STATUS register already has a decoded
+   write-one-to-clear strobe, and bit 3 of the read multiplexer is live through other registers. B1
+   sets a spare flop on a commit while busy, clears it with the strobe and ORs it into bit 3 under
+   the STATUS select.
+
+Because the index is six bits and every bit already carries data in A0, each bit has a register, a
+timed arc and a timed top route to the four slices before B1 uses it.
+
+ECO method
+~~~~~~~~~~
+
+- Each change is a script on the routed database of its partition. It adds and moves no cell,
+  leaves the clock tree alone and only reconnects spare cells in metal.
+- Each is proved equivalent to the patched RTL and signed off again with the same limits.
+- The top is not rebuilt for B1, because new partition views would give it a new clock tree and
+  placement. Its A0 routed database is kept, the partitions' new views and GDS replace the old ones,
+  and the top is streamed out and signed off again.
+- The B1 GDS is compared with A0 by a layout XOR, which must show no change on any layer below M1.
