@@ -1,0 +1,59 @@
+include = "signoff/acl_top.limits.toml"
+design = "designs/acl_top.json"
+patience = 4
+
+[files]
+synth = "build/acl_top/1_synth.v"
+odb = "build/acl_top/6_final.odb"
+gds = "build/acl_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "acl_slice"
+lef = "build/views/acl_slice/acl_slice.lef"
+gds = "build/views/acl_slice/acl_slice.gds"
+lib = { slow = "build/views/acl_slice/acl_slice_SS.lib", fast = "build/views/acl_slice/acl_slice_FF.lib" }
+
+[[macro]]
+name = "acl_frontend"
+lef = "build/views/acl_frontend/acl_frontend.lef"
+gds = "build/views/acl_frontend/acl_frontend.gds"
+lib = { slow = "build/views/acl_frontend/acl_frontend_SS.lib", fast = "build/views/acl_frontend/acl_frontend_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement by the flow's own scripts"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and enter two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers during shift"
