@@ -68,6 +68,7 @@ module acl_slice #(
   logic [3:0]            replace_table;
   logic                  register_start;
   logic                  register_cancel;
+  logic                  cancel_refused;
   logic                  direct_write;
   logic [7:0]            direct_entry;
   logic [63:0]           direct_data;
@@ -136,6 +137,7 @@ module acl_slice #(
     .replace_table     (replace_table),
     .register_start    (register_start),
     .register_cancel   (register_cancel),
+    .cancel_refused    (cancel_refused),
     .direct_write      (direct_write),
     .direct_entry      (direct_entry),
     .direct_data       (direct_data)
@@ -157,6 +159,7 @@ module acl_slice #(
     .replace_table     (replace_table),
     .register_start    (register_start),
     .register_cancel   (register_cancel),
+    .cancel_refused    (cancel_refused),
     .direct_write      (direct_write),
     .direct_entry      (direct_entry),
     .direct_data       (direct_data),

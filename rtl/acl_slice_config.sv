@@ -34,6 +34,7 @@ module acl_slice_config #(
   output logic [3:0]            replace_table,
   output logic                  register_start,
   output logic                  register_cancel,
+  input  logic                  cancel_refused,
   output logic                  direct_write,
   output logic [7:0]            direct_entry,
   output logic [63:0]           direct_data
@@ -139,7 +140,9 @@ module acl_slice_config #(
   assign replace_start = replace_access && !busy && wdata_q[3:0] <= 4'd8;
   assign replace_table = wdata_q[3:0];
 
-  assign direct_refusal = busy && (direct_access || (register_access && wdata_q[0]) || replace_access);
+  assign direct_refusal = (busy && (direct_access || (register_access && wdata_q[0]) || replace_access))
+                        || (replace_access && wdata_q[3:0] > 4'd8)
+                        || cancel_refused;
 
   // STATUS
   logic stage_refused_q;

@@ -15,6 +15,7 @@ module acl_slice_engine #(
   input  logic [3:0]           replace_table,
   input  logic                 register_start,
   input  logic                 register_cancel,
+  output logic                 cancel_refused,
   input  logic                 direct_write,
   input  logic [7:0]           direct_entry,
   input  logic [63:0]          direct_data,
@@ -78,6 +79,7 @@ module acl_slice_engine #(
   logic             hold_q;
   logic             apply_q;
   logic             registered_q;
+  logic             cancel_pending_q;  // cancel waits for the next slot marker
   logic             epoch_q;
   logic [10:0][3:0] bank_map_q;
   logic [1:0]       port_ready_q;
@@ -98,6 +100,7 @@ module acl_slice_engine #(
   logic [7:0]       entry_d;
   logic             hold_d;
   logic             registered_d;
+  logic             cancel_pending_d;
   logic             epoch_d;
   logic [10:0][3:0] bank_map_d;
   logic [1:0]       port_ready_d;
@@ -180,6 +183,8 @@ module acl_slice_engine #(
     entry_d = entry_q;
     hold_d = hold_q;
     registered_d = registered_q;
+    cancel_pending_d = cancel_pending_q;
+    cancel_refused = 1'b0;
     epoch_d = epoch_q;
     bank_map_d = bank_map_q;
 
@@ -211,9 +216,23 @@ module acl_slice_engine #(
       registered_d = 1'b1;
     end
 
-    if (register_cancel && registered_q && !epoch_change) begin
+    // A cancel is applied at the next slot marker, so that it can't cross an epoch swap that the
+    // top has already made. A marker that carries the registered epoch means the swap won.
+    if (register_cancel && !registered_q)
+      cancel_refused = 1'b1;
+
+    if (register_cancel && registered_q)
+      cancel_pending_d = 1'b1;
+
+    if (cancel_pending_q && lookup_slot && !epoch_change) begin
       bank_map_d[registered_bank] = CODE_IDLE;
       registered_d = 1'b0;
+      cancel_pending_d = 1'b0;
+    end
+
+    if (cancel_pending_q && epoch_change) begin
+      cancel_refused = 1'b1;
+      cancel_pending_d = 1'b0;
     end
 
     // EPOCH CHANGE
@@ -332,6 +351,7 @@ module acl_slice_engine #(
       hold_q <= 1'b0;
       apply_q <= 1'b0;
       registered_q <= 1'b0;
+      cancel_pending_q <= 1'b0;
       epoch_q <= 1'b0;
       bank_map_q <= {CODE_PORT0, CODE_IDLE, CODE_PROTO, 4'd7, 4'd6, 4'd5, 4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
       port_ready_q <= 2'b01;
@@ -358,6 +378,7 @@ module acl_slice_engine #(
       // slot bubble is in the first select stage and no lookup sees a mix.
       apply_q <= swap && last_q;
       registered_q <= registered_d;
+      cancel_pending_q <= cancel_pending_d;
       epoch_q <= epoch_d;
       bank_map_q <= bank_map_d;
       port_ready_q <= port_ready_d;
