@@ -160,7 +160,8 @@ module acl_frontend (
   logic [63:0]           compare_chunk;
   logic [7:0]            compare_proto;
   logic                  compare_frag;   // kept beside the thermometer for the fragment index
-  logic [BOUNDARIES-1:0] thermometer;
+  logic [3:0][3:0]       thermometer_count;
+  logic [3:0][3:0]       group_count;
   logic [BOUNDARIES-1:0] port_above;
 
   for (genvar i = 0; i < BOUNDARIES; i++) begin : g_compare
@@ -168,6 +169,15 @@ module acl_frontend (
 
     assign selected = input_epoch ? boundary1[i] : boundary0[i];
     assign port_above[i] = input_port >= selected;
+  end
+
+  // The thermometer is counted in groups of fifteen in this stage, which leaves the index stage
+  // only the final sum and keeps its slack for the fragment override.
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    acl_frontend_count15 u_count (
+      .bits  (port_above[15*g +: 15]),
+      .count (group_count[g])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -188,15 +198,15 @@ module acl_frontend (
       compare_chunk[8*k +: 8] <= input_addr[63-8*k -: 8];
     compare_proto <= input_proto;
     compare_frag <= input_frag;
-    thermometer <= port_above;
+    thermometer_count <= group_count;
   end
 
   // INDEX STAGE
   logic [5:0] interval_index;
 
   acl_frontend_popcount u_popcount (
-    .bits  (thermometer),
-    .count (interval_index)
+    .group_count (thermometer_count),
+    .count       (interval_index)
   );
 
   always_ff @(posedge clk) begin
