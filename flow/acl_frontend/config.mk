@@ -1,0 +1,63 @@
+# DESIGN
+export PLATFORM         = asap7
+export DESIGN_NAME      = acl_frontend
+export DESIGN_NICKNAME  = acl_frontend
+export LEVEL_DIR       ?= flow/acl_frontend
+export COMMON_DIR       = flow/common
+
+RTL_DIR ?= rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/acl_frontend*.sv)) \
+                       rtl/acl_clock_gate.sv \
+                       rtl/acl_sync.sv
+export SDC_FILE      = constraints/acl_frontend.sdc
+
+# LIBRARIES
+# The first threshold named gives the flops and clock buffers.
+export ASAP7_USE_VT ?= LVT
+export CORNER        = WC
+export CORNERS       = slow fast
+
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# SYNTHESIS
+# A flat netlist keeps every register under its full RTL path (u_unit.name_reg).
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# FLOORPLAN
+-include $(LEVEL_DIR)/outline.mk
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+export PDN_TCL             = $(COMMON_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.2
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL        = $(COMMON_DIR)/post_resize.tcl
+export SPARE_TARGET_PCT       = 2.6
+export SPARE_REACH_UM         = 25
+export SCAN_CHAINS            = 4
+export SPARE_INDEX_GROUP      = 1
+
+# CLOCK TREE
+# The tree step's own repair runs before the port delays follow the tree, so repair runs in
+# POST_CTS_TCL instead, after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export PARTITION_SDC          = $(SDC_FILE)
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4

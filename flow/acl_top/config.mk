@@ -1,0 +1,67 @@
+export ACL_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = acl_top
+export DESIGN_NICKNAME = acl_top
+
+# PARTITION VIEWS
+export ACL_VIEWS ?= $(ACL_ROOT)/build/views
+ACL_PARTITIONS = acl_slice acl_frontend
+export ADDITIONAL_LEFS = $(foreach block,$(ACL_PARTITIONS),$(ACL_VIEWS)/$(block)/$(block).lef)
+export ADDITIONAL_LIBS = $(foreach block,$(ACL_PARTITIONS),$(ACL_VIEWS)/$(block)/$(block)_SS.lib)
+ACL_FAST_LIBS = $(foreach block,$(ACL_PARTITIONS),$(ACL_VIEWS)/$(block)/$(block)_FF.lib)
+
+# CORNERS
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ACL_FAST_LIBS)
+
+# SYNTHESIS
+# The partitions' Liberty cells stand for their modules, so their RTL is left out.
+export ACL_RTL ?= $(sort $(wildcard $(ACL_ROOT)/rtl/acl_top*.sv)) \
+                  $(ACL_ROOT)/rtl/acl_sync.sv \
+                  $(ACL_ROOT)/rtl/acl_clock_gate.sv
+export VERILOG_FILES = $(ACL_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(ACL_ROOT)/constraints/acl_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# FLOORPLAN
+# The generator writes the die size, the placement of partitions, pins and stage regions, and the grid.
+export ACL_PLAN ?= $(WORK_HOME)/plan
+-include $(ACL_PLAN)/area.mk
+export FOOTPRINT_TCL = $(ACL_PLAN)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ACL_ROOT)/flow/acl_top/post_floorplan.tcl
+export PDN_TCL = $(ACL_PLAN)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+# Routability mode stalls near 85% overflow once the placer has regions, so congestion is judged
+# at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export TNS_END_PERCENT = 100
+
+# Repair buffers on nets across a partition land where there are no rows, up to half a slice
+# (35 um) from the nearest channel, beyond the legalizer's default reach.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
+export POST_DETAIL_PLACE_TCL = $(ACL_ROOT)/flow/acl_top/post_detail_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(ACL_ROOT)/flow/acl_top/post_global_place.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export ACL_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(ACL_ROOT)/flow/acl_top/post_cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(ACL_ROOT)/flow/acl_top/pre_final_report.tcl

@@ -1,0 +1,33 @@
+# PARTITION VIEWS
+# One corner a session (VIEW_CORNER slow or fast): with both loaded, the fast view gets the slow
+# clock-to-output, which hides hold misses at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
+set stage $::env(VIEW_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# The SDC skips its driving cells when VIEW_CORNER is set.
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set stage_number [string index $stage 0]
+if {$stage_number >= 6 && [file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
+if {$stage_number >= 4} {
+    set_propagated_clock [all_clocks]
+}
+
+# write_timing_model counts the source latency into the model.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

@@ -1,0 +1,120 @@
+# PARTITION FLOWS
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+FLOW_CORES ?= 4
+
+# The platform overwrites DONT_USE_CELLS after the design's config, so it is given here.
+# DFFHQx4 has no scan twin. The scan flops stay usable, so that repair can size them.
+PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(PARTITION_DONT_USE)'
+
+SLICE_WORK    ?= build/acl_slice
+FRONTEND_WORK ?= build/acl_frontend
+SLICE_RESULTS    = $(SLICE_WORK)/results/asap7/acl_slice/base
+FRONTEND_RESULTS = $(FRONTEND_WORK)/results/asap7/acl_frontend/base
+
+SLICE    = $(ORFS) DESIGN_CONFIG=flow/acl_slice/config.mk WORK_HOME=$(SLICE_WORK)
+FRONTEND = $(ORFS) DESIGN_CONFIG=flow/acl_frontend/config.mk WORK_HOME=$(FRONTEND_WORK)
+
+SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-gpl slice-views slice-timing \
+	frontend-synth frontend-outline frontend-floorplan frontend-place frontend-views frontend-timing \
+	ci-slice-gpl partitions-place partitions-views
+
+# SRAM VIEWS
+# The SRAM Liberty carries about 3 mW of internal power a macro. The specification counts the
+# macros' power itself, so the flow reads a copy without it.
+$(SLICE_WORK)/lib/%.lib: $(SRAM_VIEWS)/%.lib flow/common/sram_lib.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/common/sram_lib.py $< $@
+
+SLICE_SRAM_LIBS = $(SLICE_WORK)/lib/fakeram_256x64.lib $(SLICE_WORK)/lib/fakeram7_128x64.lib
+
+# SYNTHESIS
+slice-synth: $(SLICE_SRAM_LIBS)
+	$(SLICE) synth
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/1_synth.v
+
+frontend-synth:
+	$(FRONTEND) synth
+	cp $(FRONTEND_RESULTS)/1_2_yosys.v $(FRONTEND_WORK)/1_synth.v
+
+# OUTLINE
+# Derived once from the first synthesis and kept in the level's folder.
+slice-outline: slice-synth
+	$(PYTHON_EXE) flow/common/floorplan.py acl_slice --work $(SLICE_WORK)
+
+frontend-outline: frontend-synth
+	$(PYTHON_EXE) flow/common/floorplan.py acl_frontend --work $(FRONTEND_WORK)
+
+flow/acl_slice/outline.mk:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) slice-outline
+
+flow/acl_frontend/outline.mk:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) frontend-outline
+
+# FLOORPLAN AND PLACEMENT
+slice-floorplan: slice-synth flow/acl_slice/outline.mk
+	$(SLICE) floorplan
+
+slice-gpl: slice-floorplan
+	$(SLICE) $(SLICE_RESULTS)/3_3_place_gp.odb
+	cp $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_WORK)/3_3_place_gp.odb
+
+slice-place: slice-floorplan
+	$(SLICE) place
+	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_WORK)/3_place.odb
+
+frontend-floorplan: frontend-synth flow/acl_frontend/outline.mk
+	$(FRONTEND) floorplan
+
+frontend-place: frontend-floorplan
+	$(FRONTEND) place
+	cp $(FRONTEND_RESULTS)/3_place.odb $(FRONTEND_WORK)/3_place.odb
+
+partitions-place: slice-place frontend-place
+
+# TIMING AT A STAGE
+REPORT_STAGE ?= 3_place
+REPORT_MODE ?= func
+
+slice-timing:
+	$(SLICE) REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=slow SIGNOFF_MODE=$(REPORT_MODE) \
+		RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) run
+
+frontend-timing:
+	$(FRONTEND) REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=slow SIGNOFF_MODE=$(REPORT_MODE) \
+		RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) run
+
+# PARTITION VIEWS
+# One session a corner, from an SDC without driving cells.
+VIEW_STAGE ?= 3_place
+VIEW_SCRIPT = flow/common/write_views.tcl
+
+define partition_views
+$(1)-views: $(1)-place
+	@mkdir -p build/views/$(2)
+	$$($(3)) VIEW_STAGE=$$(VIEW_STAGE) VIEW_CORNER=slow \
+		VIEW_LIB=build/views/$(2)/$(2)_SS.lib VIEW_LEF=build/views/$(2)/$(2).lef \
+		RUN_SCRIPT=$$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_slow run
+	$$($(3)) VIEW_STAGE=$$(VIEW_STAGE) VIEW_CORNER=fast \
+		VIEW_LIB=build/views/$(2)/$(2)_FF.lib VIEW_LEF= \
+		RUN_SCRIPT=$$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_fast run
+endef
+
+$(eval $(call partition_views,slice,acl_slice,SLICE))
+$(eval $(call partition_views,frontend,acl_frontend,FRONTEND))
+
+partitions-views: slice-views frontend-views
+
+# CONTINUOUS INTEGRATION
+# acl_slice through global placement, then the placed database is held to its constraints,
+# macro placement and supply connections.
+ci-slice-gpl: slice-gpl
+	$(SLICE) GPL_CHECK_MODE=flow RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check_flow run
+	$(SLICE) GPL_CHECK_MODE=func RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check_func run
+	$(SLICE) GPL_CHECK_MODE=shift RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check_shift run

@@ -1,0 +1,53 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+TOP_WORK = $(CURDIR)/build/acl_top
+TOP_PLAN = $(TOP_WORK)/plan
+TOP_RESULTS = $(TOP_WORK)/results/asap7/acl_top/base
+TOP_VIEWS = $(if $(ACL_VIEWS),$(ACL_VIEWS),$(CURDIR)/build/views)
+
+# Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform overwrites DONT_USE_CELLS,
+# so the whole list is given here.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Instances that the floorplan places by region
+TOP_PT_STAGE1 ?= u_pt_stage1.*
+TOP_PT_STAGE2 ?= u_pt_stage2.*
+TOP_RING_STOP ?= u_ring_stop.*
+
+TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/acl_top/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	ACL_VIEWS=$(TOP_VIEWS) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-synth top-plan top-floorplan top-bumps top-place top-timing
+
+top-synth:
+	$(TOP_FLOW) synth
+
+top-plan: top-synth
+	$(PYTHON) flow/acl_top/floorplan.py --views $(TOP_VIEWS) --out $(TOP_PLAN) \
+		--stage1 '$(TOP_PT_STAGE1)' --stage2 '$(TOP_PT_STAGE2)' --ring '$(TOP_RING_STOP)'
+
+top-floorplan: top-plan
+	$(TOP_FLOW) floorplan
+	$(MAKE) -f flow/top.mk top-bumps
+
+top-bumps:
+	ODB=$(TOP_RESULTS)/2_floorplan.odb STRAPS=$(TOP_PLAN)/straps.txt \
+		$(OPENROAD) -no_init -exit flow/acl_top/dump_straps.tcl > $(TOP_PLAN)/dump_straps.log 2>&1
+	$(PYTHON) flow/acl_top/bumps.py --area $(TOP_PLAN)/area.mk --straps $(TOP_PLAN)/straps.txt --out $(TOP_PLAN)
+	ODB=$(TOP_RESULTS)/2_floorplan.odb SOURCES=$(TOP_PLAN)/sources.toml \
+		$(OPENROAD) -no_init -exit flow/acl_top/check_sources.tcl
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+TOP_TIMING_ODB ?= $(TOP_RESULTS)/3_place.odb
+
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/report_timing.tcl RUN_LOG_NAME_STEM=top_timing_slow \
+		ODB=$(TOP_TIMING_ODB) TIMING_CORNER=slow
