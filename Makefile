@@ -14,7 +14,7 @@ include flow/top.mk
 # CI
 # Function checks, the slice through global placement, early sign-off of every level and the
 # floorplan and scan target check.
-test: function ci-slice-gpl frontend-synth top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan
+test: function ci-slice-gpl frontend-synth top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan check-floorplan-fault
 
 function:
 	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,mutants --out build/ci/function
@@ -36,3 +36,8 @@ signoff: $(addprefix signoff-,$(LEVELS))
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+
+# The floorplan check must fail on a slice with a macro turned away from the spine and a cut chain.
+check-floorplan-fault: ci-slice-gpl
+	openroad -no_init -exit -python tests/faults/floorplan_bad.py build/acl_slice/3_3_place_gp.odb build/ci/floorplan_bad.odb
+	! openroad -no_init -exit -python scripts/check_floorplan.py build/ci/floorplan_bad.odb flow/acl_slice/config.mk

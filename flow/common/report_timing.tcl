@@ -25,6 +25,14 @@ proc ps {seconds} {
 puts $out "setup wns [ps [sta::worst_slack_cmd max]] tns [ps [sta::total_negative_slack_cmd max]] ps"
 puts $out "hold wns [ps [sta::worst_slack_cmd min]] tns [ps [sta::total_negative_slack_cmd min]] ps"
 
+# B1 fragment override: the index register's D pins keep at least 100 ps
+set index_pins [get_pins -quiet {lu_index[*]$_DFF_P_/D}]
+if {[llength $index_pins] > 0} {
+    set index_path [lindex [find_timing_paths -to $index_pins -path_delay max -sort_by_slack] 0]
+    set index_slack [$index_path slack]
+    puts $out "index D pins setup slack [ps $index_slack] ps over [llength $index_pins] pins"
+}
+
 # Worst setup paths, one per endpoint, with the cells between their registers
 set paths [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
 foreach path_end $paths {
