@@ -12,6 +12,7 @@
     "rtl/acl_slice_engine.sv",
     "rtl/acl_slice_config.sv",
     "rtl/acl_slice.sv",
+    "rtl/acl_frontend_count15.sv",
     "rtl/acl_frontend_popcount.sv",
     "rtl/acl_frontend_boundary_set.sv",
     "rtl/acl_frontend.sv",

@@ -104,6 +104,9 @@ $(1)-views: $(1)-place
 	$$($(3)) VIEW_STAGE=$$(VIEW_STAGE) VIEW_CORNER=fast \
 		VIEW_LIB=build/views/$(2)/$(2)_FF.lib VIEW_LEF= \
 		RUN_SCRIPT=$$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_fast run
+	$$($(3)) VIEW_STAGE=$$(VIEW_STAGE) VIEW_CORNER=typical \
+		VIEW_LIB=build/views/$(2)/$(2)_TT.lib VIEW_LEF= \
+		RUN_SCRIPT=$$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_typical run
 endef
 
 $(eval $(call partition_views,slice,acl_slice,SLICE))

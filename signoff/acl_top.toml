@@ -3,7 +3,7 @@ design = "designs/acl_top.json"
 patience = 4
 
 [files]
-synth = "build/acl_top/1_synth.v"
+synth = "build/acl_top/results/asap7/acl_top/base/1_2_yosys.v"
 odb = "build/acl_top/6_final.odb"
 gds = "build/acl_top/6_final.gds"
 
@@ -30,13 +30,13 @@ model = ["models/fakeram7_128x64.sv"]
 name = "acl_slice"
 lef = "build/views/acl_slice/acl_slice.lef"
 gds = "build/views/acl_slice/acl_slice.gds"
-lib = { slow = "build/views/acl_slice/acl_slice_SS.lib", fast = "build/views/acl_slice/acl_slice_FF.lib" }
+lib = { slow = "build/views/acl_slice/acl_slice_SS.lib", typical = "build/views/acl_slice/acl_slice_TT.lib", fast = "build/views/acl_slice/acl_slice_FF.lib" }
 
 [[macro]]
 name = "acl_frontend"
 lef = "build/views/acl_frontend/acl_frontend.lef"
 gds = "build/views/acl_frontend/acl_frontend.gds"
-lib = { slow = "build/views/acl_frontend/acl_frontend_SS.lib", fast = "build/views/acl_frontend/acl_frontend_FF.lib" }
+lib = { slow = "build/views/acl_frontend/acl_frontend_SS.lib", typical = "build/views/acl_frontend/acl_frontend_TT.lib", fast = "build/views/acl_frontend/acl_frontend_FF.lib" }
 
 # SCAN
 [[inserted]]

@@ -19,6 +19,7 @@ export CORNERS       = slow fast
 
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # SYNTHESIS
 # A flat netlist keeps every register under its full RTL path (u_unit.name_reg).

@@ -1,0 +1,52 @@
+include = "signoff/acl_slice.limits.toml"
+design = "designs/acl_slice.json"
+
+[files]
+synth = "build/acl_slice/1_synth.v"
+odb = "build/acl_slice/6_final.odb"
+gds = "build/acl_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement by the flow's own scripts"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# PORT BUDGETS
+# Both sides of a partition port are registered. The partition keeps a quarter of the period for
+# its own side and the top wire gets half; rst_sync and the scan ports get half a period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
