@@ -22,35 +22,35 @@ Interface.
      - serious
      - A one-table commit keeps the rule in use, and its new priority takes effect with the swap.
        Only a multi-table commit holds the rule.
-     - commit_traffic
+     - commit
    * - DR-02
      - The copy read the staging registers live. Staging the next rule during a copy mixed two
        rules' values in one table and loaded the wrong priority, with no status.
      - serious
      - The engine latches the rule number and every staged field at acceptance. Staging writes,
        direct writes and commits are refused while busy and flagged in status.
-     - commit_refusal
+     - busy
    * - DR-03
      - With a port bank registered for the idle epoch all eleven banks were in use but busy read 0.
        A chunk commit then overwrote the registered bank and every rule matched every port.
      - serious
      - A registration holds busy until its copy-back ends. Configuration accesses complete in
        order, and a busy read after a commit sees it.
-     - boundary_change
+     - epoch
    * - DR-04
      - The epoch swap was a toggle. A retried swap during the copy-back switched back to a partly
        overwritten port bank.
      - serious
      - The swap names its target epoch and is refused, with a status bit, unless every slice has
        a registered bank for it and none is copying.
-     - epoch_swap
+     - epoch
    * - DR-05
      - A reset of one side left the handshake toggles unequal, so the core executed a stale command
        again. A core reset during a read returned reset data with status OK.
      - serious
      - Each reset reaches the other side and resets the handshake there. The stop ignores the
        acknowledge while the core is in reset and answers CORE_RESET. Refined by DR-17.
-     - ring_reset, core_reset, reset_sweep
+     - ring_reset, core_reset, resets
    * - DR-06
      - Change 1 adds 70 to 95 ps at SS to the index path with OR gates from distant groups, and
        A0 kept only 60 ps with no cell to add in B1.
@@ -96,13 +96,13 @@ Interface.
      - minor
      - One request waits for the acknowledge of the other and is still answered inside the
        12-cycle delay.
-     - ring_traffic
+     - ring
    * - DR-13
      - A rule staged with the highest port index set the reserved entry that B1 uses for
        fragments.
      - minor
      - The reserved entry (63) is computed from the any flag alone.
-     - key_limits
+     - busy
    * - DR-14
      - ASAP7 has no multiplexer cell for the spare groups.
      - minor
@@ -127,7 +127,7 @@ Interface.
      - serious
      - Resets cross on both edges through synchronizers. Each side's own toggle is cleared only
        once the other side is seen in reset.
-     - ring_reset, reset_sweep
+     - ring_reset, resets
    * - DR-18
      - A ring reset that ends between words of a packet misframes the stop, which takes data words
        as a header and can write a wrong register. Downstream, a cut packet is completed with
@@ -142,25 +142,25 @@ Interface.
      - serious
      - The index is six bits and 63 is the reserved entry. Every bit is live in A0 and B1 needs
        six OR2.
-     - key_limits, front end placed timing report (index D pins), B1 ECO sign-off
+     - busy, front end placed timing report (index D pins), B1 ECO sign-off
    * - DR-20
      - ``key_ready`` forced low by the asynchronous reset changes inside the parser's setup window,
        so part of the parser sees the key accepted and part does not.
      - serious
      - ``key_ready`` comes from a ``clk`` flop fed by the synchronized reset request, and the core
        reset asserts one cycle after it falls.
-     - core_reset, reset_sweep
+     - core_reset, resets
    * - DR-21
      - Software and the copy engine both wrote the rule's valid bit. A disable written during a
        multi-table commit was undone at its end, and an enable exposed a partly updated rule.
      - serious
      - Software owns ``enable`` and the engine owns ``hold``. Lookups use enable and not hold,
        and enable writes are accepted at any time.
-     - enable_hold
+     - commit
    * - DR-22
      - The hop rule and the form of a taken packet were open. Under one reading a write to
        instance 0 leaves with hop count 0 and instance 1 executes it too.
      - serious
      - A stop takes a request that arrives with hop count 0 and otherwise decrements it. A taken
        packet leaves as a response, which every later stop forwards unchanged.
-     - ring_traffic
+     - ring
