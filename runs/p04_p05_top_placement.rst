@@ -1,0 +1,53 @@
+Top placement (P04, P05)
+========================
+
+The top was placed with the slice and front-end views written from their placed databases
+(P01 and P02 RTL), the pass-through stages held in channels P1 and P2 by placement regions.
+
+Congestion (P04)
+----------------
+
+The first placement ran the pass-through rows over the full slice height. Global routing
+overflowed on M6 along the slices' north edges, where the configuration bus crosses the middle
+pass-through bits::
+
+    M6             1256352        295589           23.53%            10 /  0 / 13322
+    Total          8141242        969678           11.91%            21 / 11 / 13645
+
+The pass-through rows now stop 25 um below the slice tops and the north margin grew from 8.1 to
+13.5 um. P05 routes globally with no overflow::
+
+    M6             1333782        281548           21.11%             0 /  0 /  0
+    Total          8813686        864855            9.81%             0 /  0 /  0
+
+Regions
+-------
+
+The legalizer treats a region as a fence, which pushed repair buffers on nets across the slices
+up to 107 um to the die edge. The regions are released after global placement. The largest move
+is then 37 um, and a check confirms that both stage regions hold their 576 flops.
+
+Timing (P05)
+------------
+
+::
+
+    wns max -0.78
+    worst slack min -92.07
+
+=====================================  ===========
+Interface                              Worst slack
+=====================================  ===========
+stage 2 to ``pt_out``                  -0.78 ps
+stage 1 to stage 2                     +1.97 ps
+winners to result register             +271.6 ps
+``pt_in`` to stage 1                   +153.3 ps
+key link to front end                  +416.8 ps
+lookup fan-out to the slices           +455.4 ps
+configuration bus and read data        +486.0 / +420.3 ps
+=====================================  ===========
+
+The ``pt_out`` miss is a port buffer placed beside its flop and driving about 100 um to the pin,
+with 519 ps of slew at the port. 25 pass-through nets miss the slew limit by up to 68 ps. The
+ring_clk hold misses come from the locked 120 ps hold uncertainty on every ring-domain step and
+are left to the repair after the clock tree. No spare groups are placed at the top yet.
