@@ -127,7 +127,9 @@ Interface.
      - serious
      - Resets cross on both edges through synchronizers. Each side's own toggle is cleared only
        once the other side is seen in reset.
-     - ring_reset, resets
+     - ring_reset, resets. The bench is a zero-delay simulation, so both flops of a
+       synchronizer always resolve on the same edge. A design that clears its own toggle at once
+       passes these runs too, and the race itself is not shown by any test yet.
    * - DR-18
      - A ring reset that ends between words of a packet misframes the stop, which takes data words
        as a header and can write a wrong register. Downstream, a cut packet is completed with

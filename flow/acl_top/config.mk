@@ -51,6 +51,8 @@ export TNS_END_PERCENT = 100
 export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
 export POST_DETAIL_PLACE_TCL = $(ACL_ROOT)/flow/acl_top/post_detail_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACL_ROOT)/flow/acl_top/post_global_place.tcl
+export SPARE_TARGET_PCT = 2.6
+export SPARE_REACH_UM = 25
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 

@@ -1,3 +1,7 @@
+# SPARE GROUPS
+# Created before the chains are stitched, so that the spare flops join the clk chains.
+source $::env(ACL_ROOT)/flow/common/spares.tcl
+
 # SCAN CHAINS
 source $::env(ACL_ROOT)/flow/acl_top/scan_stitch.tcl
 

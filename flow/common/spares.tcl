@@ -1,0 +1,246 @@
+# SPARE GROUPS
+# Spare cells need locations, so they are created once global placement has spread the cells.
+# Hooks are sourced inside a procedure, so the procedures below find the database themselves.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc spare_master {name} {
+    set full ${name}_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+    set master [[ord::get_db] findMaster $full]
+    if {$master eq "NULL"} {
+        utl::error FLW 9401 "spares: no master $full"
+    }
+    return $master
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 9402 "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc placed_standard_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+            continue
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+# SPARE GROUP CONTENTS
+# Two scan flops with D tied low, the mux as AO22 with its inverter, inverters and ties.
+set group_cells {SDFHx1 SDFHx1 NAND2x1 NOR2x1 OR2x2 AOI21x1 AO22x1 INVx1 INVx1 INVx1 TIEHIx1}
+set group_area 0.0
+foreach cell [concat TIELOx1 $group_cells] {
+    set master [spare_master $cell]
+    set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set ::spare_groups 0
+
+# One group is a row of cells starting at (x, y) um, inputs on its own tie-low cell.
+proc create_group {x y cells} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_net [port_net clk]
+    set scan_enable_net [port_net scan_en]
+    set index $::spare_groups
+    incr ::spare_groups
+    set tie [odb::dbInst_create $block [spare_master TIELOx1] spare_${index}_tie_low]
+    set low [odb::dbNet_create $block spare_${index}_low]
+    [$tie findITerm L] connect $low
+    set placed [list $tie]
+    set count 0
+    foreach cell $cells {
+        set inst [odb::dbInst_create $block [spare_master $cell] spare_${index}_[string tolower $cell]_$count]
+        incr count
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            switch [$mterm getName] {
+                CLK { $iterm connect $clock_net }
+                SE  { $iterm connect $scan_enable_net }
+                SI  { }
+                default { $iterm connect $low }
+            }
+        }
+        lappend placed $inst
+    }
+
+    # global_connect passes over dont_touch cells, so the supplies are joined first. The flops
+    # stay free: a dont_touch flop stops the clock tree builder.
+    foreach inst $placed {
+        foreach iterm [$inst getITerms] {
+            switch [[$iterm getMTerm] getSigType] {
+                POWER  { $iterm connect [$block findNet VDD] }
+                GROUND { $iterm connect [$block findNet VSS] }
+            }
+        }
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    set cursor [expr {round($x * $dbu)}]
+    set row_y [expr {round($y * $dbu)}]
+    foreach inst $placed {
+        $inst setLocation $cursor $row_y
+        $inst setPlacementStatus PLACED
+        set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
+    }
+}
+
+# ROW SITES
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}]]
+}
+set samples {}
+set row_index 0
+foreach row $rows {
+    lassign $row row_x0 row_x1 row_y
+    if {$row_index % 4 == 0} {
+        for {set x $row_x0} {$x <= $row_x1} {set x [expr {$x + 1.0}]} {
+            lappend samples [list $x $row_y]
+        }
+        lappend samples [list $row_x1 $row_y]
+    }
+    incr row_index
+}
+
+# Nearest point on a row, so that a group never starts inside a macro.
+proc on_row {rows x y width} {
+    set best {}
+    set best_distance 1e12
+    foreach row $rows {
+        lassign $row row_x0 row_x1 row_y
+        if {$row_x1 - $row_x0 < $width} {
+            continue
+        }
+        set px [expr {min(max($x - $width / 2.0, $row_x0), $row_x1 - $width)}]
+        set distance [expr {hypot($px + $width / 2.0 - $x, $row_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $px $row_y]
+        }
+    }
+    return $best
+}
+
+# SPARE GRID
+# Every row site must have a group within SPARE_REACH_UM, counted to the group's centre, and
+# the groups together at least SPARE_TARGET_PCT of the cell area. The pitch starts where a
+# square grid just meets the reach and shrinks until the area target is met.
+set reach [expr {$::env(SPARE_REACH_UM) - 2.0}]
+set target_area [expr {$::env(SPARE_TARGET_PCT) / 100.0 * [placed_standard_area]}]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set group_width 3.5
+set pitch [expr {$reach * sqrt(2.0)}]
+while {1} {
+    set centres {}
+    set columns [expr {max(1, int(ceil(($core_x1 - $core_x0) / $pitch)))}]
+    set lines [expr {max(1, int(ceil(($core_y1 - $core_y0) / $pitch)))}]
+    set step_x [expr {($core_x1 - $core_x0) / $columns}]
+    set step_y [expr {($core_y1 - $core_y0) / $lines}]
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $lines} {incr j} {
+            set point [on_row $rows [expr {$core_x0 + ($i + 0.5) * $step_x}] \
+                [expr {$core_y0 + ($j + 0.5) * $step_y}] $group_width]
+            if {[llength $point] && [lsearch -exact $centres $point] < 0} {
+                lappend centres $point
+            }
+        }
+    }
+    # Fill the places that the grid leaves out, such as rows beside macros.
+    foreach sample $samples {
+        lassign $sample sx sy
+        set covered 0
+        foreach centre $centres {
+            lassign $centre cx cy
+            if {hypot($cx + $group_width / 2.0 - $sx, $cy - $sy) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend centres [on_row $rows $sx $sy $group_width]
+        }
+    }
+    if {[llength $centres] * $group_area >= $target_area} {
+        break
+    }
+    set pitch [expr {$pitch * 0.9}]
+}
+
+foreach centre $centres {
+    create_group {*}$centre $group_cells
+}
+utl::info FLW 9403 [format "spares: %d groups at a pitch of %.1f um, %.2f%% of the cell area" \
+    [llength $centres] $pitch [expr {100.0 * [llength $centres] * $group_area / [placed_standard_area]}]]
+
+# GROUP BESIDE THE INDEX REGISTER
+# The front end's index register drives lu_index through at most a port buffer. Its group
+# carries eight OR2 for a forced index.
+if {[info exists ::env(SPARE_INDEX_GROUP)] && $::env(SPARE_INDEX_GROUP)} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set found 0
+    foreach bterm [$block getBTerms] {
+        if {![string match {lu_index\[*\]} [$bterm getName]]} {
+            continue
+        }
+        set net [$bterm getNet]
+        set driver {}
+        for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [string match SDFH* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} {
+            utl::error FLW 9404 "spares: no index register behind [$bterm getName]"
+        }
+        lassign [$driver getLocation] lx ly
+        set sum_x [expr {$sum_x + $lx / double($dbu)}]
+        set sum_y [expr {$sum_y + $ly / double($dbu)}]
+        incr found
+    }
+    if {$found != 6} {
+        utl::error FLW 9405 "spares: $found index register bits found, 6 expected"
+    }
+    set point [on_row $rows [expr {$sum_x / $found}] [expr {$sum_y / $found + 1.0}] 6.0]
+    create_group {*}$point [concat $group_cells {OR2x2 OR2x2 OR2x2 OR2x2 OR2x2 OR2x2 OR2x2 OR2x2}]
+    utl::info FLW 9406 "spares: index group at [format {%.1f %.1f} {*}$point]"
+}
+global_connect
+
