@@ -51,3 +51,7 @@ TOP_TIMING_ODB ?= $(TOP_RESULTS)/3_place.odb
 top-timing:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/report_timing.tcl RUN_LOG_NAME_STEM=top_timing_slow \
 		ODB=$(TOP_TIMING_ODB) TIMING_CORNER=slow
+
+top-congestion:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/congestion.tcl RUN_LOG_NAME_STEM=congestion_3_place \
+		ODB=$(TOP_TIMING_ODB)

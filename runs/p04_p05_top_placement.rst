@@ -51,3 +51,28 @@ The ``pt_out`` miss is a port buffer placed beside its flop and driving about 10
 with 519 ps of slew at the port. 25 pass-through nets miss the slew limit by up to 68 ps. The
 ring_clk hold misses come from the locked 120 ps hold uncertainty on every ring-domain step and
 are left to the repair after the clock tree. No spare groups are placed at the top yet.
+
+Spares and new views (P06)
+--------------------------
+
+P06 places the top again with views written from the slice of P01 and the front end of P03, and
+with spare groups created by the partitions' script after global placement::
+
+    [INFO FLW-9403] spares: 107 groups at a pitch of 32.5 um, 11.20% of the cell area
+    [INFO FLW-9503] scan: chain 20 (scan_in[20] to scan_out[20]) has 471 flops
+    [INFO FLW-9503] scan: chain 24 (scan_in[24] to scan_out[24]) has 482 flops
+    worst slack max -4.39
+    worst slack min -92.80
+
+The top's rows are spread thinly round the partitions, so the 25 um reach needs 107 groups, far
+more than the 2% of area. Global routing of P06 has no overflow (M6 21.02%, M7 0.30%). The two
+setup misses are ``pt_out`` ports (-0.1 and -4.4 ps), as in P05.
+
+==================  =========  =========
+Figure              P05        P06
+==================  =========  =========
+WNS                 -0.78 ps   -4.39 ps
+overflow            0          0
+spare area          none       11.2%
+placed cells, taps  21,939     23,243   
+==================  =========  =========

@@ -69,6 +69,16 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 0
      - not run
      - 1,418.9
+   * - P06
+     - acl_top
+     - 46f79a8
+     - placement, global route
+     - -4.4
+     - -4.5
+     - -92.8 (ring_clk, before the tree)
+     - 0
+     - not run
+     - 1,955.8
    * - T01
      - acl_slice
      - 86ff5fa

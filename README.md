@@ -10,7 +10,7 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Top level at placement: slices and front end as grey blocks, pass-through stage 1 red in P1, stage 2 blue in P2, ring stop green](runs/acl_top_place.png)
 
-The picture is the top of run P05 at placement (see `runs/runs.rst`).
+The picture is the top of run P06 at placement, with its spare groups in orange (see `runs/runs.rst`).
 
 ## Status
 
@@ -20,16 +20,16 @@ specification is in `doc/` (start at `doc/index.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | WNS >= 0 at sign-off; within 44 ps at placement | slice +3.6 ps, front end -1.2 ps, top -0.78 ps (placement) | P01 86ff5fa, P03 f4d0517, P05 344a6a1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | WNS >= 0 at sign-off; within 44 ps at placement | slice +3.6 ps, front end -1.2 ps, top -4.4 ps (placement) | P01 86ff5fa, P03 f4d0517, P06 46f79a8 |
 | Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3 |
 | Lookup latency | at most 14 cycles | 9 | B01 e319cc3 |
 | Index D-pin slack for the B1 override | at least 100 ps | 393 ps (placement) | P03 f4d0517 |
 | Starting utilization | slice 52%, front end 58% | 52.9% (slice, global placement), 58% (front end, floorplan) | P01, P03 |
-| Channels between partitions | at most 12 um | 11.83 to 11.99 um | P05 |
-| Die aspect, long side east-west | near 3:2 | 422.9 x 282.2 um, 1.50 | P05 |
-| SLVT share | at most 28% of cells | 0% (LVT only) | P01, P03, P05 |
-| Spare groups | 2% of cell area at each level, 25 um reach | slice 2.58%, 18.3 um; front end 3.6%, 7.1 um; top none yet | P01, P03 |
-| Global-route overflow | none before detailed routing | slice 0 (T01), top 0 (P05) | T01, P05 |
+| Channels between partitions | at most 12 um | 11.83 to 11.99 um | P06 |
+| Die aspect, long side east-west | near 3:2 | 422.9 x 282.2 um, 1.50 | P06 |
+| SLVT share | at most 28% of cells | 0% (LVT only) | P01, P03, P06 |
+| Spare groups | 2% of cell area at each level, 25 um reach | slice 2.58%, 18.3 um; front end 3.6%, 7.1 um; top 11.2%, reach not measured | P01, P03, P06 |
+| Global-route overflow | none before detailed routing | slice 0 (T01), top 0 (P06) | T01, P06 |
 | Ring, hold at FF, IR drop, DRC, LVS, scan shift | as the specification states | not run yet | |
 
 Mutants: 23 of 30 caught in the full draw (26 needed) and 16 of 20 in control logic (B01). This
