@@ -1,9 +1,9 @@
 Bengaline-ACL Integration Notes
 ===============================
 
-Bengaline-ACL is delivered as one hard block of about 420 x 280 um (estimate from the floorplan,
-final figure from the routed layout) with its pins on all four edges and its power taken from an
-area bump array. The DPU places four instances, for ingress and egress of two 400 GbE ports, and
+Bengaline-ACL is delivered as one hard block of 422.928 x 282.150 um (from the floorplan, to be
+confirmed by the routed layout) with its pins on all four edges and its power taken from an area
+bump array. The DPU places four instances, for ingress and egress of two 400 GbE ports, and
 strings them on one configuration ring. These notes give what chip integration needs. The ports
 and registers are specified in Bengaline-ACL Interface and the design in Bengaline-ACL
 Specification.
@@ -15,7 +15,8 @@ Clocks
 Clock          Entry point         Period        Notes
 =============  ==================  ============  ==========================================
 ``clk``        south edge, centre  888.8 ps      core clock, also clocks the pass-through
-``ring_clk``   north edge, centre  4.0 ns        asynchronous to ``clk``, ring stop only
+``ring_clk``   north edge          4.0 ns        asynchronous to ``clk``, ring stop only,
+                                                 13 um west of the centre
 both (shift)   as above            10 ns         ``scan_en`` = ``scan_mode`` = 1
 =============  ==================  ============  ==========================================
 
@@ -67,25 +68,31 @@ asynchronous and need no timing at the pins.
 Pin edges
 ---------
 
-=====  ==============================================================  =====
-Edge   Ports                                                           Layer
-=====  ==============================================================  =====
-south  ``key_*``, ``result_*``, ``clk``, ``rst_n``                     M7
-north  ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``), ``scan_*``   M7
-west   ``pt_in[575:0]``                                                M6
-east   ``pt_out[575:0]``                                               M6
-=====  ==============================================================  =====
+=====  ==============================================================  =====  =======================
+Edge   Ports                                                           Layer  Span (um)
+=====  ==============================================================  =====  =======================
+south  ``key_valid``, ``key_data``                                     M5     x = 167.1 to 210.1
+south  ``clk``, ``rst_n``                                              M5     x = 211.45, 212.17
+south  ``key_ready``, ``result_valid``, ``result_data``                M5     x = 212.5 to 230.9
+north  ``scan_*``                                                      M5     x = 185.1 to 194.9
+north  ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``)               M5     x = 198.2 to 224.5
+west   ``pt_in[575:0]``                                                M6     y = 22.3 to 243.3
+east   ``pt_out[575:0]``                                               M6     y = 22.3 to 243.3
+=====  ==============================================================  =====  =======================
 
 The key link and the result face the parser and the action engine on the south side. The
-pass-through bus enters west and leaves east two cycles later. The block routes signals up to M7
-and keeps M8 and M9 for its power grid. The chip must not route over it on M8 or M9.
+pass-through bus enters west and leaves east two cycles later, and ``pt_in[i]`` and ``pt_out[i]``
+sit at the same height. Positions are from the block's lower left corner and are final for the
+floorplan. The block routes signals up to M7 and keeps M8 and M9 for its power grid. The chip must
+not route over it on M8 or M9.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, fed from 40 VDD and 40 VSS bumps of 16 um at 50 um
 pitch per rail (bump map in Bengaline-ACL Specification, section Bump map, with the origin at the
-block's lower left corner). Static IR drop inside the block stays within 3% per rail, measured from
+block's lower left corner). The VDD bumps form an 8 x 5 array from (23.964, 28.575) um and the VSS
+bumps the same array offset by (25, 25) um. Static IR drop inside the block stays within 3% per rail, measured from
 those bumps. The package and chip grid above the bumps are outside that budget.
 
 ===========================  =============  ================================================

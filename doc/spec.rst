@@ -78,8 +78,9 @@ Edge  Level      Register                                     Work in the cycle 
 ====  =========  ===========================================  =============================================
 0     top        key register with slot marker and epoch      ``key_valid && key_ready``
 1     front end  input register                               top wire
-2     front end  thermometer (60 bits) and fragment bit       port against the boundaries of the key's epoch
-3     front end  index (6 bits), ``lu_*`` outputs             count of ones in the thermometer
+2     front end  four 4-bit group counts and fragment bit     port against the boundaries of the key's epoch,
+                                                              count of ones in each group of 15 thermometer bits
+3     front end  index (6 bits), ``lu_*`` outputs             sum of the four group counts
 4     slice      ``lu_*`` input register                      top wire, fan-out along the south strip
 5     slice      SRAM address (the macro is the register)     bank address multiplexer
 6     slice      masked match vector                          SRAM read, OR with the inactive flag, AND of
@@ -221,7 +222,11 @@ and the port bank by the epoch that the key carries. No lookup sees a mix of epo
 
 - Thermometer bit i is (port >= boundary i) for the key's set. The index is the count of ones, 0
   to 60. Software keeps each set sorted so that the index is the interval number.
-- The fragment bit is registered beside the thermometer and feeds the fragment counter. B1 ORs it
+- The thermometer itself is not registered. The comparator stage counts its ones in four groups of
+  15 bits and registers the four 4-bit counts, and the index stage only adds them. With the whole
+  count in the index stage the index D pins kept 49.7 ps of setup slack at placement, and with the
+  split they keep 393 ps, which the B1 override needs (section B1 changes).
+- The fragment bit is registered beside the group counts and feeds the fragment counter. B1 ORs it
   into the six index bits.
 - Boundary writes to the set of the front end's current epoch are refused. The front end's epoch
   is the epoch of the last lookup or slot marker it has seen.
@@ -369,7 +374,7 @@ partition's internal latency as given by the partition's timing view. Inside a s
 pins lead the slice registers by about 60 ps (target for the tree). This helps the read-and-AND
 path and covers the macros' 50 ps input hold without long buffer chains.
 
-``ring_clk`` enters at the centre of the north edge and clocks the ring stop only.
+``ring_clk`` enters near the centre of the north edge and clocks the ring stop only.
 
 =========  ========  ============  ==========================
 Mode       ``clk``   ``ring_clk``  ``scan_en``, ``scan_mode``
@@ -379,7 +384,9 @@ Mode       ``clk``   ``ring_clk``  ``scan_en``, ``scan_mode``
 =========  ========  ============  ==========================
 
 The targets are SS at 0.63 V and 100 C with 5% OCV for setup, FF as well for hold, and an
-uncertainty of 25 ps (setup) and 8 ps (hold) on ``clk`` and 120 ps on ``ring_clk``. Clock gates are
+uncertainty of 25 ps (setup) and 8 ps (hold) on ``clk`` and 120 ps on ``ring_clk``. The SRAM views
+are typical only, so the slice times the macros with a 10% derate instead of 5%, and every slack
+through a macro is an estimate. Clock gates are
 ``acl_clock_gate`` with the test enable on ``scan_en``. They gate the boundary sets, the priorities,
 the staging registers and the copy engine.
 
@@ -391,30 +398,35 @@ Scan flops (``SDFH*``) are swapped in and stitched by the project's own script, 
 and the chains of one level are balanced to within 5% of each other. A chain stays inside one clock
 domain and needs no lockup latch.
 
-==============================  ==============  ======  ============
-``scan_in``, ``scan_out`` bits  Level           Chains  Clock
-==============================  ==============  ======  ============
-3:0                             ``u_frontend``  4       ``clk``
-7:4                             ``u_slice0``    4       ``clk``
-11:8                            ``u_slice1``    4       ``clk``
-15:12                           ``u_slice2``    4       ``clk``
-19:16                           ``u_slice3``    4       ``clk``
-23:20                           top             4       ``clk``
-24                              top             1       ``ring_clk``
-==============================  ==============  ======  ============
+==============================  ==============  ======  ============  ===================
+``scan_in``, ``scan_out`` bits  Level           Chains  Clock         Flops a chain
+==============================  ==============  ======  ============  ===================
+3:0                             ``u_frontend``  4       ``clk``       597, 598, 598, 598
+7:4                             ``u_slice0``    4       ``clk``       358, 359, 359, 359
+11:8                            ``u_slice1``    4       ``clk``       as ``u_slice0``
+15:12                           ``u_slice2``    4       ``clk``       as ``u_slice0``
+19:16                           ``u_slice3``    4       ``clk``       as ``u_slice0``
+23:20                           top             4       ``clk``       417, 418, 418, 418
+24                              top             1       ``ring_clk``  482
+==============================  ==============  ======  ============  ===================
+
+The chain lengths are from placement and include the spare flops. The top's five chains hold
+every one of its 2,153 flops, 1,152 of them in the pass-through. Its ring chain is 15% longer
+than its ``clk`` chains, outside the 5% balance, and is still open.
 
 In RTL the partitions' ``scan_out`` pins are tied 0 and passed up, and the top's own five are tied
-0. The flow replaces them when it stitches the chains.
+0. The flow cuts each level's flops into chains by position after global placement and stitches
+them, with both ends of every chain on the level's north edge.
 
 Floorplan
 ---------
 
 .. code-block:: text
 
-                        north: ring_*, scan_*, ring_clk
+                  north: ring_*, ring_clk (centre), scan_* (over C1)
     +----+------+---+------+---+-----------+---+------+---+------+----+
     |    |      |   |      |   | ring stop |   |      |   |      |    |
-    |    |  S0  |P1 |  S1  |   | master    |   |  S2  |P2 |  S3  |    |
+    |    |  S0  |P1 |  S1  |C1 |           |C2 |  S2  |P2 |  S3  |    |
    W|    |      |   |      |   +-----------+   |      |   |      |    |E
     |    |      |   |      |   | front end |   |      |   |      |    |
     +----+------+---+------+---+-----------+---+------+---+------+----+
@@ -425,121 +437,207 @@ Floorplan
 Sizes
 ~~~~~
 
-Every outline is derived as core area = (cell area + macro area) / starting utilization and is
-rounded to the row and site grid. The cell figures below are early estimates, at an
-assumed 0.12 um2 a cell (the range is 0.11 to 0.13). They are replaced by the first synthesis
-figures, and the outlines are then derived again with the same rules.
+Every outline is derived once, from the level's first synthesis (ASAP7 LVT, slow corner), as core
+area = (cell area + macro area) / starting utilization, rounded to the row and site grid. The
+outline is kept when the netlist changes later.
 
-.. table:: Estimates, to be replaced by the first-synthesis figures
+.. table:: First synthesis and the outlines derived from it
 
-   ===============  =========  ==========  ===========  ===========  ===========  ====================
-   Level            Cells      Cell area   Macro area   Start util.  Core needed  Outline
-   ===============  =========  ==========  ===========  ===========  ===========  ====================
-   slice            23,000     2,760 um2   7,383.6 um2  52%          19,507 um2   80 x 246 um (51.5%)
-   front end        19,000     2,280 um2   none         58%          3,931 um2    36 x 110 um (57.6%)
-   top (own cells)  12,000     1,440 um2   none         not set      none         die 420 x 280 um
-   ===============  =========  ==========  ===========  ===========  ===========  ====================
+   ===============  ======  ===========  ===========  =======  ===========  =================  ====================
+   Level            Cells   Cell area    Macro area   Start    Core needed  Core               Die
+   ===============  ======  ===========  ===========  =======  ===========  =================  ====================
+   slice            12,540  1,494.8 um2  7,383.6 um2  52%      17,074 um2   69.39 x 246.24 um  71.118 x 248.40 um
+   front end        9,165   1,423.4 um2  none         58%      2,454 um2    28.62 x 86.40 um   30.348 x 88.56 um
+   top (own cells)  5,725   878.2 um2    none         not set  none         none               422.928 x 282.150 um
+   ===============  ======  ===========  ===========  =======  ===========  =================  ====================
+
+Both partitions were synthesized again after RTL changes, and the present netlists fill the same
+outlines as follows.
+
+.. table:: Present netlists
+
+   =========  ====================  ===========  ================  ================================
+   Level      Cells at synthesis    Cell area    At the floorplan  At placement
+   =========  ====================  ===========  ================  ================================
+   slice      11,892 and 11 macros  1,444.3 um2  51.7%             53.5%, 12,826 cells
+   front end  9,757                 1,489.6 um2  60.2%             71.5%, 10,370 cells
+   top        5,725 own cells       878.2 um2    not set           1,418.9 um2 of own cells
+   =========  ====================  ===========  ================  ================================
+
+Placed cell counts leave out the well taps.
+
+- The slice's RTL changes after its first synthesis took 648 cells out, so it starts just under
+  its 52%.
+- The front end grew when the thermometer count moved into the comparator stage (section Front
+  end and epochs), so it starts at 60.2% in an outline derived for 58%. Flops are 45% of its cell
+  area and the swap to scan flops adds 11%, which with the spare groups and repair buffers takes
+  it to 71.5% at placement.
+- The top's own cells include 2,153 flops, 1,152 of them in the pass-through.
+- The partitions are LVT only. The top also allows SLVT, which is 337 of its own cells at
+  synthesis (0.5% of all cells, against the limit of 28%).
+
+The plan estimated 23,000 cells a slice, 19,000 for the front end and 12,000 for the top's own
+cells, about 123,000 in all. The design has 4 x 11,892 + 9,757 + 5,725 = 63,050 synthesized
+cells. ``RULES`` is 64, the largest accepted value and the one nearest the planned slice size, and
+neither function was padded or cut to reach a size. The planned sizes are therefore corrected to
+about 12,000 cells a slice, 10,000 for the front end and 6,000 for the top's own cells.
 
 Slice
 ~~~~~
 
-The slice height is set by its east column and the width follows from the area.
+The slice height is set by its east column and a south band, and the width follows from the
+area.
 
-- Macros keep a 2 um halo, stand 2 um apart in a column and 2 um from the slice edge.
-- B0 to B4 stack in the west column, mirrored (MY) so their pins face east. B5 to B9 and B10 stack
-  in the east column in R0, whose pins face west. The macros' pins are on their west edge on M4.
-- The east column needs 2 + 5 x 42.0 + 21.6 + 5 x 2 + 2 = 245.6 um, rounded to 246 um.
-- The width is 19,507 / 246 = 79.3 um, rounded to 80 um. The spine between the halos is then
-  80 - 2 x (2 + 16.72 + 2) = 38.6 um wide and holds all the logic. The AND tree for each rule bit
-  collects along the spine.
-- The west column ends at 220 um. The 26 um above it holds row sites.
-- ``lu_*``, ``win_*``, ``clk`` and ``rst_sync`` pins are on the south edge and ``cfg_*`` and
-  ``scan_*`` on the north edge, all on M5 within the spine. The south edge takes 98 pins, which at
-  three tracks (0.144 um) use 14.1 um of the 38.6 um spine.
+- B0 to B4 stack in the west column, mirrored (MY) so their pins face east. B5 to B9 and then B10
+  stack in the east column in R0, whose pins face west. The macros' pins are on their west edge on
+  M4. The macros of a column abut, and each keeps a 1.5 um halo clear of standard cells.
+- Both columns hang from the north edge of the core, which leaves the south band free for the
+  ``lu_*`` input registers. Macro origins lie on a 2.16 um grid, which puts them on a row
+  boundary and their M4 pins on track.
+- The core height is 5 x 42.0 + 21.6 + 12.96 = 244.56 um, with a south band of six grid steps,
+  rounded up to the grid as 246.24 um.
+- The width is 17,074 / 246.24 = 69.34 um, rounded up to the 0.054 um site as 69.39 um. The die
+  adds 0.864 um at the west and east and 1.08 um at the south and north.
+- The west column spans y = 37.2 to 247.2 um and the east column y = 15.6 to 247.2 um. The spine
+  between the halos is 69.39 - 2 x (16.72 + 1.5) = 32.95 um wide and holds all the logic above the
+  south band. The AND tree for each rule bit collects along the spine.
+- Pins are on M5 at the 0.048 um track pitch, off the tracks of the M5 supply straps. The south
+  edge takes ``lu_*``, ``win_*``, ``clk`` and ``rst_sync`` (98 pins) over 62 um of its 71 um, with
+  ``lu_chunk[39:0]`` in the west part, ``lu_valid``, ``lu_slot``, ``lu_epoch``, ``clk`` and
+  ``rst_sync`` in the middle, and the rest of ``lu_*`` with ``win_*`` in the east part.
+- The north edge takes ``cfg_*`` and ``scan_en`` in its middle, the ``scan_in`` and ``scan_out``
+  bits of chains 0 and 1 at the west end and those of chains 2 and 3 at the east end.
 
-Because the eleven banks are spread over 240 um of column, the read-and-AND path from edge 5 to
-edge 6 is the slice's critical path. Its SRAM clock lead is described in section Clocks and modes.
+Because the eleven banks are spread over 232 um of column, the read-and-AND path from edge 5 to
+edge 6 is the slice's critical path. It keeps about 270 ps at placement (estimate, typical-only
+SRAM model). Its SRAM clock lead is described in section Clocks and modes.
 
 Front end
 ~~~~~~~~~
 
-The front end is 36 x 110 um (estimate) in the centre column, directly above the south strip. Its
-key inputs and ``lu_*`` outputs are both on the south edge, 175 pins on M5, which at three tracks
-use 25.2 um of the 36 um edge. ``cfg_*`` and ``scan_*`` are on the north edge.
+The front end is 30.348 x 88.56 um in the centre column, directly above the south strip. Its core
+has an aspect of 3 (height over width). The width is sqrt(2,454 / 3) = 28.60 um, rounded up to the
+site as 28.62 um, and the height 2,454 / 28.62 = 85.7 um, rounded up to the 2.16 um grid as
+86.40 um.
+
+- Its ``key_*`` inputs and ``lu_*`` outputs are both on the south edge, ``key_*`` in the west part,
+  ``clk`` and ``rst_sync`` in the middle and ``lu_*`` in the east part. These are 175 pins on M5
+  over 28.5 um of the 30.3 um edge.
+- ``cfg_*`` and ``scan_en`` are in the middle of the north edge, with the scan bits at both ends.
+- The index register is placed within 6 um of the south edge and 10 um of the ``lu_index`` pins,
+  and the index spare group beside it (section Spare groups).
 
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-The die keeps 3:2 with the long side east-west. Plain channels between partitions are 12 um.
+The die keeps 3:2 with the long side east-west. Plain channels between partitions are at most
+12 um. Partitions are placed on a 0.432 um step, a common multiple of the site width and the M5
+pitch, so that their pins stay on the top's tracks.
 
-- Width is 8 + 4 x 80 + 4 x 12 + 36 + 8 = 420 um, with the 8 um margins at the west and east edges.
-- Height is 420 / 1.5 = 280 um. That leaves 8 um at the north edge and a 26 um south strip below
-  the partitions.
-- The slices stand in the order S0, P1, S1, channel, centre column, channel, S2, P2, S3 from west to
-  east. The centre column holds the front end and, 12 um above it, the ring stop, the configuration
-  master and the epoch logic (36 x 124 um of top area).
-- The macros are 29,534 um2 of the 117,600 um2 die (25%). All cells and macros together are an
-  estimated 44,300 um2 (38%).
+- The height is 20.25 + 248.4 + 13.5 = 282.15 um, the south strip, a slice and the north margin.
+  It is a whole number of 0.27 um rows.
+- The partitions and four 12 um channels take 4 x 71.118 + 30.348 + 4 x 12 = 362.82 um. 3:2 asks
+  for 1.5 x 282.15 = 423.2 um, which leaves a strip of 30.2 um at the west and at the east edge.
+  The strips hold the pass-through port buffers. Because the partitions came out smaller than
+  planned, the die reaches 3:2 only with these strips.
+- On the 0.432 um step the west strip is 30.24 um, the channels are 11.826 um (P1), 11.826 um (C1),
+  11.988 um (C2) and 11.826 um (P2), the east strip is 30.40 um and the die is
+  422.928 x 282.150 um (aspect 1.50).
+- The partitions stand in the order S0, P1, S1, C1, centre column, C2, S2, P2, S3 from west to
+  east, all on the south strip (y = 20.25 um). The centre column holds the front end and, from
+  12 um above it to the slices' north edge, the ring stop's placement region (y = 120.8 to
+  268.65 um, 54.2 um wide across C1 and C2).
+- The macros are 29,534 um2 of the 119,329 um2 die (24.8%) and the partitions 73,351 um2
+  (61.5%). The cells and macros of the present netlists are 37,679 um2 (31.6%).
 
 The south strip carries the key register, the ``lu_*`` fan-out to four slices, the ``win_*``
-return, the tag line, the merge and the result register. Its 26 um give about 540 M4 and 400 M6
+return, the tag line, the merge and the result register. Its 20.25 um give about 420 M4 and 316 M6
 tracks east-west. The busiest point is beside the front end, where the 81-bit ``lu_*`` bus leaves
-in each direction with two 15-bit ``win_*`` buses, about 110 wires a side (estimate). The farthest
-slice input is about 160 um from the front end's pins, which is one cycle with repeaters in the
-strip.
+in each direction with two 15-bit ``win_*`` buses, about 111 wires a side (estimate). The farthest
+slice input is about 180 um from the front end's pins, which is one cycle with repeaters in the
+strip. At placement the fan-out keeps 455 ps of setup slack.
+
+The north margin (13.5 um) carries the configuration bus to the partitions' north pins.
 
 Pass-through
 ~~~~~~~~~~~~
 
 A neighbour's 576-bit bus crosses from ``pt_in`` on the west edge to ``pt_out`` on the east edge in
-exactly two cycles. Its stage 1 sits in channel P1 (x = 88 to 100 um) and stage 2 in P2 (x = 320 to
-332 um). The run splits into 94, 232 and 94 um. The two outer runs each have 888.8 - 445 - 25 =
-419 ps less the flop's own setup or clock-to-output time, and the middle run has a full cycle.
+exactly two cycles. Its stage 1 sits in channel P1 (x = 101.4 to 113.2 um) and stage 2 in P2
+(x = 309.6 to 321.4 um). The run splits into about 107, 208 and 107 um. The two outer runs each
+have 888.8 - 445 - 25 = 418.8 ps less the flop's own setup or clock-to-output time, and the
+middle run has a full cycle.
 
-- The bus runs east-west on M6 over the partitions. 576 wires at four tracks (0.256 um) take a band
-  147 um tall, about half of the die height.
-- Each stage is 576 scan flops (``SDFHx1``, 0.36 um2), which fill 210 um2 or 7% of a
-  12 x 246 um channel.
+- ``pt_in[i]`` and ``pt_out[i]`` are on the same row, so every bit runs straight east on M6 over
+  the partitions. The 576 rows take y = 22.3 to 243.3 um on free M6 tracks between the top's M6
+  straps, one wire every 0.38 um.
+- The rows stop 25 um below the slices' north edge, where the configuration bus runs east-west on
+  M6. With the rows over the full slice height, global routing overflowed 13,645 times, nearly all
+  on M6 along the slices' north edges. With the rows stopped short it has no overflow.
+- Each stage is 576 scan flops (``SDFHx1``, 0.3645 um2), which fill 210 um2 or 7.2% of an
+  11.826 x 248.4 um channel.
+- Placement regions hold ``u_pt_stage1.*`` in P1 and ``u_pt_stage2.*`` in P2, and a third region
+  holds the ring stop in the centre column. The regions act in global placement only and are
+  released before legalization, because the legalizer treats a region as a fence and would push
+  the repair buffers on nets across the slices out to the die edge. After detailed placement a
+  check requires every instance of a region to lie within 3 um of its box.
 - Repeaters can stand only in the top's area. The longest stretch without one is a slice width
-  (80 um).
+  (71.1 um).
 - The flops are not reset and sit on the top's ``clk`` chains.
 
 Pins
 ~~~~
 
-=====  ==============================================  ====  =====  ==================
-Edge   Ports                                           Pins  Layer  Length used
-=====  ==============================================  ====  =====  ==================
-south  ``key_*``, ``result_*``, ``clk``, ``rst_n``     149   M7     38 um at 0.256 um
-north  ``ring_*``, ``scan_*``                          88    M7     23 um at 0.256 um
-west   ``pt_in``                                       576   M6     147 um at 0.256 um
-east   ``pt_out``                                      576   M6     147 um at 0.256 um
-=====  ==============================================  ====  =====  ==================
+=====  ==============================================  ====  =====  ====================================
+Edge   Ports                                           Pins  Layer  Place
+=====  ==============================================  ====  =====  ====================================
+south  ``key_*``, ``result_*``, ``clk``, ``rst_n``     149   M5     key inputs over 43 um west of ``clk``,
+                                                                    ``key_ready`` and ``result_*`` over
+                                                                    18 um east of it
+north  ``ring_*``, ``scan_*``                          88    M5     ``ring_*`` over the centre column,
+                                                                    ``scan_*`` over C1
+west   ``pt_in``                                       576   M6     y = 22.3 to 243.3 um
+east   ``pt_out``                                      576   M6     y = 22.3 to 243.3 um
+=====  ==============================================  ====  =====  ====================================
 
-Partitions route M1 to M5 and the top routes up to M7. M8 and M9 carry power only.
+- ``clk`` is at the centre of the south edge (x = 211.45 um). The ``key_valid`` and ``key_data``
+  pins start 30 um west of the front end's key pins and end beside ``clk``.
+- ``ring_clk`` is at the west end of the ``ring_*`` pins (x = 198.16 um), 13 um west of the centre.
+- Partitions route signals up to M5 and the top up to M7. M8 and M9 carry power only.
 
 Power grid and bumps
 --------------------
 
-Partitions have M1 and M2 followpins and M4 and M5 straps (0.12 um wide, 5.4 um pair pitch), with
-their supply pins on M5. Each macro's M4 supply pins are strapped on M5. The top has M8 (east-west)
-and M9 (north-south) straps, each at least 1.6 um wide with 10 um pitch per rail, VDD and VSS
-alternating 5 um apart. Via stacks through M6 and M7 join the M8 straps to the partitions' M5
-straps and to the top's own areas.
+Partitions have M1 and M2 followpins and M5 straps of 0.12 um, VDD and VSS 0.192 um apart in pairs
+at 5.4 um pitch, which are also their supply pins. The standard-cell area has no M4 straps,
+because an M4 strap runs parallel to the M2 rails and blocked the M2 to M5 via stacks of the rails
+beside it. A macro grid drops vias from the M5 straps, which run on over the SRAMs, onto each
+macro's M4 supply bars. Signal pins keep off the M5 strap tracks.
+
+The top has the following grid.
+
+- M1 and M2 followpins and M5 straps of 0.12 um on the top's own rows.
+- M6 (east-west) and M7 (north-south) straps of 0.544 um. M5 to M7 are at 10.8 um pitch per rail,
+  with VDD and VSS 5.4 um apart.
+- M8 (east-west) and M9 (north-south) straps of 1.6 um at 5 um pitch per rail, with VDD and VSS
+  2.5 um apart.
+- A macro grid over every partition joins the partition's M5 straps to the top's M6 straps.
+- The M6 to M7 and M8 to M9 via arrays are spread to a cut pitch of 0.078 um and 0.114 um, since
+  the default arrays break the cut spacing rules.
 
 Bump map
 ~~~~~~~~
 
-The top is fed from an area array of 16 um pads at 50 um pitch per rail.
+The top is fed from an area array of 16 um pads at 50 um pitch per rail, centred on the die.
 
-- Bump columns are at x = 22.5 + 25k um (k = 0 to 15), VDD on even k and VSS on odd k.
-- Bump rows are at y = 40 + 50j um (j = 0 to 4).
+- VDD bumps are at x = 23.964 + 50k um (k = 0 to 7) and y = 28.575 + 50j um (j = 0 to 4).
+- VSS bumps are offset from them by (25, 25) um.
 - That gives 40 VDD and 40 VSS bumps, each rail on a 50 um grid.
-- The M9 straps are placed so that two straps of the pad's rail lie under every pad (VDD straps at
-  x = 17.5 + 10m um, VSS at 22.5 + 10m um).
-- A pad connects only to the straps of its own rail.
-- The analysis takes as sources points on those two straps inside the pad outline, one every 4 um
-  along each strap, which makes eight points a pad.
+- Every pad lies over three M9 straps of its own rail, and a pad connects only to the straps of
+  its own rail.
+- The analysis takes as sources points on those straps inside the pad outline, one every 4 um
+  along each strap, which makes 12 points a pad and 480 a rail. A check requires every point to lie
+  on an M9 strap of its rail.
 
 Drop budget
 ~~~~~~~~~~~
@@ -550,12 +648,14 @@ limit is shared out as 2.5% for the top and 0.5% for each partition (at 0.63 V, 
 its share. The top's share is the larger one because a slice draws its SRAM power in a small area.
 
 - Macro power is 3 mW per ``fakeram_256x64`` and 2 mW per ``fakeram7_128x64``. A slice draws
-  10 x 3 + 2 = 32 mW of macro power, 1.63 W/mm2 over its 0.0197 mm2, and the four slices 128 mW.
+  10 x 3 + 2 = 32 mW of macro power, 1.81 W/mm2 over its 0.0177 mm2, and the four slices 128 mW.
 - With macro power alone each VDD bump carries 128 mW / 0.63 V / 40 = 5.1 mA (estimate). Logic
   power comes from the workload run's activity.
 - The fake SRAM Liberty charges about 3 mW a macro of its own (2.69 pJ a cycle). The flow's run-time
   copy of each SRAM view drops that internal power. Each macro then counts once, at the
   figures above.
+- The kit's timing setup gives M8 and M9 no resistance, so the drop analysis takes their values
+  from the extraction rules.
 
 Spares and the B1 revision
 --------------------------
@@ -563,29 +663,38 @@ Spares and the B1 revision
 Spare groups
 ~~~~~~~~~~~~
 
-Every level carries spare groups on a grid such that every row site has a group within 25 um
-(Manhattan distance) and the groups hold at least 2% of the level's cell area. A group holds:
+Every level carries spare groups such that every row site has a group within 25 um (Manhattan
+distance) and the groups hold at least 2% of the level's cell area. The flow aims at 2.6%. A group
+is one run of cells in a row, 5.4 um long, and holds:
 
-- two scan flops (``SDFHx1``), D tied low, on a clock leaf and in a chain,
-- two each of NAND2, NOR2, OR2, AOI21 and AO22 (AO22 with an inverter serves as the
-  multiplexer, which ASAP7 lacks),
-- four inverters and one TIEHI and one TIELO.
+- two scan flops (``SDFHx1``), D tied low, on ``clk`` and in a chain,
+- one each of NAND2, NOR2, OR2, AOI21 and AO22 (AO22 with an inverter serves as the multiplexer,
+  which ASAP7 lacks),
+- three inverters, one TIEHI and one TIELO, which ties every spare input low.
 
-From the kit's cell sizes a group is 2.01 um2. The counts follow from the grid and the 2% floor
-(estimates, derived again at the floorplan).
+From the kit's cell sizes a group is 1.458 um2. The groups are placed after global placement on a
+grid whose pitch starts where a square grid meets the reach and shrinks until the area target is
+met. Row sites that the grid leaves out, such as the rows beside the macros, get a group of their
+own. Every spare cell except the flops is kept from repair, and the flops join the chains when
+these are stitched.
 
-.. table:: Spare groups (estimates)
+.. table:: Spare groups at placement
 
-   =========  ===============================================================  ========  ===========
-   Level      Grid                                                             Groups    Cell area
-   =========  ===============================================================  ========  ===========
-   slice      two columns in the spine, 17.6 um row pitch, one above the west  29        2.1%
-              column
-   front end  two columns, 9.2 um row pitch, plus the index group              25        2.2%
-   top        along the strips, margins and channels                           about 80  about 11%
-   =========  ===============================================================  ========  ===========
+   =========  ==================================  =========  ===========================
+   Level      Groups                              Cell area  Farthest row site
+   =========  ==================================  =========  ===========================
+   slice      30 on a 26.3 um grid                2.58%      18.3 um straight, 25.7 um
+                                                             Manhattan
+   front end  40 on a 9.2 um grid and the index   3.5%       7.1 um straight, 10.0 um
+              group                                          Manhattan
+   top        none yet                                       open
+   =========  ==================================  =========  ===========================
 
-The front end's index group sits beside the index register and carries eight OR2 instead of two.
+The flow measures the reach as a straight line to the group's centre, with 2 um of margin. The
+slice's farthest site is therefore 0.7 um beyond the 25 um Manhattan limit, which is open.
+
+The front end's index group sits beside the index register and carries eight OR2 in addition to
+the group's own cells (2.16 um2).
 
 B1 changes
 ~~~~~~~~~~
@@ -596,7 +705,8 @@ spare gates.
 1. The index of a non-first fragment is forced to 63, which only any-port rules cover. Six OR2 of
    the index group OR the registered fragment bit into the six index D inputs. OR gates taken from
    distant groups would add 70 to 95 ps at SS (estimate), so the index group sits beside the
-   register and A0 keeps at least 100 ps of setup slack at the index D pins.
+   register and A0 keeps at least 100 ps of setup slack at the index D pins. At placement the
+   slack is 393 ps.
 2. A sticky flag marks a commit received while the slice is busy. It is readable and clearable as
    slice STATUS bit 3, which reads 0 in A0. The STATUS register already has a decoded
    write-one-to-clear strobe, and bit 3 of the read multiplexer is live through other registers. B1
