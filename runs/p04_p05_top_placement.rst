@@ -76,3 +76,21 @@ overflow            0          0
 spare area          none       11.2%
 placed cells, taps  21,939     23,243   
 ==================  =========  =========
+
+Front-end outline derived again (P07)
+-------------------------------------
+
+The front end's netlist grew from 1,423.4 to 1,489.6 um2 when the group counts moved into the
+comparator stage, so its outline of the first synthesis now starts at 60.2% instead of 58%. P07
+derived the outline again from the current netlist (29.27 x 88.56 um core, 2.2 um taller) and
+placed the front end and the top with it. The front end closed as before (-1.7 ps, index D pins
+396.8 ps), but the top's global route overflowed on M6 again::
+
+    M6             1335236        299284           22.41%            10 /  0 / 11918
+    Total          8830337        906745           10.27%            12 /  0 / 12044
+
+The cause was not diagnosed in this run. A likely one, not checked, is that the taller front end
+moves the ring-stop region up by 2.2 um into the band where the configuration bus crosses the
+pass-through rows, where P04 overflowed. The outline of the first synthesis was
+restored, and the front end's starting utilization of 60.2% on the current netlist is listed as
+open.

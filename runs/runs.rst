@@ -79,6 +79,16 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 0
      - not run
      - 1,955.8
+   * - P07
+     - acl_top
+     - 46f79a8, front-end outline derived again
+     - placement, global route
+     - -1.2
+     - -1.2
+     - -91.6 (ring_clk, before the tree)
+     - 12,044
+     - not run
+     - 1,959.4
    * - T01
      - acl_slice
      - 86ff5fa

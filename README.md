@@ -24,16 +24,16 @@ specification is in `doc/` (start at `doc/index.rst`).
 | Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3 |
 | Lookup latency | at most 14 cycles | 9 | B01 e319cc3 |
 | Index D-pin slack for the B1 override | at least 100 ps | 393 ps (placement) | P03 f4d0517 |
-| Starting utilization | slice 52%, front end 58% | 52.9% (slice, global placement), 58% (front end, floorplan) | P01, P03 |
+| Starting utilization | slice 52%, front end 58% | slice 52.9% at global placement; front end 58% on its first synthesis, 60.2% on the current netlist (open) | P01, P03, P07 |
 | Channels between partitions | at most 12 um | 11.83 to 11.99 um | P06 |
 | Die aspect, long side east-west | near 3:2 | 422.9 x 282.2 um, 1.50 | P06 |
 | SLVT share | at most 28% of cells | 0% (LVT only) | P01, P03, P06 |
-| Spare groups | 2% of cell area at each level, 25 um reach | slice 2.58%, 18.3 um; front end 3.6%, 7.1 um; top 11.2%, reach not measured | P01, P03, P06 |
+| Spare groups | 2% of cell area at each level, 25 um reach | slice 2.58%, 18.3 um straight or 25.7 um Manhattan (open); front end 3.6%, 7.1 um; top 11.2%, reach not measured | P01, P03, P06 |
 | Global-route overflow | none before detailed routing | slice 0 (T01), top 0 (P06) | T01, P06 |
 | Ring, hold at FF, IR drop, DRC, LVS, scan shift | as the specification states | not run yet | |
 
 Mutants: 23 of 30 caught in the full draw (26 needed) and 16 of 20 in control logic (B01). This
-miss is listed in `signoff/pending`.
+miss and the open items of the table are listed in `signoff/pending`.
 
 ### Planned sizes
 
