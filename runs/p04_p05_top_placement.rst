@@ -94,3 +94,6 @@ moves the ring-stop region up by 2.2 um into the band where the configuration bu
 pass-through rows, where P04 overflowed. The outline of the first synthesis was
 restored, and the front end's starting utilization of 60.2% on the current netlist is listed as
 open.
+
+After P07, the front end and the top were run again from the restored outline at the same thread
+count and gave the figures of P03 and P06 exactly (-1.2 ps and 393.0 ps; -4.39 ps and no overflow).

@@ -613,6 +613,11 @@ module acl_tb;
   bit [31:0] result_file [0:8191];
   bit [111:0] pool_key [$];
   bit [111:0] pool_random [$];
+  localparam int LIST_MAX = 1 << 13;
+  bit [111:0] key_list [LIST_MAX];           // keys sent once each, in order
+  int unsigned key_list_head = 0;
+  int unsigned key_list_tail = 0;
+  bit key_list_mode = 0;
   bit [22:0] tag_counter = 0;
   bit judge_keys = 0;
   longint slot_group = 0;
@@ -622,6 +627,7 @@ module acl_tb;
   longint steady_first_count = 0;
   int measured_latency = -1;
   int results_checked = 0;
+  int results_hit = 0;
   int file_results_checked = 0;
 
   // core reset tracking, in clk samples
@@ -634,6 +640,12 @@ module acl_tb;
 
   function automatic bit [111:0] next_key();
     bit [111:0] key;
+    if (key_list_mode) begin
+      key = key_list[key_list_head % LIST_MAX];
+      key_list_head++;
+      key[22:0] = tag_counter;
+      return key;
+    end
     if (key_file_mode) begin
       key = key_file[key_file_index % key_file_count];
       if (key_file_index >= key_file_count)
@@ -705,6 +717,8 @@ module acl_tb;
       want = (key_mode == 1) || (key_mode == 2 && random_below(100) < key_rate);
       if (key_file_mode && key_file_index >= key_file_count * key_file_passes)
         want = 0;
+      if (key_list_mode && key_list_head == key_list_tail)
+        want = 0;
       if (want) begin
         bit [111:0] key;
         key_record_t record;
@@ -714,10 +728,10 @@ module acl_tb;
           key = next_key();
           record = expect_key(key);
           tries++;
-        end while (record.phases == 0 && tries < 16 && !key_file_mode);
+        end while (record.phases == 0 && tries < 16 && !key_file_mode && !key_list_mode);
         if (record.phases == 0) begin
           determinate_misses++;
-          if (determinate_misses == 1 || key_file_mode)
+          if (determinate_misses == 1 || key_file_mode || key_list_mode)
             fail($sformatf("bench: no key with a determinate result (key %h)", key));
         end
         key_data <= key;
@@ -887,6 +901,7 @@ module acl_tb;
           if (measured_latency < 0)
             measured_latency = int'(cycle - 1 - record.accepted);
           results_checked++;
+          results_hit += result_data[8];
           if (record.file_check) begin
             file_results_checked++;
             if (record.from_file != result_data)
@@ -1667,6 +1682,13 @@ module acl_tb;
     pool_random.push_back(random_bits | 112'h7F_FFFF);
   endfunction
 
+  function automatic void list_add(bit [111:0] key);
+    if (key_list_tail - key_list_head >= LIST_MAX)
+      fail("bench: key list overflow");
+    key_list[key_list_tail % LIST_MAX] = key;
+    key_list_tail++;
+  endfunction
+
   task automatic clk_wait(int cycles);
     repeat (cycles)
       @(posedge clk);
@@ -1897,7 +1919,21 @@ module acl_tb;
     rule_t r63;
     rule_t r5;
     rule_t r6;
+    rule_t held_old [4];
+    rule_t held_new [4];
+    int held_rule [4];
     drain_keys();
+    held_rule = '{0, 44, 9, 58};
+    for (int s = 1; s < 4; s++) begin
+      held_old[s] = rule_any(3);
+      held_old[s] = rule_byte(held_old[s], 0, 8'h0B);
+      held_old[s] = rule_byte(held_old[s], 1, 8'h40 + s);
+      held_old[s] = rule_byte(held_old[s], 4, 8'hC0);
+      held_old[s] = rule_byte(held_old[s], 5, 8'hA8);
+      held_new[s] = rule_byte(held_old[s], 0, 8'h0C);
+      held_new[s] = rule_byte(held_new[s], 5, 8'hA9);
+      held_new[s].precedence = 2;
+    end
     r17 = rule_any(5);
     r17 = rule_byte(r17, 4, 10);
     r17.proto = 16'hFF06;
@@ -1925,6 +1961,9 @@ module acl_tb;
     wait_slice(0);
     program_rule(0, 6, r6);
     wait_slice(0);
+    for (int s = 1; s < 4; s++)
+      program_rule(s, held_rule[s], held_old[s]);
+    wait_round(4'hE);
     set_enable(0, (64'h1 << 17) | (64'h1 << 5) | (64'h1 << 6));
     set_enable(1, 64'h1 << 40);
     set_enable(2, 64'h1 << 3);
@@ -1999,6 +2038,33 @@ module acl_tb;
     wait_slice(3);
     check_slice_registers(3);
     clk_wait(300);
+
+    // two-table commit held under traffic in slices 1 to 3
+    // Chunk 0 swaps first, so the key 0C/A8 would meet the new chunk 0 and the old chunk 5 without hold.
+    for (int s = 1; s < 4; s++) begin
+      int rule_index;
+      rule_index = held_rule[s];
+      pool_key.delete();
+      pool_random.delete();
+      for (int a = 0; a < 2; a++)
+        for (int b = 0; b < 2; b++)
+          pool_add(make_key({8'h0B + 8'(a), 8'h40 + 8'(s), 16'h0}, {8'hC0, 8'hA8 + 8'(b), 16'h0}, 0, 0),
+                   {32'h0000_FFFF, 32'h0000_FFFF, 16'hFFFF, 8'hFF, 1'b1, 23'h0});
+      pool_add(make_key({8'h0C, 8'h40 + 8'(s), 16'h0}, {8'hC0, 8'hA8, 16'h0}, 0, 0),
+               {32'h0000_FFFF, 32'h0000_FFFF, 16'hFFFF, 8'hFF, 1'b1, 23'h0});
+      traffic(2, 50);
+      set_enable(s, sb_enable[1][s] | (64'h1 << rule_index));
+      ring_idle();
+      settle();
+      clk_wait(200);
+      program_rule(s, rule_index, held_new[s], 10'h021);
+      check_reg(2 + s, (rule_index >= 32) ? SL_HOLD_HI : SL_HOLD_LO, 32'h1 << (rule_index % 32));
+      check_reg(2 + s, SL_STATUS, 32'h11, 32'h11);
+      wait_slice(s);
+      check_reg(2 + s, (rule_index >= 32) ? SL_HOLD_HI : SL_HOLD_LO, 0);
+      check_slice_registers(s);
+      clk_wait(200);
+    end
   endtask
 
   // REFUSALS WHILE BUSY, DIRECT WRITES, TABLE REPLACE, PORT ENTRY 63
@@ -2121,6 +2187,171 @@ module acl_tb;
     check_reg(1, FE_FRAGMENTS, sb_fragments);
     traffic(2, 60);
     clk_wait(200);
+    priority_selection();
+  endtask
+
+  // PRIORITY SELECTION IN EVERY SLICE
+  // Chunk 0 picks a set of rules (a quad, a group or a wide set) and chunk 1 a pattern inside it. The
+  // protocol picks one slice alone (1 to 4) or all four (0x40), so each slice's own winner shows.
+  bit [63:0] load_word [64];
+  int load_count = 0;
+  bit [7:0] priority_codes [8] = '{8'h02, 8'h15, 8'h2B, 8'h4C, 8'hB3, 8'hD4, 8'hEA, 8'hFD};
+  int priority_index [4][64];
+
+  task automatic write_spare(int s, int first);
+    write_reg(2 + s, SL_DIRECT_ENTRY, first);
+    for (int i = 0; i < load_count; i++) begin
+      if (load_word[i][31:0] != sb_direct_lo[s])
+        write_reg(2 + s, SL_DIRECT_DATA_LO, load_word[i][31:0]);
+      write_reg(2 + s, SL_DIRECT_DATA_HI, load_word[i][63:32]);
+    end
+    read_expect(2 + s, SL_DIRECT_ENTRY);
+    read_expect(2 + s, SL_DIRECT_DATA_LO);
+  endtask
+
+  task automatic replace_tables(int table_index);
+    for (int s = 0; s < 4; s++) begin
+      write_spare(s, 0);
+      write_reg(2 + s, SL_TABLE_REPLACE, table_index);
+    end
+    wait_round(4'hF);
+  endtask
+
+  // Priority commits with mask 0, rule by rule in all four slices
+  // No key is in flight, so the scoreboard ends each commit at once. Six packets pass before the
+  // next command to the same slice, which is well after the slot that applies the priority.
+  task automatic program_priorities(bit invert);
+    int p;
+    drain_keys();
+    for (int r = 0; r < 64; r++)
+      for (int s = 0; s < 4; s++) begin
+        int code;
+        code = invert ? 7 - priority_index[s][r] : priority_index[s][r];
+        write_reg(2 + s, SL_STAGE_PRIORITY, priority_codes[code]);
+        commit(s, r, 10'h000);
+        serve(REQUEST_FINISH_SLICE, s, 0, 0, 0, p);
+      end
+    ring_idle();
+    for (int s = 0; s < 4; s++)
+      check_slice_registers(s);
+  endtask
+
+  task automatic send_selection_keys();
+    bit [7:0] modes [5] = '{8'h01, 8'h02, 8'h03, 8'h04, 8'h40};
+    int count;
+    int hits;
+    key_list_head = 0;
+    key_list_tail = 0;
+    for (int m = 0; m < 5; m++) begin
+      for (int q = 0; q < 16; q++)
+        for (int n = 1; n < 16; n++)
+          list_add(make_key({8'(q), 8'(n), 16'h0}, 32'h0, 16'd4000, modes[m]));
+      for (int g = 0; g < 8; g++)
+        for (int f = 16; f < 32; f++)
+          list_add(make_key({8'(16 + g), 8'(f), 16'h0}, 32'h0, (f % 2) ? 16'd500 : 16'd4000, modes[m]));
+      for (int a = 24; a < 36; a++)
+        for (int b = 32; b < 41; b++)
+          list_add(make_key({8'(a), 8'(b), 16'h0}, 32'h0, ((a + b) % 2) ? 16'd500 : 16'd4000, modes[m]));
+    end
+    count = results_checked;
+    hits = results_hit;
+    key_list_mode = 1;
+    traffic(1);
+    while (key_list_head != key_list_tail)
+      @(posedge clk);
+    drain_keys();
+    key_list_mode = 0;
+    // A few dense keys miss, when their random words share no rule with the port pattern.
+    if (results_checked - count != int'(key_list_tail) || results_hit - hits < int'(key_list_tail) - 40)
+      fail($sformatf("bench: %0d selection keys gave %0d results and %0d hits", key_list_tail,
+                     results_checked - count, results_hit - hits));
+  endtask
+
+  task automatic priority_selection();
+    bit [7:0] pattern_bytes [16] = '{8'h11, 8'h21, 8'h81, 8'h18, 8'h3C, 8'hC3, 8'h5A, 8'hA5,
+                                     8'h0F, 8'hF0, 8'h96, 8'h69, 8'hFF, 8'h7E, 8'h24, 8'h42};
+    bit [63:0] port_word;
+
+    // rules off while the tables are loaded under traffic
+    // Keys are drained first, because the four enable writes land at different times.
+    drain_keys();
+    for (int s = 0; s < 4; s++)
+      set_enable(s, 0);
+    ring_idle();
+    settle();
+    traffic(2, 60);
+
+    // chunk 0: quads at entries 0 to 15, groups at 16 to 23, wide sets at 24 to 35
+    load_count = 0;
+    for (int q = 0; q < 16; q++)
+      load_word[load_count++] = 64'hF << (4 * q);
+    for (int g = 0; g < 8; g++)
+      load_word[load_count++] = 64'hFF << (8 * g);
+    load_word[load_count++] = '1;
+    for (int i = 0; i < 7; i++)
+      load_word[load_count++] = {random32(), random32()};
+    load_word[load_count++] = 64'h00FF_00FF_00FF_00FF;
+    load_word[load_count++] = 64'hFF00_FF00_FF00_FF00;
+    load_word[load_count++] = 64'h0000_FFFF_0000_FFFF;
+    load_word[load_count++] = 64'hFFFF_0000_FFFF_0000;
+    replace_tables(0);
+
+    // chunk 1: every nibble at 0 to 15, byte patterns at 16 to 31, dense words at 32 to 40
+    load_count = 0;
+    for (int n = 0; n < 16; n++)
+      load_word[load_count++] = 64'(n) * 64'h1111_1111_1111_1111;
+    for (int f = 0; f < 16; f++)
+      load_word[load_count++] = {8{pattern_bytes[f]}};
+    for (int i = 0; i < 8; i++)
+      load_word[load_count++] = {random32(), random32()} | {random32(), random32()};
+    load_word[load_count++] = '1;
+    replace_tables(1);
+
+    // chunks 2 to 7 match every rule at entry 0
+    load_count = 1;
+    load_word[0] = '1;
+    for (int t = 2; t < 8; t++)
+      replace_tables(t);
+
+    // protocol entry 1 + s in slice s alone, 0x40 in all slices
+    for (int s = 0; s < 4; s++) begin
+      load_count = 4;
+      for (int i = 0; i < 4; i++)
+        load_word[i] = (i == s) ? '1 : '0;
+      write_spare(s, 1);
+      load_count = 1;
+      load_word[0] = '1;
+      write_spare(s, 8'h40);
+      write_reg(2 + s, SL_TABLE_REPLACE, 8);
+    end
+    wait_round(4'hF);
+
+    // port bank of epoch 1: index 59 below port 1000 takes a pattern, index 60 every rule
+    write_reg(1, FE_BOUNDARY1 + 59, 1000);
+    port_word = {random32(), random32()} | {random32(), random32()};
+    for (int s = 0; s < 4; s++) begin
+      load_count = 2;
+      load_word[0] = port_word;
+      load_word[1] = '1;
+      write_spare(s, 59);
+      write_reg(2 + s, SL_PORT_REGISTER, 1);
+    end
+    write_reg(0, TOP_EPOCH_SWAP, 1);
+    wait_all();
+    check_reg(0, TOP_STATUS, 32'h4);
+
+    // priorities from eight codes, then every bit inverted, so each pair is compared both ways
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 64; r++)
+        priority_index[s][r] = random_below(8);
+    program_priorities(0);
+    for (int s = 0; s < 4; s++)
+      set_enable(s, '1);
+    ring_idle();
+    settle();
+    send_selection_keys();
+    program_priorities(1);
+    send_selection_keys();
   endtask
 
   // BOUNDARY CHANGE AND EPOCH SWAPS
@@ -2184,6 +2415,17 @@ module acl_tb;
     for (int s = 1; s < 4; s++) begin
       fill_port_table(s);
       write_reg(2 + s, SL_PORT_REGISTER, 1);
+    end
+
+    // each slice in turn unregistered: the swap is refused and the epoch stays
+    for (int s = 0; s < 4; s++) begin
+      write_reg(2 + s, SL_PORT_REGISTER, 0);
+      check_reg(2 + s, SL_STATUS, {25'h0, 1'(1 - target), 6'h00});
+      write_reg(0, TOP_EPOCH_SWAP, target);
+      check_reg(0, TOP_STATUS, {29'h0, 1'(1 - target), 2'b10});
+      write_reg(0, TOP_STATUS, 32'h2);
+      write_reg(2 + s, SL_PORT_REGISTER, 1);
+      check_reg(2 + s, SL_STATUS, {25'h0, 1'(1 - target), 6'h21});
     end
 
     // cancel and register again
