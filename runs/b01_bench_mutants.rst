@@ -19,3 +19,28 @@ exercised mostly in slice 0, hold of a multi-table commit under traffic only in 
 the refusal of an epoch swap with one slice unregistered not at all. One survivor,
 ``swap_pending`` stuck at 0, can only show when a second swap reaches the top inside the 16-cycle
 pending window, which ring packets 18 cycles apart never do.
+
+Bench in every slice (B02)
+--------------------------
+
+The busy run now loads the same tables into all four slices and sends every subset of every quad
+of rules with both priority orders, the commit run checks hold under traffic in slices 1 to 3,
+and the epoch run checks that a swap is refused while any one slice is unregistered. The runs take
+10.5 s of simulation together (8.3 s before). Mutants on the same draw::
+
+    all      caught 27, survived 3, set aside 1
+    control  caught 17, survived 2, hung 1
+
+==========  ========  ========
+Draw        B01       B02
+==========  ========  ========
+all         23 of 30  27 of 30
+control     16 of 20  17 of 20
+==========  ========  ========
+
+The survivors of the full draw are ``swap_pending`` stuck at 0 (a second swap cannot reach the top
+inside the pending window over the ring), ``access_stage`` not cleared by the core handshake reset
+(the acknowledge data that it reloads is always overwritten before the ring side reads it), and an
+inverted clock on slice 2's DIRECT_DATA_LO gate, which loads the same value half a cycle early and
+shows in no zero-delay simulation. In control logic, a slice 0 port bank ignored by the address
+stage and a ring-stop waiting flag held by ring reset survive and have no test yet.

@@ -110,6 +110,17 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 
      - 
 
-B01 has no layout figures: the bench passed its eight runs with ``FIGURE lookup_mlps 1054.7`` and
+   * - B02
+     - acl_top
+     - 79fdf15
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+B01 and B02 have no layout figures: the bench passed its eight runs with ``FIGURE lookup_mlps 1054.7`` and
 ``FIGURE latency_cycles 9``, and mutants caught 23 of 30 in the full draw and 16 of 20 in control
 logic.

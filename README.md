@@ -32,8 +32,9 @@ specification is in `doc/` (start at `doc/index.rst`).
 | Global-route overflow | none before detailed routing | slice 0 (T01), top 0 (P06) | T01, P06 |
 | Ring, hold at FF, IR drop, DRC, LVS, scan shift | as the specification states | not run yet | |
 
-Mutants: 23 of 30 caught in the full draw (26 needed) and 16 of 20 in control logic (B01). This
-miss and the open items of the table are listed in `signoff/pending`.
+Mutants: 27 of 30 caught in the full draw (26 needed) and 17 of 20 in control logic (14 needed),
+after the bench was extended to every slice (B02). The open items of the table are listed in
+`signoff/pending`.
 
 ### Planned sizes
 
