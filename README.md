@@ -42,7 +42,7 @@ The plan estimated 23,000 cells a slice, 19,000 for the front end and 12,000 for
 logic. The first synthesis gave 11,903, 9,757 and 5,725 cells with `RULES` = 64, which is the
 largest accepted value and so the nearest to the planned slice size. The corrected planned sizes
 are about 12,000 cells a slice, 10,000 for the front end and 6,000 for the top's own cells, about
-70,000 synthesized cells in all. Function was neither padded nor cut. The locked limits (46,000,
+63,000 synthesized cells in all. Function was neither padded nor cut. The locked limits (46,000,
 38,000 and 24,000) are upper bounds and hold.
 
 ## Tools
