@@ -59,7 +59,8 @@ make test
 This runs the function checks (`signoff run --only lock,design,bench,mutants`), the slice through
 global placement with its constraint, macro and supply checks, the partition views, the top's
 synthesis, `signoff run --early` on every level, and the floorplan and scan check with its fault
-input. `.ci/run` installs what is missing and calls it.
+input. `.ci/run` installs what is missing and calls it. On a clean checkout of 5842451 it took
+11 minutes on this 15-core machine.
 
 ## Layout
 
