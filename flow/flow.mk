@@ -78,6 +78,28 @@ frontend-place: frontend-floorplan
 
 partitions-place: slice-place frontend-place
 
+# CLOCK TREE, ROUTING AND GDS
+# Each stage is started from the saved database of the stage before, and the level's final
+# database, GDS and netlist are copied beside the flow's results for sign-off.
+define partition_stages
+$(1)-cts:
+	$$($(2)) cts
+	cp $$($(3))/4_cts.odb $$($(4))/4_cts.odb
+
+$(1)-grt:
+	$$($(2)) $$($(3))/5_1_grt.odb
+
+$(1)-route:
+	$$($(2)) route
+
+$(1)-final:
+	$$($(2)) finish
+	cp $$($(3))/6_final.odb $$($(3))/6_final.gds $$($(4))/
+endef
+
+$(eval $(call partition_stages,slice,SLICE,SLICE_RESULTS,SLICE_WORK))
+$(eval $(call partition_stages,frontend,FRONTEND,FRONTEND_RESULTS,FRONTEND_WORK))
+
 # TIMING AT A STAGE
 REPORT_STAGE ?= 3_place
 REPORT_MODE ?= func
@@ -91,12 +113,13 @@ frontend-timing:
 		RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) run
 
 # PARTITION VIEWS
-# One session a corner, from an SDC without driving cells.
-VIEW_STAGE ?= 3_place
+# One session a corner, from an SDC without driving cells, on the final database and its
+# extracted parasitics. The GDS goes beside them for the top's merge.
+VIEW_STAGE ?= 6_final
 VIEW_SCRIPT = flow/common/write_views.tcl
 
 define partition_views
-$(1)-views: $(1)-place
+$(1)-views:
 	@mkdir -p build/views/$(2)
 	$$($(3)) VIEW_STAGE=$$(VIEW_STAGE) VIEW_CORNER=slow \
 		VIEW_LIB=build/views/$(2)/$(2)_SS.lib VIEW_LEF=build/views/$(2)/$(2).lef \
@@ -107,10 +130,11 @@ $(1)-views: $(1)-place
 	$$($(3)) VIEW_STAGE=$$(VIEW_STAGE) VIEW_CORNER=typical \
 		VIEW_LIB=build/views/$(2)/$(2)_TT.lib VIEW_LEF= \
 		RUN_SCRIPT=$$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_typical run
+	cp $$($(4))/6_final.gds build/views/$(2)/$(2).gds
 endef
 
-$(eval $(call partition_views,slice,acl_slice,SLICE))
-$(eval $(call partition_views,frontend,acl_frontend,FRONTEND))
+$(eval $(call partition_views,slice,acl_slice,SLICE,SLICE_RESULTS))
+$(eval $(call partition_views,frontend,acl_frontend,FRONTEND,FRONTEND_RESULTS))
 
 partitions-views: slice-views frontend-views
 

@@ -3,6 +3,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 TOP_WORK = $(CURDIR)/build/acl_top
+TOP_CORES ?= 8
 TOP_PLAN = $(TOP_WORK)/plan
 TOP_RESULTS = $(TOP_WORK)/results/asap7/acl_top/base
 TOP_VIEWS = $(if $(ACL_VIEWS),$(ACL_VIEWS),$(CURDIR)/build/views)
@@ -20,7 +21,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/acl_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	ACL_VIEWS=$(TOP_VIEWS) \
-	NUM_CORES=4 \
+	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-plan top-floorplan top-bumps top-place top-timing
@@ -45,6 +46,20 @@ top-bumps:
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
+
+# CLOCK TREE, ROUTING AND GDS
+top-cts:
+	$(TOP_FLOW) cts
+
+top-grt:
+	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route:
+	$(TOP_FLOW) route
+
+top-final:
+	$(TOP_FLOW) finish
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
 
 TOP_TIMING_ODB ?= $(TOP_RESULTS)/3_place.odb
 

@@ -1,8 +1,7 @@
 # Holds a placed partition or top to the floorplan and scan targets of the specification.
 import re
-import sys
 
-import odb
+from layout_db import arguments, fail, passed, physical_only, read_block, read_settings, run
 
 # TARGETS
 UTILIZATION = {"acl_slice": 52.0, "acl_frontend": 58.0}
@@ -20,27 +19,6 @@ PIN_EDGES = {
     "acl_top": [("pt_in", "W"), ("pt_out", "E"), ("key_", "S"), ("result_", "S"),
                 ("clk", "S"), ("rst_n", "S"), ("ring_", "N"), ("scan_", "N")],
 }
-
-failures = []
-
-
-def fail(text):
-    failures.append(text)
-    print(f"FAIL {text}")
-
-
-def passed(text):
-    print(f"pass {text}")
-
-
-def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match[1]] = match[2]
-    return settings
-
 
 def edge_of(box, die):
     distances = {
@@ -121,7 +99,7 @@ def check_utilization(block, level, dbu):
     cell_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "CORE_ANTENNACELL"):
+        if physical_only(master):
             continue
         if inst.getName().startswith(("spare_", "TAP_", "PHY_")):
             continue
@@ -145,29 +123,40 @@ def check_outline(block, level, dbu):
         passed(f"outline: {die.dx() / dbu:.1f} x {die.dy() / dbu:.1f} um, aspect {ratio:.2f}")
 
 
+def next_scan_flop(net, seen, depth=0):
+    # Repair after placement can split a flop's output net, which leaves the next SI behind a
+    # buffer, so the walk follows buffers too.
+    for iterm in net.getITerms():
+        if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in seen:
+            return iterm.getInst()
+    if depth >= 4:
+        return None
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
+            output = inst.getFirstOutput()
+            if output is not None and output.getNet() is not None:
+                found = next_scan_flop(output.getNet(), seen, depth + 1)
+                if found is not None:
+                    return found
+    return None
+
+
 def chain_lengths(block):
     lengths = []
     for term in block.getBTerms():
         if not re.fullmatch(r"scan_in\[\d+\]", term.getName()):
             continue
         net = term.getNet()
-        count = 0
         seen = set()
         while net is not None:
-            nxt = None
-            for iterm in net.getITerms():
-                if iterm.getMTerm().getName() != "SI":
-                    continue
-                inst = iterm.getInst()
-                if inst.getName() in seen:
-                    continue
-                seen.add(inst.getName())
-                count += 1
-                out = inst.findITerm("QN") or inst.findITerm("Q")
-                nxt = out.getNet() if out else None
+            inst = next_scan_flop(net, seen)
+            if inst is None:
                 break
-            net = nxt
-        lengths.append(count)
+            seen.add(inst.getName())
+            out = inst.findITerm("QN") or inst.findITerm("Q")
+            net = out.getNet() if out else None
+        lengths.append(len(seen))
     return lengths
 
 
@@ -198,17 +187,16 @@ def check_settings(settings, level):
 
 
 def main():
-    odb_path, config_path = sys.argv[1], sys.argv[2]
-    database = odb.dbDatabase.create()
-    odb.read_db(database, odb_path)
-    block = database.getChip().getBlock()
+    odb_path, config_path = arguments(2, "scripts/check_floorplan.py DB CONFIG.mk")[:2]
+    settings = read_settings(config_path)
+    block = read_block(odb_path)
     level = block.getName()
     if level not in TOP_LAYER:
         fail(f"design {level} is not a level of this project")
         return
     dbu = block.getDbUnitsPerMicron()
     print(f"checking {level} in {odb_path}")
-    check_settings(read_settings(config_path), level)
+    check_settings(settings, level)
     check_outline(block, level, dbu)
     check_utilization(block, level, dbu)
     check_pins(block, level, dbu)
@@ -216,9 +204,5 @@ def main():
     check_chains(block, level)
 
 
-try:
-    main()
-except Exception as error:
-    fail(f"check could not run: {error!r}")
-print(f"{len(failures)} failed")
-sys.exit(1 if failures else 0)
+if __name__ == "__main__":
+    run(main)

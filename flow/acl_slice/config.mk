@@ -58,17 +58,21 @@ export SCAN_CHAINS            = 4
 # CLOCK TREE
 # The tree step's own repair runs before the port delays follow the tree, so repair runs in
 # POST_CTS_TCL instead, after the SDC is read again.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export PARTITION_SDC          = $(SDC_FILE)
+export SRAM_LEAD_PS           = 60
+export SRAM_LEAD_TOLERANCE_PS = 10
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4

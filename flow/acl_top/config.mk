@@ -9,6 +9,7 @@ export ACL_VIEWS ?= $(ACL_ROOT)/build/views
 ACL_PARTITIONS = acl_slice acl_frontend
 export ADDITIONAL_LEFS = $(foreach block,$(ACL_PARTITIONS),$(ACL_VIEWS)/$(block)/$(block).lef)
 export ADDITIONAL_LIBS = $(foreach block,$(ACL_PARTITIONS),$(ACL_VIEWS)/$(block)/$(block)_SS.lib)
+export ADDITIONAL_GDS  = $(foreach block,$(ACL_PARTITIONS),$(ACL_VIEWS)/$(block)/$(block).gds)
 ACL_FAST_LIBS = $(foreach block,$(ACL_PARTITIONS),$(ACL_VIEWS)/$(block)/$(block)_FF.lib)
 
 # CORNERS
@@ -60,8 +61,13 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export ACL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(ACL_ROOT)/flow/acl_top/post_cts.tcl
+export PRE_CTS_TCL = $(ACL_ROOT)/flow/acl_top/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE_PS = 10
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(ACL_ROOT)/flow/common/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -9,14 +9,15 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 set stage $::env(VIEW_STAGE)
+set stage_number [string index $stage 0]
 read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The SDC skips its driving cells when VIEW_CORNER is set.
+set ::clock_tree_built [expr {$stage_number >= 4}]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set stage_number [string index $stage 0]
-if {$stage_number >= 6 && [file exists $::env(RESULTS_DIR)/$stage.spef]} {
+if {$stage_number >= 6} {
     read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
     estimate_parasitics -placement

@@ -1,0 +1,352 @@
+# SETTINGS
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc stop {message} {
+    puts "flat_timing: error: $message"
+    exit 2
+}
+
+set corner [setting FLAT_CORNER slow]
+set mode [setting FLAT_MODE func]
+set top [setting FLAT_TOP acl_top]
+set out [setting FLAT_OUT build/flat/$corner.$mode]
+set sdc [setting FLAT_SDC constraints/acl_top.sdc]
+set clocks [setting FLAT_CLOCKS propagated]
+set estimated [setting FLAT_ESTIMATED 0]
+set path_count [setting FLAT_PATHS 10]
+set session "$corner/$mode"
+
+if {$mode ni {func shift}} {
+    stop "mode $mode is neither func nor shift"
+}
+if {$clocks ni {propagated ideal}} {
+    stop "FLAT_CLOCKS is $clocks, not propagated or ideal"
+}
+foreach name {FLAT_LIBS FLAT_NETLISTS} {
+    if {[setting $name] eq ""} {
+        stop "$name names no file"
+    }
+}
+foreach file [concat [setting FLAT_LIBS] [setting FLAT_NETLISTS] [list $sdc]] {
+    if {![file readable $file]} {
+        stop "missing file $file"
+    }
+}
+file mkdir $out/liberty
+
+# LIBRARIES
+# The standard cells come first, so that their ps and fF become the session's units. The SRAM
+# views are in ns and pF.
+# OpenSTA drops the rising edge through an ICG whose SE is held at 1 (shift mode), because the
+# condition of its first falling arc is then true, and that disables the unconditioned arc. Each
+# library is read from a copy with that condition removed, so that the gated registers stay clocked.
+set mended 0
+foreach file [setting FLAT_LIBS] {
+    set channel [open $file rb]
+    if {[file extension $file] eq ".gz"} {
+        zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} {
+        read_liberty $file
+        continue
+    }
+    set copy $out/liberty/[file tail [string map {.gz ""} $file]]
+    set channel [open $copy wb]
+    puts -nonewline $channel $text
+    close $channel
+    incr mended $count
+    read_liberty $copy
+}
+set_cmd_units -time ps -capacitance fF
+
+# NETLISTS
+foreach file [setting FLAT_NETLISTS] {
+    read_verilog $file
+}
+link_design $top
+
+# Physical-only cells (taps) have no Liberty view and no connection. Any other cell without a
+# view would cut its paths without a message, so it stops the session.
+set physical 0
+set iterator [sta::leaf_instance_iterator]
+while {[$iterator has_next]} {
+    set instance [$iterator next]
+    if {[$instance liberty_cell] ne "NULL"} {
+        continue
+    }
+    foreach pin [get_pins -quiet -of_objects $instance] {
+        if {[$pin net] ne "NULL"} {
+            stop "[get_full_name $instance] ([get_property $instance ref_name]) has no Liberty view"
+        }
+    }
+    incr physical
+}
+$iterator finish
+
+set instances {}
+foreach instance [get_cells *] {
+    if {[get_property $instance is_hierarchical]} {
+        dict lappend instances [get_property $instance ref_name] [get_full_name $instance]
+    }
+}
+set partitions [concat {*}[dict values $instances]]
+foreach instance $partitions {
+    if {![llength [get_cells -quiet $instance/*]]} {
+        stop "$instance holds no cell, so its level's netlist was not read"
+    }
+}
+
+# PARASITICS
+# Each hardened block's SPEF is read once for each of its instances, under that instance's path.
+# Instances are matched to a level by their module name.
+set spef [setting FLAT_SPEF]
+set missing {}
+foreach level [concat [list $top] [dict keys $instances]] {
+    if {![dict exists $spef $level] || [dict get $spef $level] eq ""} {
+        lappend missing $level
+        continue
+    }
+    set file [dict get $spef $level]
+    if {![file readable $file]} {
+        stop "missing file $file"
+    }
+    if {$level eq $top} {
+        read_spef $file
+    } else {
+        foreach path [dict get $instances $level] {
+            read_spef -path $path $file
+        }
+    }
+}
+if {[llength $missing]} {
+    puts "flat_timing: $session: parasitics are missing for [join $missing {, }]"
+}
+
+# A driver whose net has no load (spare cells, unused outputs) has no wire in the SPEF, so it is
+# counted apart.
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set channel [open $out/annotation.rpt]
+set annotation [split [read $channel] \n]
+close $channel
+set unannotated 0
+set unloaded 0
+foreach line $annotation {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        incr unannotated
+        continue
+    }
+    set net [$pin net]
+    if {$net ne "NULL"
+        && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        incr unannotated
+    } else {
+        incr unloaded
+    }
+}
+
+# CONSTRAINTS
+# With clock_tree_built set, the top SDC propagates the clocks and counts its port budgets from
+# the mean clock arrival. Note that in this flat session the mean takes in the partitions'
+# registers too, so the reference pins can differ from those of the top's own sign-off.
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+read_sdc $sdc
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+# The SRAM views are typical only. The slice SDC gives them a wider derate, which the top SDC
+# does not repeat, so it is set here.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_128x64}]
+if {[llength $sram_cells]} {
+    set_timing_derate -early -cell_delay 0.90 $sram_cells
+    set_timing_derate -late -cell_delay 1.10 $sram_cells
+}
+
+set references {}
+if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        lappend references [string map {, " at "} $key]
+    }
+}
+
+# REGISTER CLOCKS
+# A register clock pin that a clock reaches with one transition only has lost an edge on the way
+# (a disabled arc in a clock gate, for instance), and its checks are gone without a message.
+sta::worst_slack_cmd max
+set unclocked 0
+set one_edge 0
+foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edges 0
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge max]
+        if {[$paths has_next]} {
+            incr edges
+        }
+        $paths finish
+    }
+    if {$edges == 0} {
+        incr unclocked
+    } elseif {$edges == 1} {
+        incr one_edge
+        if {$one_edge <= 10} {
+            puts "flat_timing: $session: one clock edge only at [get_full_name $pin]"
+        }
+    }
+}
+
+# CHECKS
+proc rows {paths} {
+    set rows {}
+    foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        lappend rows [list [get_property $path slack] $start $end]
+    }
+    return $rows
+}
+
+proc level_of {name} {
+    foreach instance $::partitions {
+        if {[string match $instance/* $name]} {
+            return $instance
+        }
+    }
+    return $::top
+}
+
+set boundary [get_pins -quiet [lmap instance $partitions {string cat $instance /*}]]
+set results {}
+foreach {check side} {setup max hold min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set violators [sta::endpoint_violation_count $side]
+    report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -sort_by_slack -fields {slew capacitance fanout} \
+        -digits 1 > $out/$check.rpt
+    set paths [find_timing_paths -path_delay $side -group_path_count $path_count \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+    set worst_rows [lrange [lsort -real -index 0 [rows $paths]] 0 [expr {$path_count - 1}]]
+
+    # Partition crossings
+    set crossing ""
+    set crossing_violators 0
+    set crossing_rows {}
+    if {[llength $boundary]} {
+        report_checks -path_delay $side -through $boundary -group_path_count $path_count \
+            -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
+            -fields {slew capacitance fanout} -digits 1 > $out/${check}_crossing.rpt
+        foreach instance $partitions {
+            set paths [find_timing_paths -path_delay $side -through [get_pins $instance/*] \
+                -group_path_count 1 -endpoint_path_count 1]
+            set found [lsort -real -index 0 [rows $paths]]
+            if {[llength $found]} {
+                lappend crossing_rows [linsert [lindex $found 0] 1 $instance]
+            }
+        }
+        set crossing_rows [lsort -real -index 0 $crossing_rows]
+        if {[llength $crossing_rows]} {
+            set crossing [lindex $crossing_rows 0 0]
+        }
+        set paths [find_timing_paths -path_delay $side -through $boundary -slack_max 0 \
+            -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set crossing_violators [llength [lsort -unique [lmap row [rows $paths] {lindex $row 2}]]]
+    }
+    dict set results $check [dict create worst $worst violators $violators rows $worst_rows \
+        crossing $crossing crossing_violators $crossing_violators crossing_rows $crossing_rows]
+}
+
+# VERDICT
+proc time_text {value} {
+    if {$value eq "" || abs($value) > 1e20} {
+        return "none"
+    }
+    return [format %.1f $value]
+}
+
+set reasons {}
+foreach check {setup hold} {
+    set worst [dict get $results $check worst]
+    if {abs($worst) > 1e20} {
+        lappend reasons "no $check path"
+    } elseif {$worst < 0} {
+        lappend reasons "negative $check slack"
+    }
+}
+if {[llength $missing]} {
+    lappend reasons "parasitics missing"
+}
+if {$unannotated > 0} {
+    lappend reasons "$unannotated unannotated nets"
+}
+if {$unclocked > 0} {
+    lappend reasons "$unclocked unclocked register pins"
+}
+if {$one_edge > 0} {
+    lappend reasons "$one_edge register pins clocked on one edge"
+}
+if {$estimated} {
+    lappend reasons "estimated parasitics"
+}
+if {$clocks eq "ideal"} {
+    lappend reasons "ideal clocks"
+}
+set verdict [expr {[llength $reasons] ? "FAIL" : "PASS"}]
+
+# REPORT
+set report [open $out/summary.rpt w]
+puts $report "Flat timing of $top, corner $corner, mode $mode: $verdict"
+puts $report ""
+foreach check {setup hold} {
+    puts $report "$check: worst [time_text [dict get $results $check worst]] ps,\
+        [dict get $results $check violators] violating endpoints,\
+        worst partition crossing [time_text [dict get $results $check crossing]] ps\
+        ([dict get $results $check crossing_violators] violating endpoints)"
+}
+puts $report "parasitics: $unannotated unannotated loaded drivers ($unloaded unloaded),\
+    missing for [expr {[llength $missing] ? [join $missing {, }] : "no level"}]"
+puts $report "register clock pins: $unclocked unclocked, $one_edge reached by one edge only"
+puts $report "clocks: $clocks, reference pins [expr {[llength $references] ? [join $references {; }] : "none"}]"
+puts $report "ICG arcs mended: $mended, SRAM views derated: [llength $sram_cells],\
+    physical-only cells: $physical"
+foreach check {setup hold} {
+    puts $report ""
+    puts $report "Worst $path_count $check paths (x = crosses a partition boundary)"
+    foreach row [dict get $results $check rows] {
+        lassign $row slack start end
+        set mark [expr {[level_of $start] ne [level_of $end] ? "x" : " "}]
+        puts $report [format "%s %9.1f  %s -> %s" $mark $slack $start $end]
+    }
+    puts $report ""
+    puts $report "Worst $check path through each partition"
+    foreach row [dict get $results $check crossing_rows] {
+        lassign $row slack instance start end
+        puts $report [format "  %-10s %9.1f  %s -> %s" $instance $slack $start $end]
+    }
+}
+close $report
+
+set fields [list $session $verdict \
+    [time_text [dict get $results setup worst]] [dict get $results setup violators] \
+    [time_text [dict get $results hold worst]] [dict get $results hold violators] \
+    [time_text [dict get $results setup crossing]] [time_text [dict get $results hold crossing]] \
+    $unannotated [join $reasons {, }]]
+set channel [open $out/result.tsv w]
+puts $channel [join $fields \t]
+close $channel
+
+puts [format "FLAT %-12s %s  setup %s ps (%d)  hold %s ps (%d)  crossing setup %s hold %s ps  unannotated %d%s" \
+    {*}[lrange $fields 0 8] [expr {[llength $reasons] ? "  : [join $reasons {, }]" : ""}]]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
