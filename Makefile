@@ -5,7 +5,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 LEVELS := acl_slice acl_frontend acl_top
 
-.PHONY: test signoff signoff-% early-% function handoff clean-ci
+.PHONY: test signoff signoff-% early-% function handoff clean-ci levels-final partitions-final slice-all \
+	frontend-all own-checks scan-shift flat-timing fourstate ci-own-checks fourstate-fault
 
 # FLOW TARGETS
 include flow/flow.mk
@@ -14,10 +15,11 @@ include flow/top.mk
 # CI
 # Function checks, the slice through global placement, early sign-off of every level and the
 # floorplan and scan target check.
-test: function ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan check-floorplan-fault
+test: function ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan check-floorplan-fault \
+	ci-own-checks fourstate fourstate-fault
 
 function:
-	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # The top's synthesis reads the partitions' Liberty for their modules. CI writes those views from
 # the slice's global placement and the front end's floorplan; a release writes them from the routed
@@ -53,10 +55,79 @@ check-floorplan: ci-slice-gpl
 	openroad -no_init -exit -python scripts/check_floorplan.py build/acl_slice/3_3_place_gp.odb flow/acl_slice/config.mk
 
 # SIGN-OFF
-signoff: $(addprefix signoff-,$(LEVELS))
+# From a clean checkout: both partitions to GDS, their routed views, the top to GDS, then the
+# sign-off command on every level and the project's own checks.
+signoff: levels-final
+	$(MAKE) --no-print-directory signoff-acl_slice signoff-acl_frontend
+	$(MAKE) --no-print-directory signoff-acl_top
+	$(MAKE) --no-print-directory own-checks
+
+levels-final: partitions-final
+	$(MAKE) --no-print-directory partitions-views
+	$(MAKE) --no-print-directory -f flow/top.mk top-floorplan
+	$(MAKE) --no-print-directory -f flow/top.mk top-final
+
+partitions-final: slice-all frontend-all
+
+slice-all: $(SLICE_SRAM_LIBS)
+	$(SLICE) finish
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/1_synth.v
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/
+
+frontend-all:
+	$(FRONTEND) finish
+	cp $(FRONTEND_RESULTS)/1_2_yosys.v $(FRONTEND_WORK)/1_synth.v
+	cp $(FRONTEND_RESULTS)/6_final.odb $(FRONTEND_RESULTS)/6_final.gds $(FRONTEND_WORK)/
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+
+# OWN CHECKS
+# What the sign-off command does not measure, on the final databases and netlists.
+OPENROAD_PY = openroad -no_init -exit -python
+FLOORPLAN_JSON = build/$(1)/logs/asap7/$(1)/base/2_1_floorplan.json
+
+own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-spares-$(level) check-layout-$(level)) \
+	scan-shift flat-timing fourstate
+
+check-slvt-%:
+	$(OPENROAD_PY) scripts/check_slvt.py build/$*/6_final.odb
+
+check-spares-%:
+	$(OPENROAD_PY) scripts/check_spares.py build/$*/6_final.odb
+
+check-layout-%:
+	$(OPENROAD_PY) scripts/check_layout.py build/$*/6_final.odb flow/$*/config.mk $(call FLOORPLAN_JSON,$*)
+
+# The scan netlists come from the sign-off runs' final layouts.
+scan-shift:
+	scripts/scan_shift_sim.py build/signoff/acl_slice/layout/final.v
+	scripts/scan_shift_sim.py build/signoff/acl_frontend/layout/final.v
+	scripts/scan_shift_sim.py build/signoff/acl_top/layout/final.v \
+		build/signoff/acl_slice/layout/final.v build/signoff/acl_frontend/layout/final.v
+
+flat-timing:
+	scripts/flat_timing.sh --levels build/signoff --out build/flat/run
+
+fourstate:
+	scripts/fourstate_sim.sh --out build/fourstate
+
+# Own checks on the slice's global placement, each with its fault input, which must fail.
+CI_SLICE_ODB = build/acl_slice/3_3_place_gp.odb
+
+ci-own-checks: ci-slice-gpl
+	$(OPENROAD_PY) scripts/check_slvt.py $(CI_SLICE_ODB)
+	$(OPENROAD_PY) tests/faults/slvt_bad.py $(CI_SLICE_ODB) build/ci/slvt_bad.odb
+	! $(OPENROAD_PY) scripts/check_slvt.py build/ci/slvt_bad.odb
+	$(OPENROAD_PY) scripts/check_spares.py $(CI_SLICE_ODB)
+	$(OPENROAD_PY) tests/faults/spares_bad.py $(CI_SLICE_ODB) build/ci/spares_bad.odb
+	! $(OPENROAD_PY) scripts/check_spares.py build/ci/spares_bad.odb
+	echo 'read_db $(CI_SLICE_ODB); write_verilog -remove_cells {} build/ci/acl_slice_gpl.v' | openroad -no_init -exit
+	scripts/scan_shift_sim.py build/ci/acl_slice_gpl.v --work build/ci/scan
+	tests/faults/scan_shift_bad.py build/ci/scan_faults build/ci/acl_slice_gpl.v
+
+fourstate-fault:
+	tests/faults/fourstate_bad.sh build/fourstate_bad
 
 # The floorplan check must fail on a slice with a macro turned away from the spine and a cut chain.
 check-floorplan-fault: ci-slice-gpl

@@ -41,6 +41,10 @@ if {$mode eq "shift"} {
   # Scan shift holds the enable and the test mode high, which also bypasses both reset synchronizers.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
+  # The tester holds both resets inactive while it shifts. In test mode they reach every partition's
+  # reset logic without a register, and those paths only matter in capture, which is not a mode here.
+  set_case_analysis 1 [get_ports rst_n]
+  set_case_analysis 1 [get_ports ring_rst_n]
 } elseif {$mode eq "func"} {
   # In operation the scan enable and the test mode are low, so the reset synchronizers are in the path.
   set_case_analysis 0 [get_ports scan_en]

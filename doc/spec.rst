@@ -371,8 +371,21 @@ Clocks and modes
 ``clk`` enters at the centre of the south edge. The top's tree feeds the five partition clock pins,
 which are on their south edges, and the top's own registers. Its insertion is matched to each
 partition's internal latency as given by the partition's timing view. Inside a slice the SRAM clock
-pins lead the slice registers by about 60 ps (target for the tree). This helps the read-and-AND
-path and covers the macros' 50 ps input hold without long buffer chains.
+pins lead the slice registers by about 60 ps. This helps the read-and-AND path and covers the
+macros' 50 ps input hold without long buffer chains.
+
+The trees are built in three parts at each level:
+
+- The tree builder builds the register tree, with the clock gates and the registers behind them.
+  The SRAM clock pins (in a slice) and the partition clock pins (at the top) are off the net while
+  it runs, because on its macro tree they would spread the gated registers' arrivals.
+- The SRAMs of a slice then get a tree of their own from the clock port: a root buffer, a trunk
+  buffer for each macro column and one buffer beside each macro. Delay stages next to the port,
+  in front of the register tree or the macro tree, set the lead.
+- At the top, each partition clock pin gets a chain of buffers along the south strip, one every
+  60 um. Delay stages in front of the top's own tree and delay buffers in front of the early
+  partitions then bring every partition's registers (pin arrival plus the midpoint of its view's
+  insertion delay) and the top's registers to within 10 ps of the latest.
 
 ``ring_clk`` enters near the centre of the north edge and clocks the ring stop only.
 

@@ -95,10 +95,21 @@ $(1)-route:
 $(1)-final:
 	$$($(2)) finish
 	cp $$($(3))/6_final.odb $$($(3))/6_final.gds $$($(4))/
+
+# An ECO round on the routed database, in the flow variant eco, which then takes the place of
+# the final database and GDS.
+$(1)-eco:
+	mkdir -p $$($(3))/../eco
+	cp $$($(3))/6_final.odb $$($(3))/../eco/6_eco_in.odb
+	cp $$($(3))/6_final.sdc $$($(3))/../eco/6_eco_in.sdc
+	$$($(2)) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L \
+		ECO_DRC_REPORT=$$($(4))/reports/asap7/$(5)/base/5_route_drc.rpt RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$$($(2)) FLOW_VARIANT=eco do-6_report do-gds
+	cp $$($(3))/../eco/6_final.odb $$($(3))/../eco/6_final.gds $$($(4))/
 endef
 
-$(eval $(call partition_stages,slice,SLICE,SLICE_RESULTS,SLICE_WORK))
-$(eval $(call partition_stages,frontend,FRONTEND,FRONTEND_RESULTS,FRONTEND_WORK))
+$(eval $(call partition_stages,slice,SLICE,SLICE_RESULTS,SLICE_WORK,acl_slice))
+$(eval $(call partition_stages,frontend,FRONTEND,FRONTEND_RESULTS,FRONTEND_WORK,acl_frontend))
 
 # TIMING AT A STAGE
 REPORT_STAGE ?= 3_place

@@ -9,8 +9,10 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/acl_top/base
 TOP_VIEWS = $(if $(ACL_VIEWS),$(ACL_VIEWS),$(CURDIR)/build/views)
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform overwrites DONT_USE_CELLS,
-# so the whole list is given here.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# so the whole list is given here. Of the platform's weak xp cells, the HB delay cells stay usable:
+# ring_clk's 120 ps hold uncertainty needs about that much delay on every link of its scan chain,
+# which took about six BUFx2 a link.
+TOP_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp5_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Instances that the floorplan places by region
 TOP_PT_STAGE1 ?= u_pt_stage1.*
@@ -24,7 +26,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-plan top-floorplan top-bumps top-place top-timing
+.PHONY: top-synth top-plan top-floorplan top-bumps top-place top-timing top-cts top-grt top-route top-final top-eco
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -61,10 +63,23 @@ top-final:
 	$(TOP_FLOW) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
 
+# An ECO round on the routed database, as for the partitions (flow/common/eco.tcl).
+TOP_ECO = $(TOP_WORK)/results/asap7/acl_top/eco
+
+top-eco:
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_eco_in.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L \
+		ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/acl_top/base/5_route_drc.rpt \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_WORK)/
+
 TOP_TIMING_ODB ?= $(TOP_RESULTS)/3_place.odb
 
 top-timing:
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/report_timing.tcl RUN_LOG_NAME_STEM=top_timing_slow \
+	$(TOP_FLOW) run RUN_SCRIPT=$(if $(TOP_TIMING_SCRIPT),$(TOP_TIMING_SCRIPT),$(CURDIR)/flow/acl_top/report_timing.tcl) RUN_LOG_NAME_STEM=top_timing_slow \
 		ODB=$(TOP_TIMING_ODB) TIMING_CORNER=slow
 
 top-congestion:

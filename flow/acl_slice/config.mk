@@ -48,7 +48,7 @@ export MACRO_ROWS_HALO_Y   = 1.5
 export PDN_TCL             = $(COMMON_DIR)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.55
+export PLACE_DENSITY          = 0.40
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(COMMON_DIR)/post_resize.tcl
 export SPARE_TARGET_PCT       = 2.6
@@ -65,10 +65,13 @@ export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export PARTITION_SDC          = $(SDC_FILE)
 export SRAM_LEAD_PS           = 60
 export SRAM_LEAD_TOLERANCE_PS = 10
+export SRAM_BRANCH_SIZE       = 1
+export SRAM_REPEATER          = 0
+export SRAM_BUFFER_INSET_UM   = 2.5
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN  = 6
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
 export TNS_END_PERCENT    = 100
 
 # ROUTING
@@ -76,3 +79,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# The router left 9 violations unchanged from its 8th to its 23rd iteration on the slice; the few
+# that remain after 20 are repaired in the ECO round.
+export DETAILED_ROUTE_END_ITERATION = 20

@@ -64,12 +64,14 @@ export POST_CTS_TCL = $(ACL_ROOT)/flow/acl_top/post_cts.tcl
 export PRE_CTS_TCL = $(ACL_ROOT)/flow/acl_top/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE_PS = 10
-export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_SEGMENT_UM = 60
+export CLOCK_LANE_UM = 4
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ACL_ROOT)/flow/common/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(ACL_ROOT)/flow/acl_top/pre_final_report.tcl

@@ -4,8 +4,9 @@
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
-# The tree builder balances the macros with the registers. Their pins are listed here and moved
-# up the tree after it is built (sram_clock.tcl).
+# On the tree builder's macro tree the SRAMs load the clock gates' branches and spread the gated
+# registers' arrivals by over 100 ps. Their pins are taken off here and get a tree of their own
+# once the register tree is built (sram_clock.tcl).
 set ::sram_clock_pins {}
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -16,7 +17,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getId] == [$clock_net getId]} {
             lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+            $iterm disconnect
         }
     }
 }
-puts "pre_cts: [llength $::sram_clock_pins] macro clock pins"
+puts "pre_cts: [llength $::sram_clock_pins] macro clock pins taken off the tree"

@@ -79,9 +79,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $input disconnect
         $input connect $previous
     } else {
+        # A port driven by a tie has no port buffer, so the chain gets one at the pin.
         set stale $out_net
         $out_port disconnect
-        $out_port connect $previous
+        set port_net [odb::dbNet_create $block scan_chain${chain}_out]
+        $out_port connect $port_net
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+        set buffer [odb::dbInst_create $block $master scan_out_${chain}_buffer]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $port_net
+        set box [[lindex [$out_port getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
     }
 
     # A tie cell left without loads goes.
