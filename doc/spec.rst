@@ -503,15 +503,19 @@ area.
 
 - B0 to B4 stack in the west column, mirrored (MY) so their pins face east. B5 to B9 and then B10
   stack in the east column in R0, whose pins face west. The macros' pins are on their west edge on
-  M4. The macros of a column abut, and each keeps a 1.5 um halo clear of standard cells.
+  M4. Stacked macros keep a gap of 0.432 um (nine M4 tracks), because a bank's ``rdata[0]`` pin
+  lies 0.024 um above its bottom edge and an abutting bank's obstruction breaks the M4 spacing to
+  it. Each macro keeps a 1.5 um halo clear of standard cells.
 - Both columns hang from the north edge of the core, which leaves the south band free for the
-  ``lu_*`` input registers. Macro origins lie on a 2.16 um grid, which puts them on a row
-  boundary and their M4 pins on track.
+  ``lu_*`` input registers. The top macros' origins lie on a 2.16 um grid, which puts them on a row
+  boundary and their M4 pins on track; the gaps keep the pins of the others on track.
 - The core height is 5 x 42.0 + 21.6 + 12.96 = 244.56 um, with a south band of six grid steps,
   rounded up to the grid as 246.24 um.
 - The width is 17,074 / 246.24 = 69.34 um, rounded up to the 0.054 um site as 69.39 um. The die
   adds 0.864 um at the west and east and 1.08 um at the south and north.
-- The west column spans y = 37.2 to 247.2 um and the east column y = 15.6 to 247.2 um. The spine
+- The core height was sized with abutting macros. With the gaps, the west column spans y = 35.47
+  to 247.2 um and the east column y = 13.44 to 247.2 um, which leaves a south band of 12.36 um
+  under the east column, 0.6 um less than planned. The spine
   between the halos is 69.39 - 2 x (16.72 + 1.5) = 32.95 um wide and holds all the logic above the
   south band. The AND tree for each rule bit collects along the spine.
 - Pins are on M5 at the 0.048 um track pitch, off the tracks of the M5 supply straps. The south

@@ -96,16 +96,16 @@ $(1)-final:
 	$$($(2)) finish
 	cp $$($(3))/6_final.odb $$($(3))/6_final.gds $$($(4))/
 
-# An ECO round on the routed database, in the flow variant eco, which then takes the place of
-# the final database and GDS.
+# An ECO round on the routed database, in the flow variant eco, whose final database, parasitics
+# and GDS then take the place of the level's own. The database before it stays as eco/6_eco_in.odb.
 $(1)-eco:
 	mkdir -p $$($(3))/../eco
 	cp $$($(3))/6_final.odb $$($(3))/../eco/6_eco_in.odb
 	cp $$($(3))/6_final.sdc $$($(3))/../eco/6_eco_in.sdc
-	$$($(2)) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L \
-		ECO_DRC_REPORT=$$($(4))/reports/asap7/$(5)/base/5_route_drc.rpt RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$$($(2)) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$$($(2)) FLOW_VARIANT=eco do-6_report do-gds
-	cp $$($(3))/../eco/6_final.odb $$($(3))/../eco/6_final.gds $$($(4))/
+	for file in odb gds spef v sdc def; do cp $$($(3))/../eco/6_final.$$$$file $$($(3))/6_final.$$$$file; done
+	cp $$($(3))/6_final.odb $$($(3))/6_final.gds $$($(4))/
 endef
 
 $(eval $(call partition_stages,slice,SLICE,SLICE_RESULTS,SLICE_WORK,acl_slice))

@@ -71,10 +71,10 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_eco_in.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L \
-		ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/acl_top/base/5_route_drc.rpt \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_WORK)/
+	for file in odb gds spef v sdc def; do cp $(TOP_ECO)/6_final.$$file $(TOP_RESULTS)/6_final.$$file; done
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
 
 TOP_TIMING_ODB ?= $(TOP_RESULTS)/3_place.odb
 

@@ -48,7 +48,6 @@ module acl_frontend (
   logic        input_slot;
   logic        input_epoch;
   logic [63:0] input_addr;
-  logic [15:0] input_port;
   logic [7:0]  input_proto;
   logic        input_frag;
   logic        current_epoch;             // epoch of the last lookup or slot cycle
@@ -67,9 +66,32 @@ module acl_frontend (
 
   always_ff @(posedge clk) begin
     input_addr <= key_addr;
-    input_port <= key_port;
     input_proto <= key_proto;
     input_frag <= key_frag;
+  end
+
+  // COMPARATOR COPIES
+  // Each group of fifteen comparators reads its own copy of the port and the epoch. With one
+  // register for all sixty boundaries, the epoch drove 960 multiplexers and the port's fan-out
+  // missed setup by 64 ps. The copies are kept apart from each other through synthesis.
+  localparam int GROUPS = 4;
+
+  logic [GROUPS-1:0]       group_epoch;
+  logic [GROUPS-1:0][15:0] group_port;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_sync)
+        group_epoch[g] <= 1'b0;
+      else
+        group_epoch[g] <= key_epoch;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      group_port[g] <= key_port;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -167,8 +189,8 @@ module acl_frontend (
   for (genvar i = 0; i < BOUNDARIES; i++) begin : g_compare
     logic [15:0] selected;
 
-    assign selected = input_epoch ? boundary1[i] : boundary0[i];
-    assign port_above[i] = input_port >= selected;
+    assign selected = group_epoch[i / 15] ? boundary1[i] : boundary0[i];
+    assign port_above[i] = group_port[i / 15] >= selected;
   end
 
   // The thermometer is counted in groups of fifteen in this stage, which leaves the index stage

@@ -12,8 +12,9 @@ SOUTH_STRIP_UM = 20.25          # die edge to every partition at the top
 NORTH_MARGIN_UM = 13.5          # die edge to the slices at the top
 EDGE_STRIP_UM = 4.32            # least west and east strip at the top, for the pass-through buffers
 SPINE_UM = 32.95                # between the halos of the slice's two macro columns
-SOUTH_BAND_UM = 12.96           # slice core edge to the lowest macro of a column
+SOUTH_BAND_UM = 12.36           # slice core edge to the lowest macro, six grid steps less the bank gaps
 FLUSH_UM = 0.27                 # a slice column against a core edge, within one row
+BANK_GAP_UM = 0.432             # between stacked banks of a slice column, nine M4 tracks
 TOLERANCE_UM = 0.054            # one site
 
 SUPPLY_PIN_LAYER = "M5"
@@ -98,7 +99,7 @@ def slice_rule(inst, side, other, gap, block, dbu):
     west_column = (box.xMin() + box.xMax()) / 2 < (core.xMin() + core.xMax()) / 2
     outer = "W" if west_column else "E"
     if other is not None and side in ("N", "S"):
-        return "column abutment", gap <= 0.01, "0"
+        return "bank gap", abs(gap - BANK_GAP_UM) <= 0.01, f"{BANK_GAP_UM}"
     if other is not None:
         halo = inst.getHalo()
         spine = gap - (halo.xMax() + other.getHalo().xMin()) / dbu if halo else gap

@@ -67,10 +67,12 @@ export SRAM_LEAD_PS           = 60
 export SRAM_LEAD_TOLERANCE_PS = 10
 export SRAM_BRANCH_SIZE       = 1
 export SRAM_REPEATER          = 0
-export SRAM_BUFFER_INSET_UM   = 2.5
+# The SRAM clock buffers sit on the core's M5 strap next to each macro column: between straps,
+# two of them on 2 um of M2 rail dropped 1.08% of VDD, against 0.5% (sign-off S01).
+export SRAM_BUFFER_INSET_UM   = 5.2
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN  = 6
+export HOLD_SLACK_MARGIN  = 12
 export SETUP_SLACK_MARGIN = 15
 export TNS_END_PERCENT    = 100
 

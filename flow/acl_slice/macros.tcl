@@ -10,6 +10,11 @@ set top_y 205.200
 set big_height 42.000
 set small_height 21.600
 
+# A bank's rdata[0] pin lies 0.024 um above its bottom edge, which breaks the M4 spacing to an
+# abutting bank's obstruction. Stacked banks keep a gap of nine M4 tracks, which keeps the pins on
+# track.
+set gap 0.432
+
 set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -32,11 +37,11 @@ set east_y $top_y
 foreach bank [lsort -integer -index 0 $banks] {
     lassign $bank number name master
     if {$number <= 4} {
-        set y [expr {$top_y - $number * $big_height}]
+        set y [expr {$top_y - $number * ($big_height + $gap)}]
         place_macro -macro_name $name -location [list $west_x $y] -orientation MY
     } elseif {$master eq "fakeram_256x64"} {
         place_macro -macro_name $name -location [list $east_x $east_y] -orientation R0
-        set east_y [expr {$east_y - $big_height}]
+        set east_y [expr {$east_y - $big_height - $gap}]
     } else {
         set y [expr {$east_y + $big_height - $small_height}]
         place_macro -macro_name $name -location [list $east_x $y] -orientation R0

@@ -1,25 +1,11 @@
 # ECO ON THE ROUTED DATABASE
 # Timing repair with parasitics extracted from the routed wires, a buffer at every output port that
-# meets logic directly, then an incremental route of the nets that changed. The result is this
+# meets logic directly, then a new detailed route from the updated guides. The result is this
 # variant's 6_1_fill, from which the flow writes the final database, parasitics and GDS again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-
-# Pins and places of every net, to find the nets that the repair touches.
-proc net_signatures {} {
-    set signatures [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
 
 proc report_slack {label} {
     puts [format "eco %s: setup %.1f ps, hold %.1f ps" $label \
@@ -29,9 +15,9 @@ proc report_slack {label} {
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slack before
-set before [net_signatures]
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # PORT BUFFERS
@@ -74,34 +60,24 @@ detailed_placement
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-set after [net_signatures]
+# Every signal and clock net is routed again from the guides: keeping the wires of untouched nets
+# left broken connections that stopped the router (checkConnectivity, then a crash).
 set rerouted 0
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
     if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-# Nets that the router left with violations are routed again too.
-set report [open $::env(ECO_DRC_REPORT)]
-set text [read $report]
-close $report
-foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental
+# In a session started from the routed database the incremental router counts the detailed wires
+# as usage and reports congestion that the detailed router does not meet.
+global_route -end_incremental -allow_congestion
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

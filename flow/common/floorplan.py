@@ -30,6 +30,7 @@ LEVELS = {
 
 # Slice: macro columns, outer edge flush with the core, pins towards the spine.
 MACRO_HALO_X = 1.5
+BANK_GAP = 9 * M5_PITCH
 SOUTH_BAND = 6 * MACRO_Y_GRID
 
 
@@ -252,6 +253,11 @@ set top_y {top_y:.3f}
 set big_height {big_height:.3f}
 set small_height {small_height:.3f}
 
+# A bank's rdata[0] pin lies 0.024 um above its bottom edge, which breaks the M4 spacing to an
+# abutting bank's obstruction. Stacked banks keep a gap of nine M4 tracks, which keeps the pins on
+# track.
+set gap {BANK_GAP:.3f}
+
 set banks {{}}
 foreach inst [[ord::get_db_block] getInsts] {{
     set master [[$inst getMaster] getName]
@@ -274,11 +280,11 @@ set east_y $top_y
 foreach bank [lsort -integer -index 0 $banks] {{
     lassign $bank number name master
     if {{$number <= 4}} {{
-        set y [expr {{$top_y - $number * $big_height}}]
+        set y [expr {{$top_y - $number * ($big_height + $gap)}}]
         place_macro -macro_name $name -location [list $west_x $y] -orientation MY
     }} elseif {{$master eq "fakeram_256x64"}} {{
         place_macro -macro_name $name -location [list $east_x $east_y] -orientation R0
-        set east_y [expr {{$east_y - $big_height}}]
+        set east_y [expr {{$east_y - $big_height - $gap}}]
     }} else {{
         set y [expr {{$east_y + $big_height - $small_height}}]
         place_macro -macro_name $name -location [list $east_x $y] -orientation R0

@@ -94,8 +94,9 @@ if {[llength $::sram_clock_pins] > 0} {
             set trunk_input [clock_buffer sram_clock_repeater_$side BUFx8_ASAP7_75t_L $root_net \
                 [expr {($root_x + $column_x) / 2}] [expr {($root_y + $middle) / 2}]]
         }
+        # Eight rows off the middle, so that the trunk does not sit on a branch buffer's rails.
         set trunk_net [clock_buffer sram_clock_trunk_$side BUFx12f_ASAP7_75t_L $trunk_input \
-            $column_x $middle]
+            $column_x [expr {$middle + round(2.16 * $dbu)}]]
         set groups {}
         for {set first 0} {$first < [llength $pins]} {incr first $::env(SRAM_BRANCH_SIZE)} {
             lappend groups [lrange $pins $first [expr {$first + $::env(SRAM_BRANCH_SIZE) - 1}]]
