@@ -24,6 +24,8 @@
   "bench": {
     "top": "acl_tb",
     "files": [
+      "models/fakeram_256x64.sv",
+      "models/fakeram7_128x64.sv",
       "rtl/acl_sram_256x64.sv",
       "rtl/acl_sram_128x64.sv",
       "rtl/acl_slice_select.sv",
@@ -57,7 +59,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=registers",
+      "+test=ring_slow"
     ]
   },
   "spec": "doc/spec.rst",

@@ -68,7 +68,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=registers",
+      "+test=ring_slow"
     ]
   },
   "spec": "doc/spec.rst",

@@ -99,6 +99,86 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 0
      - not run
      - not kept
+   * - T02
+     - acl_slice
+     - 735c449 with trial scripts
+     - clock tree trials
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not kept
+   * - T03
+     - acl_slice
+     - ec08888, density 0.55
+     - clock tree, global route
+     - -1.9 (tree)
+     - not kept
+     - -6.0 (tree)
+     - 51,486, not converging
+     - not run
+     - not kept
+   * - T05
+     - acl_slice
+     - ec08888, density 0.40
+     - clock tree, global route (trial)
+     - +0.5 (tree)
+     - 0
+     - +3.6 (tree)
+     - 0
+     - not run
+     - not kept
+   * - F01
+     - acl_frontend
+     - ec08888
+     - sign-off S01
+     - -42.9
+     - not kept
+     - +3.9
+     - 0
+     - 0
+     - 1,958.3
+   * - R02
+     - acl_slice
+     - 808b922
+     - sign-off S01
+     - -0.7
+     - -0.8
+     - -7.3 (FF)
+     - 0
+     - 9 (M4 spacing)
+     - 1,818.7
+   * - F02
+     - acl_frontend
+     - 808b922
+     - sign-off S01
+     - -64.2
+     - -703.7
+     - not kept
+     - 0
+     - 0
+     - not kept
+   * - E01
+     - acl_frontend
+     - 808b922
+     - ECO round on F02 (failed)
+     - +26.5 (extracted, before)
+     - not kept
+     - -3.5 (extracted, before)
+     - not run
+     - router crash
+     - not kept
+   * - R03
+     - acl_slice
+     - e6d9816
+     - sign-off S02
+     - -14.9
+     - -74.6
+     - -18.9 (FF)
+     - 0
+     - 0
+     - 1,848.7
    * - B01
      - acl_top
      - e319cc3

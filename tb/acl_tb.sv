@@ -821,8 +821,8 @@ module acl_tb;
         rst_low_samples = 0;
     end
 
-    // key_ready low while in reset
-    if (judge_keys && key_ready === 1'b1 && (rst_low_samples >= 4 && (rst_n == 0 || rst_high_samples <= 3)))
+    // key_ready low while in reset, with the synchronizer's timing
+    if (judge_keys && !scan_mode && key_ready === 1'b1 && (rst_low_samples >= 4 && (rst_n == 0 || rst_high_samples <= 3)))
       fail($sformatf("key_ready is 1 while the core is in reset (low %0d, high %0d samples)",
                      rst_low_samples, rst_high_samples));
 
@@ -1419,7 +1419,8 @@ module acl_tb;
           sb_map[0][s][bank] = IDLE;
           sb_map[1][s][bank] = IDLE;
           registered[s] = -1;
-        end
+        end else
+          sb_direct_refused[s] = 1;
       end else if (register == SL_TABLE_REPLACE) begin
         if (busy_of(s))
           sb_direct_refused[s] = 1;
@@ -1432,7 +1433,8 @@ module acl_tb;
           bank = bank_of(0, s, data[3:0]);
           sb_map[1][s][spare] = data[3:0];
           sb_map[1][s][bank] = IDLE;
-        end
+        end else
+          sb_direct_refused[s] = 1;
       end
     end
   endfunction
@@ -2990,6 +2992,309 @@ module acl_tb;
     settle();
     pool_add(make_key(32'h0A00_0000, 32'h0, 0, 0), {32'h00FF_FFFF, 32'hFFFF_FFFF, 16'hFFFF, 8'hFF, 1'b1, 23'h0});
     clk_wait(400);
+
+    statuses_in_reset();
+    scan_bypass();
+  endtask
+
+  // STATUSES INSIDE A LONG CORE RESET
+  // The stop decides BAD_ADDRESS alone, so it is given ahead of CORE_RESET.
+  task automatic statuses_in_reset();
+    int p1;
+    int p2;
+    int p3;
+    bit seen;
+    ring_idle();
+    core_reset_start(64);
+    repeat (2)
+      @(posedge ring_clk);
+    p1 = packet_new(16'h4000, address_of(6, TOP_ID), 16'h0, 16'h0, 4);
+    pk_allowed[p1] = 4'b0100;
+    packet_queue(p1);
+    p2 = packet_new(16'h4000, address_of(0, TOP_ID), 16'h0, 16'h0, 4);
+    pk_allowed[p2] = 4'b0010;
+    packet_queue(p2);
+    p3 = packet_new(16'h8000, address_of(8'hA0, TOP_SCRATCH), 16'hDEAD, 16'hBEEF, 4);
+    pk_allowed[p3] = 4'b0100;
+    packet_queue(p3);
+    core_reset_wait();
+    ring_wait(p3, seen);
+    if (!pk_checked[p1] || !pk_checked[p2] || !pk_checked[p3])
+      fail("a request inside the core reset got no response");
+    ring_idle();
+    read_expect(0, TOP_SCRATCH);
+    ring_idle();
+  endtask
+
+  // RESET BYPASS IN SCAN MODE
+  // With scan_mode 1 each reset acts at the first edge of its own clock, two edges ahead of the
+  // synchronized path. scan_en stays 0, so the flops keep their function.
+  task automatic scan_bypass();
+    int p;
+    drain_keys();
+    ring_idle();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    clk_wait(20);
+
+    // core reset, started in the cycle after a slot so that key_ready would otherwise stay 1
+    @(negedge clk);
+    while (key_ready !== 1'b0)
+      @(negedge clk);
+    @(negedge clk);
+    core_reset_start(32);
+    @(posedge clk);
+    @(negedge clk);
+    if (key_ready !== 1'b0)
+      fail("key_ready still 1 one clk edge after rst_n fell in scan mode");
+    if (result_valid !== 1'b0)
+      fail("result_valid is 1 in a core reset");
+    core_reset_wait();
+    @(posedge clk);
+    @(negedge clk);
+    if (key_ready !== 1'b1)
+      fail("key_ready still 0 one clk edge after rst_n rose in scan mode");
+    clk_wait(20);
+
+    // ring reset while forwarded words leave
+    for (int i = 0; i < 5; i++) begin
+      p = packet_new({8'h00, 8'(i)}, 16'h0600 + 16'(i), 16'h1234, 16'h5678, 4);
+      packet_queue(p);
+    end
+    while (ring_out_valid !== 1'b1)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_reset_start(8);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    if (ring_out_valid !== 1'b0)
+      fail("ring_out_valid still 1 one ring_clk edge after ring_rst_n fell in scan mode");
+    ring_reset_wait();
+    first_ring_access();
+    read_expect(0, TOP_ID);
+    ring_idle();
+
+    // back to functional mode through both resets; the tables are kept
+    @(negedge clk);
+    scan_mode = 1'b0;
+    core_reset_start(32);
+    ring_reset_start(8);
+    core_reset_wait();
+    ring_reset_wait();
+    first_ring_access();
+    check_slice_registers(0);
+    check_slice_registers(1);
+    set_enable(0, 64'h4);
+    set_enable(1, 64'h80);
+    ring_idle();
+    settle();
+    traffic(2, 50);
+    clk_wait(400);
+  endtask
+
+  // REFUSALS AND UNLISTED ADDRESSES
+  task automatic test_registers();
+    bit [7:0] unlisted_top [3] = '{8'h04, 8'h7F, 8'hFF};
+    bit [7:0] unlisted_frontend [8] = '{8'h03, 8'h3F, 8'h7C, 8'h7F, 8'hBC, 8'hBF, 8'hC0, 8'hFF};
+    bit [7:0] unlisted_slice [8] = '{8'h05, 8'h07, 8'h1B, 8'h1F, 8'h30, 8'h80, 8'hC4, 8'hFF};
+    drain_keys();
+    traffic(2, 40);
+
+    // a cancel with no registration held is refused, as is a replace of code 9 to 15
+    for (int s = 0; s < 4; s++) begin
+      write_reg(2 + s, SL_PORT_REGISTER, 0);
+      check_reg(2 + s, SL_STATUS, 32'h04);
+      write_reg(2 + s, SL_STATUS, 32'h4);
+      check_reg(2 + s, SL_STATUS, 32'h00);
+    end
+    for (int t = 9; t < 16; t++) begin
+      int s;
+      s = t % 4;
+      write_reg(2 + s, SL_TABLE_REPLACE, t);
+      check_reg(2 + s, SL_STATUS, 32'h04);
+      read_expect(2 + s, SL_BANK_MAP_LO);
+      read_expect(2 + s, SL_BANK_MAP_HI);
+      write_reg(2 + s, SL_STATUS, 32'h4);
+    end
+
+    // writes to unlisted addresses change nothing and read back 0
+    // 0x7C and 0xBC sit in the boundary regions past the last boundary, so nothing is refused.
+    for (int i = 0; i < 3; i++)
+      write_reg(0, unlisted_top[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < 8; i++)
+      write_reg(1, unlisted_frontend[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < 8; i++)
+      write_reg(2 + i % 4, unlisted_slice[i], 32'hFFFF_FFFF);
+    check_reg(0, TOP_STATUS, 32'h0);
+    check_reg(1, FE_STATUS, 32'h0);
+    for (int i = 0; i < 3; i++)
+      read_expect(0, unlisted_top[i]);
+    for (int i = 0; i < 8; i++)
+      read_expect(1, unlisted_frontend[i]);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 8; i++)
+        read_expect(2 + s, unlisted_slice[i]);
+      for (int a = SL_STAGE_CHUNK; a <= SL_DIRECT_DATA_LO; a++)
+        read_expect(2 + s, a);
+      check_slice_registers(s);
+    end
+    clk_wait(200);
+  endtask
+
+  // CANCELS AGAINST AN EPOCH SWAP
+  task automatic test_swap_cancel();
+    bit [31:0] data;
+    int target;
+    int polls;
+    drain_keys();
+    traffic(2, 40);
+    target = 1;
+
+    // cancel first, swap next: the cancel is applied at its slot marker and the swap is refused
+    // or dropped at its slot
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 4; t++)
+        write_reg(2 + t, SL_PORT_REGISTER, 1);
+      ring_idle();
+      repeat (k)
+        @(posedge ring_clk);
+      write_reg(2 + k, SL_PORT_REGISTER, 0);
+      write_reg(0, TOP_EPOCH_SWAP, target);
+      polls = 0;
+      do begin
+        read_reg(0, TOP_STATUS, data);
+        polls++;
+      end while (data[0] && polls < 20);
+      check_reg(0, TOP_STATUS, {29'h0, 1'(1 - target), 2'b10});
+      write_reg(0, TOP_STATUS, 32'h2);
+      for (int t = 0; t < 4; t++)
+        if (t != k)
+          write_reg(2 + t, SL_PORT_REGISTER, 0);
+      ring_idle();
+      clk_wait(40);
+      for (int t = 0; t < 4; t++) begin
+        check_reg(2 + t, SL_STATUS, {25'h0, 1'(1 - target), 6'h00});
+        check_slice_registers(t);
+      end
+    end
+
+    // swap first, cancel next: the slot marker of the swap reaches the slice before the cancel
+    // can be applied, so the cancel is refused. Each round starts the swap a clk cycle later
+    // after a slot cycle, which key_ready shows, so the cancel meets every cycle of the slot.
+    for (int k = 0; k < 32; k++) begin
+      int s;
+      s = k % 4;
+      for (int t = 0; t < 4; t++)
+        write_reg(2 + t, SL_PORT_REGISTER, 1);
+      ring_idle();
+      @(negedge clk);
+      while (key_ready !== 1'b0)
+        @(negedge clk);
+      clk_wait(k % 16);
+      write_reg(0, TOP_EPOCH_SWAP, target);
+      write_reg(2 + s, SL_PORT_REGISTER, 0);
+      wait_all();
+      check_reg(0, TOP_STATUS, {29'h0, 1'(target), 2'b00});
+      check_reg(2 + s, SL_STATUS, {25'h0, 1'(target), 6'h04});
+      write_reg(2 + s, SL_STATUS, 32'h4);
+      check_slice_registers(s);
+      target = 1 - target;
+    end
+    read_expect(1, FE_STATUS);
+    clk_wait(200);
+  endtask
+
+  // A read answered OK whose value the test judges itself
+  task automatic read_unchecked(int block, int register, output bit [31:0] data);
+    int p;
+    bit seen;
+    p = packet_new(16'h4000, address_of(block, register), 16'h0, 16'h0, 4);
+    packet_queue(p);
+    ring_wait(p, seen);
+    if (!seen)
+      fail($sformatf("ring read %02h:%02h got no response", block, register));
+    data = pk_data[p];
+  endtask
+
+  // RING STATUSES WITH A SLOW CORE CLOCK
+  // Bursts of back-to-back requests while clk runs slower than specified. A request answered OK
+  // was executed once, one answered NO_TIME at most once, and the count of DIRECT_DATA_HI writes
+  // that DIRECT_ENTRY shows afterwards must lie between the two.
+  task automatic test_ring_slow();
+    real periods [10] = '{1.0, 1.15, 1.3, 1.5, 1.75, 2.0, 2.5, 3.5, 6.0, 10.0};
+    real specified;
+    bit [31:0] data;
+    bit [7:0] entry;
+    int late_total;
+    specified = period_ns;
+    late_total = 0;
+    traffic(2, 40);
+    wait_write(0, TOP_SCRATCH, 32'h5105_0A7E);
+    wait_write(2, SL_DIRECT_DATA_LO, 32'h0);
+    read_unchecked(2, SL_DIRECT_ENTRY, data);
+    entry = data[7:0];
+    for (int i = 0; i < 10; i++) begin
+      int packets [8];
+      int executed;
+      int on_time;
+      int late;
+      int late_burst;
+      int spare;
+      bit seen;
+      period_ns = periods[i];
+      clk_wait(4);
+      for (int j = 0; j < 8; j++) begin
+        if (j % 2 == 0)
+          packets[j] = packet_new(16'h8000, address_of(2, SL_DIRECT_DATA_HI), 16'h0, 16'(j), 4);
+        else begin
+          packets[j] = packet_new(16'h4000, address_of(0, TOP_SCRATCH), 16'h0, 16'h0, 4);
+          pk_expect[packets[j]] = sb_scratch;
+          pk_expect_mask[packets[j]] = '1;
+        end
+        pk_allowed[packets[j]] = 4'b1001;
+        packet_queue(packets[j]);
+      end
+      ring_wait(packets[7], seen);
+
+      // a request that was late still runs to its acknowledge
+      clk_wait(20);
+      period_ns = specified;
+      clk_wait(40);
+      on_time = 0;
+      late = 0;
+      late_burst = 0;
+      for (int j = 0; j < 8; j++) begin
+        if (!pk_checked[packets[j]])
+          fail($sformatf("clk %0.2f ns: request %0d of a burst got no response", periods[i], j));
+        else if (j % 2 == 0 && pk_status[packets[j]] == OK)
+          on_time++;
+        else if (j % 2 == 0)
+          late++;
+        late_burst += (pk_status[packets[j]] == NO_TIME);
+      end
+      late_total += late_burst;
+      if (periods[i] >= 10.0 && pk_status[packets[0]] != NO_TIME)
+        fail($sformatf("clk %0.2f ns: first request of a burst answered %0d, not NO_TIME", periods[i],
+                       pk_status[packets[0]]));
+      read_unchecked(2, SL_DIRECT_ENTRY, data);
+      executed = (int'(data[7:0]) - int'(entry) + 256) % 256;
+      if (executed < on_time || executed > on_time + late)
+        fail($sformatf("clk %0.2f ns: %0d writes executed, %0d answered OK and %0d NO_TIME", periods[i], executed,
+                       on_time, late));
+      $display("clk %0.2f ns: %0d of 4 writes answered OK, %0d executed, %0d of 8 requests NO_TIME", periods[i],
+               on_time, executed, late_burst);
+      spare = spare_of(0, 0);
+      for (int e = 0; e < executed; e++)
+        sb_known[0][spare][8'(int'(entry) + e)] = '0;
+      entry = data[7:0];
+      sb_direct_entry[0] = entry;
+    end
+    if (late_total == 0)
+      fail("no request of the slow bursts was answered NO_TIME");
+    check_reg(0, TOP_SCRATCH, 32'h5105_0A7E);
+    read_expect(2, SL_DIRECT_ENTRY);
+    check_slice_registers(0);
+    clk_wait(200);
   endtask
 
   // MAIN
@@ -3016,6 +3321,9 @@ module acl_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "resets": test_resets();
+      "registers": test_registers();
+      "swap_cancel": test_swap_cancel();
+      "ring_slow": test_ring_slow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain_keys();

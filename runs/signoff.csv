@@ -1,0 +1,29 @@
+name,figure,value
+acl_frontend,bench_latency_cycles,9
+acl_frontend,bench_lookup_mlps,1054.74
+acl_frontend,cell_area_um2,1968.33
+acl_frontend,core_area_um2,2472.77
+acl_frontend,die_area_um2,2687.62
+acl_frontend,excepted_endpoints,0
+acl_frontend,exceptions,2
+acl_frontend,hold_slack_ns,0.004302
+acl_frontend,period_ns,0.8888
+acl_frontend,power_mw,2.07369
+acl_frontend,setup_slack_ns,-0.047805
+acl_frontend,synth_cells,9717
+acl_frontend,timed_endpoints,10078
+acl_frontend,wire_length_um,106245
+acl_slice,bench_latency_cycles,9
+acl_slice,bench_lookup_mlps,1054.74
+acl_slice,cell_area_um2,1848.66
+acl_slice,core_area_um2,17086.6
+acl_slice,die_area_um2,17665.7
+acl_slice,excepted_endpoints,0
+acl_slice,exceptions,2
+acl_slice,hold_slack_ns,-0.018924
+acl_slice,period_ns,0.8888
+acl_slice,power_mw,69.5616
+acl_slice,setup_slack_ns,-0.014883
+acl_slice,synth_cells,11892
+acl_slice,timed_endpoints,7510
+acl_slice,wire_length_um,181865

@@ -8,33 +8,34 @@ lookups/s. A 16-bit configuration ring at 250 MHz programs it. The design is a t
 hardened partitions: one key front end (`acl_frontend`) and four rule slices (`acl_slice`), each
 with ten 256x64 and one 128x64 SRAM.
 
-![Top level at placement: slices and front end as grey blocks, pass-through stage 1 red in P1, stage 2 blue in P2, ring stop green](runs/acl_top_place.png)
+![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the top of run P06 at placement, with its spare groups in orange (see `runs/runs.rst`).
+The picture is the routed top of run A01 (see `runs/runs.rst`).
 
 ## Status
 
-This is the trial netlist: every level is built at full size and placed at 888.8 ps. Clock trees,
-routing, GDS and the full sign-off are not run yet, so **the design is not signed off**. The
-specification is in `doc/` (start at `doc/index.rst`).
+This is the first full pass: every level goes from the RTL to GDS through scan, clock trees,
+routing and fill, and the partitions have been through the whole sign-off. **The design is not
+signed off.** Each miss of the last run stands in `signoff/pending` with its figure and in the
+run records of `runs/`. The specification is in `doc/` (start at `doc/index.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | WNS >= 0 at sign-off; within 44 ps at placement | slice +3.6 ps, front end -1.2 ps, top -4.4 ps (placement) | P01 86ff5fa, P03 f4d0517, P06 46f79a8 |
-| Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3 |
-| Lookup latency | at most 14 cycles | 9 | B01 e319cc3 |
-| Index D-pin slack for the B1 override | at least 100 ps | 393 ps (placement) | P03 f4d0517 |
-| Starting utilization | slice 52%, front end 58% | slice 52.9% at global placement; front end 58% on its first synthesis, 60.2% on the current netlist (open) | P01, P03, P07 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | slice -14.9 ps (10 endpoints); front end -47.8 ps (47 endpoints, key input registers); top TOP_SETUP | R03, F04, A01 at e6d9816 |
+| Hold at FF, 8 ps uncertainty | >= 0 | slice -18.9 ps (2 input ports); front end +4.3 ps; top TOP_HOLD | R03, F04, A01 |
+| Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3, S02 |
+| Lookup latency | at most 14 cycles | 9 | B01 e319cc3, S02 |
+| SRAM clock lead in the slice | about 60 ps | 64.2 ps at SS (estimated parasitics) | R03 e6d9816 |
+| Partition and top clock balance | flat timing closes | top registers 460.7 ps, partitions' registers 457.6 to 469.9 ps after the tree (placement parasitics); flat timing FLAT_RESULT | A01 e6d9816 |
+| Starting utilization | slice 52%, front end 58% | slice 51.7%; front end 60.3% (open) | R03, F04 |
 | Channels between partitions | at most 12 um | 11.83 to 11.99 um | P06 |
 | Die aspect, long side east-west | near 3:2 | 422.9 x 282.2 um, 1.50 | P06 |
-| SLVT share | at most 28% of cells | 0% (LVT only) | P01, P03, P06 |
-| Spare groups | 2% of cell area at each level, 25 um reach | slice 2.58%, 18.3 um straight or 25.7 um Manhattan (open); front end 3.6%, 7.1 um; top 11.2%, reach not measured | P01, P03, P06 |
-| Global-route overflow | none before detailed routing | slice 0 (T01), top 0 (P06) | T01, P06 |
-| Ring, hold at FF, IR drop, DRC, LVS, scan shift | as the specification states | not run yet | |
-
-Mutants: 27 of 30 caught in the full draw (26 needed) and 17 of 20 in control logic (14 needed),
-after the bench was extended to every slice (B02). The open items of the table are listed in
-`signoff/pending`.
+| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.30% | R03, F04, A01 |
+| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.37%, 16.7 um; front end 3.07%, 5.1 um; top 7.42%, 22.5 um (straight-line distance) | R03, F04, A01 |
+| IR drop | slice and front end 0.5%, top 2.5% | slice pass, front end pass; top TOP_IR | R03, F04, A01 |
+| DRC, LVS, routing, antenna | clean | slice and front end clean; the top TOP_DRC; sign-off has no antenna rules for ASAP7 | R03, F04, A01 |
+| Scan shift through every chain | every chain passes | slice 4 chains of 358 to 359, front end 4 of 597 to 598 on the routed netlists: pass; top with all 25 chains SCAN_TOP | R03, F04, A01 |
+| Coverage | 90% of lines and branches | passed in the front end's run (sign-off's coverage check) | F04 |
 
 ### Planned sizes
 
@@ -56,11 +57,29 @@ with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Ve
 make test
 ```
 
-This runs the function checks (`signoff run --only lock,design,bench,mutants`), the slice through
-global placement with its constraint, macro and supply checks, the partition views, the top's
-synthesis, `signoff run --early` on every level, and the floorplan and scan check with its fault
-input. `.ci/run` installs what is missing and calls it. On a clean checkout of 5842451 it took
-11 minutes on this 15-core machine.
+This runs the function checks (`signoff run --only lock,design,bench,coverage,mutants`), the slice
+through global placement with its constraint, macro and supply checks, the partition views, the
+top's synthesis, `signoff run --early` on every level, the floorplan and scan check, the SLVT and
+spare checks and the scan shift simulation on the slice's placement, each with its fault input, and
+the four-state simulation of the RTL in Icarus with its fault input. `.ci/run` installs what is
+missing and calls it.
+
+```
+make signoff
+```
+
+This rebuilds both partitions to GDS, writes their views (one session a corner), takes the top to
+GDS, runs `signoff run` on every level and then the project's own checks: SLVT share, spare groups,
+floorplan targets and layer use on the final databases, the scan shift simulation through every
+chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the hierarchy in
+`sta` (`scripts/flat_timing.sh`) and the four-state simulation (`scripts/fourstate_sim.sh`). It takes
+about three hours on this machine, most of it in the top's detailed routing, which needs about
+21 GB. It has not yet run from a clean checkout in one go; the results above come from the stages
+run one by one (see `runs/`).
+
+The project writes no timing constraint on clock-path slew (`set_max_transition -clock_path`), so
+clock-pin slew is judged by the sign-off command's own limit (60 ps at typical) and no script of
+its own measures it.
 
 ## Layout
 
