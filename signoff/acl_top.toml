@@ -51,3 +51,25 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and enter two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge_toggle", "u_ring_stop.request_toggle"]
+reason = "the ring stop's request toggle and the configuration master's acknowledge toggle each enter a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_handshake_reset_q", "u_reset.ring_handshake_reset_q", "u_reset.rst_core_q", "u_reset.u_ring_reset_sync.q"]
+reason = "each domain's reset is synchronized on both edges into the other domain, and the handshake resets come back the same way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.command_write", "u_ring_stop.command_wdata", "u_ring_stop.command_addr", "u_ring_stop.command_block"]
+to = ["u_config.cfg_write", "u_config.cfg_wdata", "u_config.cfg_addr", "u_config.block", "u_config.cfg_sel"]
+reason = "the command is held while the request toggle crosses, and the configuration master samples it only once the synchronized toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.acknowledge_data"]
+to = ["u_ring_stop.slot_data"]
+reason = "read data is held while the acknowledge toggle crosses, and the ring stop samples it only once the synchronized toggle has changed"
