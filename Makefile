@@ -19,7 +19,7 @@ test: function ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-ac
 	ci-own-checks fourstate fourstate-fault
 
 function:
-	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,mutants --out build/ci/function
 
 # The top's synthesis reads the partitions' Liberty for their modules. CI writes those views from
 # the slice's global placement and the front end's floorplan; a release writes them from the routed

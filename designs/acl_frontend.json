@@ -61,7 +61,8 @@
       "+test=ring_reset",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers",
-      "+test=ring_slow"
+      "+test=ring_slow",
+      "+test=swap_cancel"
     ]
   },
   "spec": "doc/spec.rst",

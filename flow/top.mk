@@ -42,7 +42,8 @@ top-floorplan: top-plan
 top-bumps:
 	ODB=$(TOP_RESULTS)/2_floorplan.odb STRAPS=$(TOP_PLAN)/straps.txt \
 		$(OPENROAD) -no_init -exit flow/acl_top/dump_straps.tcl > $(TOP_PLAN)/dump_straps.log 2>&1
-	$(PYTHON) flow/acl_top/bumps.py --area $(TOP_PLAN)/area.mk --straps $(TOP_PLAN)/straps.txt --out $(TOP_PLAN)
+	$(PYTHON) flow/acl_top/bumps.py --area $(TOP_PLAN)/area.mk --straps $(TOP_PLAN)/straps.txt --out $(TOP_PLAN) \
+		--signoff signoff/acl_top.bumps.toml
 	ODB=$(TOP_RESULTS)/2_floorplan.odb SOURCES=$(TOP_PLAN)/sources.toml \
 		$(OPENROAD) -no_init -exit flow/acl_top/check_sources.tcl
 

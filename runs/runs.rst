@@ -179,6 +179,26 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 0
      - 0
      - 1,848.7
+   * - F04
+     - acl_frontend
+     - e6d9816
+     - sign-off
+     - -47.8
+     - -440.2
+     - +4.3
+     - 0
+     - 0
+     - 1,968.3
+   * - A01
+     - acl_top
+     - e6d9816
+     - sign-off with partition views
+     - +20.0
+     - 0
+     - -1.4 (FF)
+     - 0
+     - 0
+     - 2,102.7
    * - B01
      - acl_top
      - e319cc3

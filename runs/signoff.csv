@@ -27,3 +27,18 @@ acl_slice,setup_slack_ns,-0.014883
 acl_slice,synth_cells,11892
 acl_slice,timed_endpoints,7510
 acl_slice,wire_length_um,181865
+acl_top,bench_latency_cycles,9
+acl_top,bench_lookup_mlps,1054.74
+acl_top,cell_area_um2,2102.7
+acl_top,core_area_um2,118857
+acl_top,die_area_um2,119329
+acl_top,excepted_endpoints,494
+acl_top,exceptions,12
+acl_top,hold_slack_ns,-0.001356
+acl_top,max_delays_ns,0.8888
+acl_top,period_ns,0.8888
+acl_top,power_mw,298.898
+acl_top,setup_slack_ns,0.020047
+acl_top,synth_cells,5725
+acl_top,timed_endpoints,11617
+acl_top,wire_length_um,515322

@@ -1,4 +1,4 @@
-include = "signoff/acl_top.limits.toml"
+include = ["signoff/acl_top.limits.toml", "signoff/acl_top.bumps.toml"]
 design = "designs/acl_top.json"
 patience = 4
 

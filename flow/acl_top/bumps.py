@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--area", required=True, help="area.mk from floorplan.py")
     parser.add_argument("--straps", required=True, help="M9 straps from dump_straps.tcl")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--signoff", help="copy of the sources for the sign-off configuration")
     args = parser.parse_args()
     width, height = die_size(args.area)
     bumps = bump_array(width, height)
@@ -77,12 +78,14 @@ def main():
         for net, x, y in bumps:
             table.write(f"{net},{x:.3f},{y:.3f},{PAD_SIZE:.1f}\n")
 
-    lines = ["# Written by flow/acl_top/bumps.py: points on the M9 straps under each pad."]
+    lines = ["# Written by flow/acl_top/bumps.py: points on the M9 straps under each pad.", "[power]"]
     for net in ("VDD", "VSS"):
         entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
         lines.append(f"sources.{net} = [{entries}]")
     text = "\n".join(lines) + "\n"
     open(os.path.join(args.out, "sources.toml"), "w").write(text)
+    if args.signoff:
+        open(args.signoff, "w").write(text)
 
     for net in ("VDD", "VSS"):
         pads = sum(1 for bump in bumps if bump[0] == net)

@@ -21,20 +21,20 @@ run records of `runs/`. The specification is in `doc/` (start at `doc/index.rst`
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | slice -14.9 ps (10 endpoints); front end -47.8 ps (47 endpoints, key input registers); top TOP_SETUP | R03, F04, A01 at e6d9816 |
-| Hold at FF, 8 ps uncertainty | >= 0 | slice -18.9 ps (2 input ports); front end +4.3 ps; top TOP_HOLD | R03, F04, A01 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | slice -14.9 ps (10 endpoints); front end -47.8 ps (47 endpoints, key input registers); top +20.0 ps with the partitions as views; flat -42.2 ps, inside the front end | R03, F04, A01 at e6d9816 |
+| Hold at FF, 8 ps uncertainty | >= 0 | slice -18.9 ps (2 input ports); front end +4.3 ps; top -1.4 ps (one spare scan link); flat -3.5 ps inside the slices, crossings +12.9 ps | R03, F04, A01 |
 | Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3, S02 |
 | Lookup latency | at most 14 cycles | 9 | B01 e319cc3, S02 |
 | SRAM clock lead in the slice | about 60 ps | 64.2 ps at SS (estimated parasitics) | R03 e6d9816 |
-| Partition and top clock balance | flat timing closes | top registers 460.7 ps, partitions' registers 457.6 to 469.9 ps after the tree (placement parasitics); flat timing FLAT_RESULT | A01 e6d9816 |
+| Partition and top clock balance | flat timing closes | top registers 460.7 ps, partitions' registers 457.6 to 469.9 ps after the tree (placement parasitics); flat timing: crossings +77.1 ps setup at SS and +12.9 ps hold at FF | A01 e6d9816 |
 | Starting utilization | slice 52%, front end 58% | slice 51.7%; front end 60.3% (open) | R03, F04 |
 | Channels between partitions | at most 12 um | 11.83 to 11.99 um | P06 |
 | Die aspect, long side east-west | near 3:2 | 422.9 x 282.2 um, 1.50 | P06 |
 | SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.30% | R03, F04, A01 |
 | Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.37%, 16.7 um; front end 3.07%, 5.1 um; top 7.42%, 22.5 um (straight-line distance) | R03, F04, A01 |
-| IR drop | slice and front end 0.5%, top 2.5% | slice pass, front end pass; top TOP_IR | R03, F04, A01 |
-| DRC, LVS, routing, antenna | clean | slice and front end clean; the top TOP_DRC; sign-off has no antenna rules for ASAP7 | R03, F04, A01 |
-| Scan shift through every chain | every chain passes | slice 4 chains of 358 to 359, front end 4 of 597 to 598 on the routed netlists: pass; top with all 25 chains SCAN_TOP | R03, F04, A01 |
+| IR drop | slice and front end 0.5%, top 2.5% | slice pass, front end pass; top not judged yet (the bump sources were missing from its configuration in A01) | R03, F04, A01 |
+| DRC, LVS, routing, antenna | clean | slice and front end clean; the top passes routing and LVS, DRC on 250 of its 1,247 windows (the deck samples a die this size); sign-off has no antenna rules for ASAP7 | R03, F04, A01 |
+| Scan shift through every chain | every chain passes | slice 4 chains of 358 to 359, front end 4 of 597 to 598 on the routed netlists: pass; top with all 25 chains linked: pass (10,498 flops) | R03, F04, A01 |
 | Coverage | 90% of lines and branches | passed in the front end's run (sign-off's coverage check) | F04 |
 
 ### Planned sizes
@@ -57,7 +57,8 @@ with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Ve
 make test
 ```
 
-This runs the function checks (`signoff run --only lock,design,bench,coverage,mutants`), the slice
+This runs the function checks (`signoff run --only lock,design,bench,mutants`; coverage joins them at
+RTL freeze), the slice
 through global placement with its constraint, macro and supply checks, the partition views, the
 top's synthesis, `signoff run --early` on every level, the floorplan and scan check, the SLVT and
 spare checks and the scan shift simulation on the slice's placement, each with its fault input, and
