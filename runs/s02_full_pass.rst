@@ -72,7 +72,13 @@ misses::
 The crossings were listed afterwards (synchronized toggles, reset crossings and the command and
 read data they qualify), and ``--only crossings`` then passed. The bump map's feed points were
 missing from the configuration, so grid and drop were not judged; the bump script now writes them
-beside the configuration. The front end's view changed under the routed top, which has to be
+beside the configuration. With them, ``--only grid,ir`` passed the grid and failed the drop::
+
+      fail drop/VDD: 13.801 % (at most 2.5), 96.6 mV at u_slice0 (64.896, 144.45)
+      fail drop/VSS: 8.3846 % (at most 2.5), 58.7 mV at u_slice3 (355.872, 144.446)
+
+The worst points are inside the slices, which draw about 70 mW each through their M5 pins from
+the top's straps above them. The connection between the two grids has not been examined yet. The front end's view changed under the routed top, which has to be
 routed again with the current one.
 
 Flat timing (``scripts/flat_timing.sh`` on the three levels' final netlists and parasitics from

@@ -32,7 +32,7 @@ run records of `runs/`. The specification is in `doc/` (start at `doc/index.rst`
 | Die aspect, long side east-west | near 3:2 | 422.9 x 282.2 um, 1.50 | P06 |
 | SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.30% | R03, F04, A01 |
 | Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.37%, 16.7 um; front end 3.07%, 5.1 um; top 7.42%, 22.5 um (straight-line distance) | R03, F04, A01 |
-| IR drop | slice and front end 0.5%, top 2.5% | slice pass, front end pass; top not judged yet (the bump sources were missing from its configuration in A01) | R03, F04, A01 |
+| IR drop | slice and front end 0.5%, top 2.5% | slice pass, front end pass; top 13.8% of VDD at the first slice (open); grid passes with the bump sources | R03, F04, A01 |
 | DRC, LVS, routing, antenna | clean | slice and front end clean; the top passes routing and LVS, DRC on 250 of its 1,247 windows (the deck samples a die this size); sign-off has no antenna rules for ASAP7 | R03, F04, A01 |
 | Scan shift through every chain | every chain passes | slice 4 chains of 358 to 359, front end 4 of 597 to 598 on the routed netlists: pass; top with all 25 chains linked: pass (10,498 flops) | R03, F04, A01 |
 | Coverage | 90% of lines and branches | passed in the front end's run (sign-off's coverage check) | F04 |
