@@ -35,7 +35,7 @@ run records of `runs/`. The specification is in `doc/` (start at `doc/index.rst`
 | IR drop | slice and front end 0.5%, top 2.5% | slice pass, front end pass; top 13.8% of VDD at the first slice (open); grid passes with the bump sources | R03, F04, A01 |
 | DRC, LVS, routing, antenna | clean | slice and front end clean; the top passes routing and LVS, DRC on 250 of its 1,247 windows (the deck samples a die this size); sign-off has no antenna rules for ASAP7 | R03, F04, A01 |
 | Scan shift through every chain | every chain passes | slice 4 chains of 358 to 359, front end 4 of 597 to 598 on the routed netlists: pass; top with all 25 chains linked: pass (10,498 flops) | R03, F04, A01 |
-| Coverage | 90% of lines and branches | passed in the front end's run (sign-off's coverage check) | F04 |
+| Coverage | 90% of lines and branches | top 99.6% / 99.7%, slice 99.2% / 99.3%, front end 100% (with the failing swap_cancel run left out, B03) | B03, F04, A01 |
 
 ### Planned sizes
 
