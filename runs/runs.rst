@@ -221,6 +221,10 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 
      - 
 
+B03 (commit c76acb0, bench and coverage) has no layout figures either: coverage reached 99.6% of
+lines and 99.7% of branches at the top with the failing ``swap_cancel`` run left out, and that run
+found a race in the slice engine (``runs/b03_bench_coverage.rst``).
+
 B01 and B02 have no layout figures: the bench passed its eight runs with ``FIGURE lookup_mlps 1054.7`` and
 ``FIGURE latency_cycles 9``, and mutants caught 23 of 30 in the full draw and 16 of 20 in control
 logic.
