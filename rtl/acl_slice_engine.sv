@@ -217,11 +217,12 @@ module acl_slice_engine #(
     end
 
     // A cancel is applied at the next slot marker, so that it can't cross an epoch swap that the
-    // top has already made. A marker that carries the registered epoch means the swap won.
-    if (register_cancel && !registered_q)
+    // top has already made. A marker that carries the registered epoch means the swap won, also
+    // when it arrives in the cancel's own cycle: the cancel is then refused at once.
+    if (register_cancel && (!registered_q || epoch_change))
       cancel_refused = 1'b1;
 
-    if (register_cancel && registered_q)
+    if (register_cancel && registered_q && !epoch_change)
       cancel_pending_d = 1'b1;
 
     if (cancel_pending_q && lookup_slot && !epoch_change) begin

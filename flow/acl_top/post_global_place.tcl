@@ -4,6 +4,8 @@ source $::env(ACL_ROOT)/flow/common/spares.tcl
 
 # SCAN CHAINS
 source $::env(ACL_ROOT)/flow/acl_top/scan_stitch.tcl
+# The chains' new buffers: join their supply pins.
+global_connect
 
 # RELEASE THE STAGE REGIONS
 # The regions have placed the stages in their channels. The legalizer treats a region as a fence, so
