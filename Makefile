@@ -5,6 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 LEVELS := acl_slice acl_frontend acl_top
 
+.PHONY: check-ir-top check-ir-top-fault
 .PHONY: test signoff signoff-% early-% function handoff clean-ci levels-final partitions-final slice-all \
 	frontend-all own-checks scan-shift flat-timing fourstate ci-own-checks fourstate-fault
 
@@ -88,7 +89,18 @@ OPENROAD_PY = openroad -no_init -exit -python
 FLOORPLAN_JSON = build/$(1)/logs/asap7/$(1)/base/2_1_floorplan.json
 
 own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-spares-$(level) check-layout-$(level)) \
-	scan-shift flat-timing fourstate
+	scan-shift flat-timing fourstate check-ir-top check-ir-top-fault
+
+# The top's static drop with each partition's power on its own M5 straps, and its fault input:
+# the M5-M6 vias over the upper half of u_slice0 removed, which must fail.
+check-ir-top:
+	$(OPENROAD_PY) scripts/check_ir_top.py --out build/ir_top
+
+check-ir-top-fault:
+	@mkdir -p build/ir_top_bad
+	$(OPENROAD_PY) tests/faults/ir_top_bad.py build/signoff/acl_top/layout/final.odb build/ir_top_bad/final.odb
+	! $(OPENROAD_PY) scripts/check_ir_top.py --odb build/ir_top_bad/final.odb --out build/ir_top_bad > build/ir_top_bad/check.log 2>&1
+	grep '^FAIL ir-top: worst static drop' build/ir_top_bad/check.log
 
 check-slvt-%:
 	$(OPENROAD_PY) scripts/check_slvt.py build/$*/6_final.odb

@@ -12,3 +12,4 @@ returns one 32-bit result for every 112-bit key, 9 cycles after the key, at up t
    interface
    integration
    design_review
+   ir_top
