@@ -102,7 +102,7 @@ $(1)-eco:
 	mkdir -p $$($(3))/../eco
 	cp $$($(3))/6_final.odb $$($(3))/../eco/6_eco_in.odb
 	cp $$($(3))/6_final.sdc $$($(3))/../eco/6_eco_in.sdc
-	$$($(2)) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$$($(2)) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_HOLD_BUFFER_PS=15 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_SDC=$(CURDIR)/constraints/$(5).sdc RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$$($(2)) FLOW_VARIANT=eco do-6_report do-gds
 	for file in odb gds spef v sdc def; do cp $$($(3))/../eco/6_final.$$$$file $$($(3))/6_final.$$$$file; done
 	cp $$($(3))/6_final.odb $$($(3))/6_final.gds $$($(4))/

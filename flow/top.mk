@@ -71,7 +71,7 @@ top-eco:
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_eco_in.sdc
-	$(TOP_FLOW) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L \
+	$(TOP_FLOW) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_HOLD_BUFFER_PS=15 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_SDC=$(CURDIR)/constraints/acl_top.sdc \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	for file in odb gds spef v sdc def; do cp $(TOP_ECO)/6_final.$$file $(TOP_RESULTS)/6_final.$$file; done

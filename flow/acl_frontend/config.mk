@@ -62,6 +62,8 @@ export SRAM_BUFFER_INSET_UM   = 2.5
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN = 15
+# Routed slews ran over the limit on 14 pins where the estimate had met it.
+export SLEW_MARGIN        = 20
 export TNS_END_PERCENT    = 100
 
 # ROUTING

@@ -58,6 +58,55 @@ proc clock_buffer {name master input x y} {
     return $output
 }
 
+
+# CLOCK NETS BELOW A NET
+# Through buffers only, so that a search stops at clock gates, registers and partitions.
+proc buffered_nets {start} {
+    set nets [list $start]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+                lappend nets $output
+            }
+        }
+    }
+    return $nets
+}
+
+proc register_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $::register_clock_pins [$iterm getName]]} {
+            lappend pins [$iterm getName]
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [rise_arrival [sta::find_pin $pin]]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# A buffer ahead of an input pin, at the pin's cell.
+proc buffer_ahead {name master iterm} {
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    $iterm disconnect
+    set output [clock_buffer $name $master $net $x $y]
+    $iterm connect $output
+    return $output
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set segment [expr {$::env(CLOCK_SEGMENT_UM) * $dbu}]
@@ -67,6 +116,239 @@ set port_net [$port getNet]
 set port_box [$port getBBox]
 set root_x [$port_box xMin]
 set root_y $lane
+
+# REGISTER CLOCK PINS
+set_propagated_clock [all_clocks]
+update_arrivals
+set ::register_clock_pins [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in {acl_slice acl_frontend}} {
+        continue
+    }
+    set names {}
+    foreach clock [get_property $pin clocks] {
+        lappend names [sta::get_name $clock]
+    }
+    if {$names eq "clk"} {
+        dict set ::register_clock_pins [[sta::sta_to_db_pin $pin] getName] 1
+    }
+}
+
+# FREE TREE AND GATED BRANCHES
+# The tree builder balances a clock gate's CLK pin with the registers, so the registers behind the
+# gate arrive late by the gate and its own subtree (about 90 ps at SS). Each gate is moved to a tap
+# of the free tree that leads by that insertion. Leaves that lead the registers' median by more
+# than half of CLOCK_TRIM_WINDOW_PS get delay buffers ahead of their leaf buffer, and late leaves
+# are moved to an earlier tap, as the gates. A tap drives a buffer placed at it, so that the new
+# branch adds one input to the tap's net and slows no other leaf. Two passes settle the loads.
+proc free_leaves {nets} {
+    set leaves {}
+    foreach net $nets {
+        set pins [register_pins $net]
+        set branches 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr branches
+            }
+        }
+        # A delay ahead of a buffer that also feeds other buffers would reach the leaves below twice.
+        if {[llength $pins] > 0 && $branches == 0} {
+            lappend leaves [list $net $pins [mean_arrival $pins]]
+        }
+    }
+    return $leaves
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set window [expr {$::env(CLOCK_TRIM_WINDOW_PS) * 1e-12}]
+set tolerance [expr {$::env(CLOCK_BALANCE_TOLERANCE_PS) * 1e-12}]
+set hop_delay 18e-12
+set wire_delay 0.15e-12
+set distance_cost 0.3e-12
+set trimmed 0
+set gate_delays 0
+set gate_index 0
+set gates {}
+foreach net [buffered_nets $port_net] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] \
+            && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend gates $inst
+        }
+    }
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+    set free_nets [buffered_nets $port_net]
+    set leaves [free_leaves $free_nets]
+
+    # LEAF TRIM
+    set weighted {}
+    foreach leaf $leaves {
+        foreach pin [lindex $leaf 1] {
+            lappend weighted [lindex $leaf 2]
+        }
+    }
+    set weighted [lsort -real $weighted]
+    set median [lindex $weighted [expr {[llength $weighted] / 2}]]
+    set floor [expr {$median - $window / 2}]
+    set pass_trimmed 0
+    for {set round 0} {$round < 6} {incr round} {
+        set early 0
+        foreach leaf $leaves {
+            lassign $leaf net pins arrival
+            set driver [driver_of $net]
+            if {$arrival < $floor && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                buffer_ahead clock_trim_$trimmed BUFx4_ASAP7_75t_L [[$driver getInst] findITerm A]
+                incr trimmed
+                incr pass_trimmed
+                incr early
+            }
+        }
+        if {$early == 0} {
+            break
+        }
+        update_arrivals
+        set leaves [lmap leaf $leaves {list [lindex $leaf 0] [lindex $leaf 1] [mean_arrival [lindex $leaf 1]]}]
+    }
+    set free_pins [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
+    set free_mean [mean_arrival $free_pins]
+    puts [format "clock_balance: pass %d, %d leaves, median %.1f ps, %d trim buffers, free registers %.1f ps" \
+        $pass [llength $leaves] [expr {$median * 1e12}] $pass_trimmed [expr {$free_mean * 1e12}]]
+
+    # TAPS
+    set taps {}
+    foreach net $free_nets {
+        set driver [driver_of $net]
+        if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lassign [[$driver getInst] getLocation] x y
+            lappend taps [list $net [rise_arrival [sta::find_pin [$driver getName]]] $x $y]
+        }
+    }
+    set retaps {}
+    foreach gate $gates {
+        set gated_pins {}
+        foreach net [buffered_nets [[$gate findITerm GCLK] getNet]] {
+            set gated_pins [concat $gated_pins [register_pins $net]]
+        }
+        if {[llength $gated_pins] > 0 && ($pass == 0 || abs([mean_arrival $gated_pins] - $free_mean) > $window / 2)} {
+            lappend retaps [list $gate [$gate findITerm CLK] $gated_pins]
+        }
+    }
+    foreach leaf $leaves {
+        lassign $leaf net pins arrival
+        set driver [driver_of $net]
+        if {$arrival - $free_mean > $window / 2 && $driver ne ""} {
+            lappend retaps [list [$driver getInst] [[$driver getInst] findITerm A] $pins]
+        }
+    }
+
+    # RETAP
+    foreach retap $retaps {
+        lassign $retap gate clock_pin gated_pins
+        incr gate_index
+        set insertion [expr {[mean_arrival $gated_pins] - [rise_arrival [sta::find_pin [$clock_pin getName]]]}]
+        lassign [$gate getLocation] gate_x gate_y
+        set wanted [expr {$free_mean - $insertion}]
+        set hop_buffers {}
+        set count 0
+        set old_net [$clock_pin getNet]
+        for {set attempt 0} {$attempt < 3} {incr attempt} {
+            # A tap that leads, counting a hop buffer per segment of distance. Each picosecond of
+            # lead costs delay buffers and each micron loads the tree, so both count against it.
+            set best ""
+            foreach tap $taps {
+                lassign $tap net arrival x y
+                set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                set hops [expr {max(1, int(ceil(double($distance) / $segment)))}]
+                set lead [expr {$wanted - $arrival - $hops * $hop_delay - $distance / double($dbu) * $wire_delay}]
+                if {$lead < 0} {
+                    continue
+                }
+                set cost [expr {$lead + $distance / double($dbu) * $distance_cost}]
+                if {$best eq "" || $cost < [lindex $best 4]} {
+                    set best [list $tap $lead $distance $hops $cost]
+                }
+            }
+            if {$best eq ""} {
+                utl::warn FLW 9422 "clock_balance: no tap leads [$gate getName] by [format %.1f [expr {$insertion * 1e12}]] ps"
+                break
+            }
+            lassign $best tap lead distance hops cost
+            lassign $tap net arrival tap_x tap_y
+            foreach inst $hop_buffers {
+                set output [[$inst findITerm Y] getNet]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+            }
+            set hop_buffers {}
+            $clock_pin disconnect
+            $clock_pin connect $net
+            for {set hop 0} {$hop < $hops} {incr hop} {
+                set x [expr {$tap_x + ($gate_x - $tap_x) * $hop / $hops}]
+                set y [expr {$tap_y + ($gate_y - $tap_y) * $hop / $hops}]
+                set input [$clock_pin getNet]
+                $clock_pin disconnect
+                set hop_name gate_clock_${gate_index}_${attempt}_$hop
+                $clock_pin connect [clock_buffer $hop_name BUFx12f_ASAP7_75t_L $input $x $y]
+                lappend hop_buffers [$block findInst $hop_name]
+            }
+            update_arrivals
+            while {$free_mean - [mean_arrival $gated_pins] > $tolerance && $count < 12} {
+                buffer_ahead gate_delay_$gate_delays BUFx4_ASAP7_75t_L $clock_pin
+                lappend hop_buffers [$block findInst gate_delay_$gate_delays]
+                incr gate_delays
+                incr count
+                update_arrivals
+            }
+            set late [expr {[mean_arrival $gated_pins] - $free_mean}]
+            if {$late <= $tolerance} {
+                break
+            }
+            set wanted [expr {$wanted - $late}]
+            set count 0
+        }
+        puts [format "clock_balance: %s insertion %.1f ps, tap %.1f um away, %d delay buffers, registers %.1f ps" \
+            [$gate getName] [expr {$insertion * 1e12}] [expr {$distance / double($dbu)}] $count \
+            [expr {[mean_arrival $gated_pins] * 1e12}]]
+    }
+
+    # Buffers of old branches that now drive nothing go.
+    set removed 1
+    set unloaded 0
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+                if {$output ne "NULL" && [$output getSigType] ne "CLOCK"} {
+                    continue
+                }
+                odb::dbInst_destroy $inst
+                if {$output ne "NULL"} {
+                    odb::dbNet_destroy $output
+                }
+                set removed 1
+                incr unloaded
+            }
+        }
+    }
+    update_arrivals
+    puts "clock_balance: pass $pass, [llength $retaps] branches moved, $unloaded unloaded clock buffers removed"
+}
+
 set root_net [clock_buffer partition_clock_root BUFx12f_ASAP7_75t_L $port_net $root_x $root_y]
 
 # BRANCHES
@@ -161,6 +443,10 @@ foreach name $::partition_clock_pins {
     }
 }
 
+set arrivals [lmap pin [dict keys $::register_clock_pins] {rise_arrival [sta::find_pin $pin]}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set spread [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]]
+puts [format "clock_balance: %d top registers, widest %.1f ps from their mean" [llength $arrivals] [expr {$spread * 1e12}]]
 puts [format "clock_balance: top registers %.1f ps, %d register delay stages, %d partition delay buffers" \
     [expr {[register_mean] * 1e12}] $register_stages $added]
 foreach name $::partition_clock_pins {

@@ -55,6 +55,10 @@ export POST_GLOBAL_PLACE_TCL = $(ACL_ROOT)/flow/acl_top/post_global_place.tcl
 export SPARE_TARGET_PCT = 2.6
 export SPARE_REACH_UM = 25
 export SETUP_SLACK_MARGIN = 10
+# Routed slews on the long pass-through and scan nets ran up to 100 ps over the global-route
+# estimate, so repair aims a fifth under the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
 # CLOCK TREE
@@ -64,6 +68,7 @@ export POST_CTS_TCL = $(ACL_ROOT)/flow/acl_top/post_cts.tcl
 export PRE_CTS_TCL = $(ACL_ROOT)/flow/acl_top/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE_PS = 10
+export CLOCK_TRIM_WINDOW_PS = 50
 export CLOCK_SEGMENT_UM = 60
 export CLOCK_LANE_UM = 4
 

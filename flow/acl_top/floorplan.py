@@ -24,7 +24,12 @@ CONFIG_BAND = 25.0              # below the slices' north edge, kept clear of th
 ESTIMATES = {"acl_slice": (78.0, 245.0), "acl_frontend": (40.0, 120.0)}
 
 # POWER GRID
-RAIL_PITCH = 10.8               # M5, M6 and M7 straps, one pair per pitch
+RAIL_PITCH = 10.8               # M5 and M6 straps, one pair per pitch
+# The slices draw most of their power in two SRAM columns under six of their M5 pins, where the
+# M6 straps between M7 crossings carried it sideways. M7 carries almost no signals, so it runs at
+# half the pitch. A denser M6 took the tracks that clocks and pass-through bits need over the
+# slices, and a clock branch then went round a slice.
+M7_RAIL_PITCH = RAIL_PITCH / 2
 M89_PITCH = 5.0                 # M8 and M9 straps, one pair per pitch
 M89_WIDTH = 1.6
 BUMP_PITCH = 50.0               # per rail; VSS bumps sit half a pitch off in both axes
@@ -301,7 +306,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing {RAIL_PITCH / 2 - 0.12:.3f} -pitch {RAIL_PITCH} -offset {RAIL_PITCH / 4}
 add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing {RAIL_PITCH / 2 - 0.544:.3f} -pitch {RAIL_PITCH} -offset {RAIL_PITCH / 4}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing {RAIL_PITCH / 2 - 0.544:.3f} -pitch {RAIL_PITCH} -offset {RAIL_PITCH / 4}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing {M7_RAIL_PITCH / 2 - 0.544:.3f} -pitch {M7_RAIL_PITCH} -offset {M7_RAIL_PITCH / 4}
 add_pdn_stripe -grid top -layer M8 -width {M89_WIDTH} -spacing {M89_PITCH / 2 - M89_WIDTH:.3f} -pitch {M89_PITCH} -offset {M89_PITCH / 4 - M89_WIDTH / 2:.3f}
 add_pdn_stripe -grid top -layer M9 -width {M89_WIDTH} -spacing {M89_PITCH / 2 - M89_WIDTH:.3f} -pitch {M89_PITCH} -offset {M89_PITCH / 4 - M89_WIDTH / 2:.3f}
 add_pdn_connect -grid top -layers {{M1 M2}}

@@ -12,12 +12,39 @@ proc report_slack {label} {
         [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
+# The port delays count from the registers' mean clock arrival, as after the tree.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# PARASITICS
+# Extracted parasitics reach only the first of several corners, so they go through a SPEF, which
+# read_spef gives every corner, as in the final report.
+proc extract_all_corners {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+extract_all_corners 6_eco_before
 report_slack before
 
 remove_fillers
+source [file join [file dirname [file normalize [info script]]] eco_hold_buffers.tcl]
+
+# The incremental global router keeps the routes of untouched nets, so that they are routed again
+# along their old guides. Removed buffers leave merged nets whose wires miss their new pins, and
+# the router stops on those (GRT-0703), so their wires go first.
+foreach name $eco_merged_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -start_incremental
 
 # PORT BUFFERS
@@ -53,15 +80,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $added port buffers added"
 
-# TIMING REPAIR
-# The extracted parasitics stay; the resizer estimates only the nets it changes.
+# DESIGN AND TIMING REPAIR
+# The extracted parasitics stay; the resizer estimates only the nets it changes. Routed slews run
+# above the estimates on long nets, so the limits are repaired again first. Buffer removal and pin
+# swaps crash the resizer on extracted parasitics (signal 11), so both are left out.
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+    repair_design_helper
+}
+set ::env(SKIP_BUFFER_REMOVAL) 1
+set ::env(SKIP_PIN_SWAP) 1
 repair_timing_helper
+source [file join [file dirname [file normalize [info script]]] eco_hold_fix.tcl]
+global_connect
 detailed_placement
 check_placement -verbose
 
-# NETS TO ROUTE AGAIN
-# Every signal and clock net is routed again from the guides: keeping the wires of untouched nets
-# left broken connections that stopped the router (checkConnectivity, then a crash).
+# ROUTING AGAIN
+# Every signal and clock net is routed again, along the old guides where its pins stayed. Keeping
+# the wires of untouched nets left broken connections that stopped the detailed router. In a
+# session read back after detailed routing the incremental router counts those wires as usage and
+# reports congestion that the detailed router does not meet.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -73,8 +111,6 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $rerouted nets to route again"
-# In a session started from the routed database the incremental router counts the detailed wires
-# as usage and reports congestion that the detailed router does not meet.
 global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
@@ -82,7 +118,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack after
+# The database goes out ahead of extraction, which drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+extract_all_corners 6_eco_after
+report_slack after
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout}
