@@ -1,11 +1,11 @@
 Top-Level Static Drop
 =====================
 
-The top feeds VDD and VSS from the bump array through M9, M8 and M7 to horizontal M6 straps at a
-pitch of 10.8 um for each net. Over the partitions the M6 straps connect down to the partitions' M5
-supply pins, which are straps of 0.12 um at a pitch of 5.4 um. Each slice has 13 such straps for
-each net and the front end has 6. The top's budget for static drop is 2.5% of the 0.7 V supply,
-and each partition has its own 0.5% below its pins.
+The top feeds VDD and VSS from the bump array through M9, M8 and vertical M7 straps (a pitch of 5.4
+um for each net) to horizontal M6 straps at a pitch of 10.8 um for each net. Over the partitions the
+M6 straps connect down to the partitions' M5 supply pins, which are straps of 0.12 um at a pitch of
+5.4 um. Each slice has 13 such straps for each net and the front end has 6. The top's budget for
+static drop is 2.5% of the 0.7 V supply, and each partition has its own 0.5% below its pins.
 
 Why the sign-off figure is not used at the partitions
 ------------------------------------------------------
@@ -67,8 +67,8 @@ The voltage of every instance node and the current of every segment are written 
 Results
 -------
 
-The figures below are for the top's final database and power of the sign-off run that reported
-13.8%. The slice's own drop is 0.438% and the front end's 0.469%.
+The figures below are for run A01, whose M7 straps were at 10.8 um, with the power of the sign-off
+run that reported 13.8%. The slice's own drop is 0.438% and the front end's 0.469%.
 
 ==================  ===  =========================================  ========  =========  ======
 Case                Net  Worst point (um)                           Top grid  Partition  Total

@@ -199,6 +199,76 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 0
      - 0
      - 2,102.7
+   * - R04
+     - acl_slice
+     - 173ca5b
+     - route, flow report
+     - +3.4
+     - 0
+     - -10.5 (FF)
+     - 0
+     - 0
+     - not kept
+   * - E03
+     - acl_slice
+     - 173ca5b
+     - ECO on R04, fresh global route (flow)
+     - -29.1
+     - not kept
+     - -9.1 (FF)
+     - not kept
+     - 0
+     - not kept
+   * - E05
+     - acl_slice
+     - 41b058e
+     - sign-off after the ECO on R04
+     - +11.6
+     - 0
+     - -5.6 (FF)
+     - 0
+     - 0
+     - 1,852.4
+   * - F05
+     - acl_frontend
+     - 173ca5b
+     - sign-off
+     - -21.9
+     - -121.6
+     - +3.6
+     - 0
+     - 0
+     - 1,961.2
+   * - E06
+     - acl_frontend
+     - 41b058e
+     - ECO on F05 (flow, not used)
+     - -180.3
+     - not kept
+     - -6.6 (FF)
+     - not kept
+     - 0
+     - not kept
+   * - A02
+     - acl_top
+     - 41b058e
+     - sign-off with partition views
+     - -35.5
+     - -224.9
+     - -17.7 (FF)
+     - 0
+     - 0
+     - 2,241.5
+   * - E07
+     - acl_top
+     - 41b058e
+     - ECO on A02 (flow, not used)
+     - -100.1
+     - not kept
+     - -2.4 (FF)
+     - not kept
+     - 0
+     - not kept
    * - B01
      - acl_top
      - e319cc3
@@ -228,3 +298,8 @@ found a race in the slice engine (``runs/b03_bench_coverage.rst``).
 B01 and B02 have no layout figures: the bench passed its eight runs with ``FIGURE lookup_mlps 1054.7`` and
 ``FIGURE latency_cycles 9``, and mutants caught 23 of 30 in the full draw and 16 of 20 in control
 logic.
+
+T06, E02 and E04 have no rows of their own. T06 built the top's clock tree three times on A01's
+placement to try the new balance, E02 was a series of ECO trials on a copy of F04 that stopped on
+tool faults, and E04 read slacks in the wrong unit. All are described in
+``runs/s03_closure.rst``.

@@ -66,10 +66,10 @@ crashed it (signal 11). The incremental global router stopped on merged nets (GR
 
 On F05 the round still did not close. E04 read the hold slack in picoseconds against a margin in
 seconds, so it took out every hold buffer on the failing paths; E06, with the units right, removed
-13 buffers, resized 117 cells, buffered 8 nets for slew and added 111 hold buffers, and routing them again through the
-crowded block left setup at -180.3 ps on the configuration read mux (``cfg_addr_q`` to
-``cfg_rdata``, with slews near 300 ps on nets the router had lengthened). The front end therefore
-stays at F05.
+13 buffers, resized 117 cells, buffered 8 nets for slew and added 111 hold buffers, and routing them
+again through the crowded block left setup at -180.3 ps on the configuration read mux
+(``cfg_addr_q`` to ``cfg_rdata``, with slews near 300 ps on nets the router had lengthened). The
+front end therefore stays at F05.
 
 Top clock balance (T06, A02)
 ----------------------------
@@ -110,11 +110,46 @@ drop note in ``doc/``) spreads each partition's power over its straps as its cel
 placed. On A01 it read 2.572% on VDD against 2.5%, over the east SRAM column of slice 0, with the
 M5 span between M6 crossings taking 0.9 points.
 
+Top sign-off (A02)
+------------------
+
+The top was signed off with the views that E05 and F05 wrote. Against A01:
+
+=========================================  ===================  ====================
+Top                                        A01                  A02
+=========================================  ===================  ====================
+Setup at SS                                +20.0 ps             -35.5 ps (8)
+Hold at FF                                 -1.4 ps              -17.7 ps (6)
+Port registers from the mean at SS         82.7 ps              39.5 ps (limit 44.4)
+Slew over 320 ps at SS                     135 pins             24 pins
+Own static drop check                      2.572% (fail)        2.441% (pass)
+=========================================  ===================  ====================
+
+Setup misses run from ``u_slice3/win_priority`` into ``u_result`` and hold misses from
+``scan_in[11]`` into ``u_slice1``. The slice's final view puts its registers at 272.9 ps after its
+pin, against the 236.4 ps that the top's clock was balanced to, so paths out of the slices lost
+and paths into them gained about 37 ps. DRC and LVS fail only on ``gds/cells``: the top's GDS was
+merged with the partitions' R03 and F04 layouts, which it was routed with. ``macros`` is open on
+the front end's LEF, whose obstructions changed from F04 to F05.
+
+The ECO round on A02 (E07) met hold (-2.4 ps, flow) but ended at -100.1 ps of setup: repair_design
+had used an HB1xp67 delay cell, which the top frees for the ring clock's hold, as a repeater on a
+21 fF net (353 ps of slew). A02 was signed off without it. The script now bars the HB cells from
+repair_design; that version has not run.
+
+Own checks on the final databases: SLVT 0%, 0% and 2.66%; spares 2.36%, 3.08% and 6.96%, worst
+site 16.9, 5.2 and 22.4 um; layout and pins pass on all three levels; scan shift passes through
+every chain of the routed netlists, with the top's 25 chains linked; ``check-ir-top`` passes at
+2.441% (VDD over slice 2, 1.908% of top grid and 0.533% of the slice's own figure) and its fault
+input fails at 324.1%. Flat timing in ``sta`` misses setup by 48.6 ps at SS (``pt_in[51]``) and
+40.8 ps on the crossing from ``u_slice3`` into ``u_result``, and hold by 15.3 ps at FF on the
+crossing from ``u_config`` into ``u_slice1``.
+
 What was not run
 ----------------
 
 - ``make signoff`` from a clean checkout in one go.
-- A second top clock balance against the views that E05 and F05 wrote: the slice's view puts its
-  registers at 272.9 ps after its pin (midpoint of 210.4 and 335.4 ps at SS), against 236.4 ps in
-  the view that the top was balanced to.
+- A second top clock balance and route against the views that E05 and F05 wrote (midpoint of
+  210.4 and 335.4 ps at SS for the slice).
+- The corrected ECO round on the top.
 - Any fix for the slice's VSS drop.

@@ -84,8 +84,18 @@ puts "eco: $added port buffers added"
 # The extracted parasitics stay; the resizer estimates only the nets it changes. Routed slews run
 # above the estimates on long nets, so the limits are repaired again first. Buffer removal and pin
 # swaps crash the resizer on extracted parasitics (signal 11), so both are left out.
+# The top frees the HB delay cells for hold, and repair_design took one as a repeater on a long
+# net (353 ps of slew, E07), so they are barred from it.
 if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+    set delay_cells [get_lib_cells -quiet */HB*]
+    if {[llength $delay_cells] > 0} {
+        set_dont_use $delay_cells
+    }
     repair_design_helper
+    if {[llength $delay_cells] > 0} {
+        unset_dont_use $delay_cells
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
 }
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set ::env(SKIP_PIN_SWAP) 1

@@ -10,7 +10,7 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top of run A01 (see `runs/runs.rst`).
+The picture is the routed top of run A02 (see `runs/runs.rst`).
 
 ## Status
 
@@ -21,21 +21,21 @@ run records of `runs/`. The specification is in `doc/` (start at `doc/index.rst`
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | slice -14.9 ps (10 endpoints); front end -47.8 ps (47 endpoints, key input registers); top +20.0 ps with the partitions as views; flat -42.2 ps, inside the front end | R03, F04, A01 at e6d9816 |
-| Hold at FF, 8 ps uncertainty | >= 0 | slice -18.9 ps (2 input ports); front end +4.3 ps; top -1.4 ps (one spare scan link); flat -3.5 ps inside the slices, crossings +12.9 ps | R03, F04, A01 |
-| Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3, S02 |
-| Lookup latency | at most 14 cycles | 9 | B01 e319cc3, S02 |
-| SRAM clock lead in the slice | about 60 ps | 64.2 ps at SS (estimated parasitics) | R03 e6d9816 |
-| Partition and top clock balance | flat timing closes | top registers 460.7 ps, partitions' registers 457.6 to 469.9 ps after the tree (placement parasitics); flat timing: crossings +77.1 ps setup at SS and +12.9 ps hold at FF | A01 e6d9816 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | slice +11.6 ps; front end -21.9 ps (21 key input registers); top -35.5 ps with the partitions as views (u_slice3 into u_result); flat -48.6 ps, crossings -40.8 ps | E05 at 41b058e, F05 at 173ca5b, A02 at 41b058e |
+| Hold at FF, 8 ps uncertainty | >= 0 | slice -5.6 ps (34 lu_chunk input registers); front end +3.6 ps; top -17.7 ps (scan_in[11] into u_slice1); flat crossings -15.3 ps | E05, F05, A02 |
+| Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3, A02 |
+| Lookup latency | at most 14 cycles | 9 | B01 e319cc3, A02 |
+| Port registers near the mean clock arrival | within 44.4 ps at every corner | top 39.5 ps at SS, 35.7 at TT, 38.0 at FF (83 ps in A01); slice and front end pass | A02, E05, F05 |
+| Partition and top clock balance | flat timing closes | top registers within 25.7 ps of their mean after the tree; the slice's final view puts its registers 36.5 ps later than the view the top was balanced to, which the flat misses above follow | A02 |
 | Starting utilization | slice 52%, front end 58% | slice 51.7%; front end 60.3% (open) | R03, F04 |
 | Channels between partitions | at most 12 um | 11.83 to 11.99 um | P06 |
-| Die aspect, long side east-west | near 3:2 | 422.9 x 282.2 um, 1.50 | P06 |
-| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.30% | R03, F04, A01 |
-| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.37%, 16.7 um; front end 3.07%, 5.1 um; top 7.42%, 22.5 um (straight-line distance) | R03, F04, A01 |
-| IR drop | slice and front end 0.5%, top 2.5% | slice pass, front end pass; top 13.8% of VDD at the first slice (open); grid passes with the bump sources | R03, F04, A01 |
-| DRC, LVS, routing, antenna | clean | slice and front end clean; the top passes routing and LVS, DRC on 250 of its 1,247 windows (the deck samples a die this size); sign-off has no antenna rules for ASAP7 | R03, F04, A01 |
-| Scan shift through every chain | every chain passes | slice 4 chains of 358 to 359, front end 4 of 597 to 598 on the routed netlists: pass; top with all 25 chains linked: pass (10,498 flops) | R03, F04, A01 |
-| Coverage | 90% of lines and branches | top 99.6% / 99.7%, slice 99.2% / 99.3%, front end 100% (with the failing swap_cancel run left out, B03) | B03, F04, A01 |
+| Die aspect, long side east-west | near 3:2 | 422.9 x 282.1 um, 1.50 | A02 |
+| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.66% | E05, F05, A02 |
+| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.36%, 16.9 um; front end 3.08%, 5.2 um; top 6.96%, 22.4 um (straight-line distance) | E05, F05, A02 |
+| IR drop | slice and front end 0.5%, top 2.5% | slice VSS 0.533% (open), front end pass; top 2.441% with each partition's power on its straps (own check, partition drop included); sign-off's 13.0% is a tool row | E05, F05, A02 |
+| DRC, LVS, routing, antenna | clean | slice and front end clean; the top passes routing, and DRC and LVS fail only because its GDS holds the partitions' earlier layouts; sign-off has no antenna rules for ASAP7 | E05, F05, A02 |
+| Scan shift through every chain | every chain passes | each partition's chains and the top with all 25 chains linked: pass on the routed netlists | E05, F05, A02 |
+| Coverage | 90% of lines and branches | slice 100% / 100%, front end 100% / 100%, top passes | E05, F05, A02 |
 
 ### Planned sizes
 
@@ -69,14 +69,22 @@ missing and calls it.
 make signoff
 ```
 
-This rebuilds both partitions to GDS, writes their views (one session a corner), takes the top to
-GDS, runs `signoff run` on every level and then the project's own checks: SLVT share, spare groups,
-floorplan targets and layer use on the final databases, the scan shift simulation through every
-chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the hierarchy in
-`sta` (`scripts/flat_timing.sh`) and the four-state simulation (`scripts/fourstate_sim.sh`). It takes
+This rebuilds both partitions to GDS with one ECO round each on the routed database
+(`flow/common/eco.tcl`), writes their views (one session a corner), takes the top to GDS with its
+own ECO round, runs `signoff run` on every level and then the project's own checks: SLVT share,
+spare groups, floorplan targets and layer use on the final databases, the scan shift simulation
+through every chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the
+hierarchy in `sta` (`scripts/flat_timing.sh`), the four-state simulation
+(`scripts/fourstate_sim.sh`) and the top's static drop with each partition's power spread over its
+pins (`scripts/check_ir_top.py`, with its fault input). It takes
 about three hours on this machine, most of it in the top's detailed routing, which needs about
 21 GB. It has not yet run from a clean checkout in one go; the results above come from the stages
 run one by one (see `runs/`).
+
+The sign-off command's drop analysis cannot judge the top: it puts each partition's power at one
+point per pin strap, so the figure is the drop of one 0.12 um M5 segment carrying a block's share
+(13.8% of VDD in A01). That item stays open in `signoff/pending` with a `tool:` reason, and
+`make check-ir-top` stands in for it (see the top-level static drop note in `doc/`).
 
 The project writes no timing constraint on clock-path slew (`set_max_transition -clock_path`), so
 clock-pin slew is judged by the sign-off command's own limit (60 ps at typical) and no script of
