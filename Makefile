@@ -67,12 +67,11 @@ levels-final: partitions-final
 	$(MAKE) --no-print-directory partitions-views
 	$(MAKE) --no-print-directory -f flow/top.mk top-floorplan
 	$(MAKE) --no-print-directory -f flow/top.mk top-final
-	$(MAKE) --no-print-directory -f flow/top.mk top-eco
 
-# Each partition gets one ECO round on its routed database before its views are written.
+# The slice gets one ECO round on its routed database before its views are written. The front
+# end's and the top's rounds (frontend-eco, top-eco) made timing worse (E06, E07) and stay out.
 partitions-final: slice-all frontend-all
 	$(MAKE) --no-print-directory slice-eco
-	$(MAKE) --no-print-directory frontend-eco
 
 slice-all: $(SLICE_SRAM_LIBS)
 	$(SLICE) finish

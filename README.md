@@ -69,9 +69,8 @@ missing and calls it.
 make signoff
 ```
 
-This rebuilds both partitions to GDS with one ECO round each on the routed database
-(`flow/common/eco.tcl`), writes their views (one session a corner), takes the top to GDS with its
-own ECO round, runs `signoff run` on every level and then the project's own checks: SLVT share,
+This rebuilds both partitions to GDS, the slice with one ECO round on its routed database
+(`flow/common/eco.tcl`), writes their views (one session a corner), takes the top to GDS, runs `signoff run` on every level and then the project's own checks: SLVT share,
 spare groups, floorplan targets and layer use on the final databases, the scan shift simulation
 through every chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the
 hierarchy in `sta` (`scripts/flat_timing.sh`), the four-state simulation
