@@ -33,7 +33,7 @@ run records of `runs/`. The specification is in `doc/` (start at `doc/index.rst`
 | SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.66% | E05, F05, A02 |
 | Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.36%, 16.9 um; front end 3.08%, 5.2 um; top 6.96%, 22.4 um (straight-line distance) | E05, F05, A02 |
 | IR drop | slice and front end 0.5%, top 2.5% | slice VSS 0.533% (open), front end pass; top 2.441% with each partition's power on its straps (own check, partition drop included); sign-off's 13.0% is a tool row | E05, F05, A02 |
-| DRC, LVS, routing, antenna | clean | slice and front end clean; the top passes routing, and DRC and LVS fail only because its GDS holds the partitions' earlier layouts; sign-off has no antenna rules for ASAP7 | E05, F05, A02 |
+| DRC, LVS, routing, antenna | clean | slice and front end clean; the top passes routing, and DRC (250 of 1,247 windows) and LVS once its GDS is merged again with the final partition layouts (the full run had merged the earlier ones); sign-off has no antenna rules for ASAP7 | E05, F05, A02 (`--only lvs,drc` after the merge) |
 | Scan shift through every chain | every chain passes | each partition's chains and the top with all 25 chains linked: pass on the routed netlists | E05, F05, A02 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, front end 100% / 100%, top passes | E05, F05, A02 |
 
