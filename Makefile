@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 LEVELS := acl_slice acl_frontend acl_top
 
 .PHONY: check-ir-top check-ir-top-fault
-.PHONY: test signoff signoff-% early-% function handoff clean-ci levels-final partitions-final slice-all \
+.PHONY: test signoff signoff-% early-% function eco-plan-check handoff clean-ci levels-final partitions-final slice-all \
 	frontend-all own-checks scan-shift flat-timing fourstate ci-own-checks fourstate-fault
 
 # FLOW TARGETS
@@ -17,10 +17,14 @@ include flow/top.mk
 # Function checks, the slice through global placement, early sign-off of every level and the
 # floorplan and scan target check.
 test: function ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan check-floorplan-fault \
-	ci-own-checks fourstate fourstate-fault
+	ci-own-checks fourstate fourstate-fault eco-plan-check
 
 function:
 	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,mutants --out build/ci/function
+
+# The patch planner (scripts/eco_plan.py) on a case with a known plan, and on a cut input.
+eco-plan-check:
+	tests/eco_plan_check.sh build/ci/eco_plan
 
 # The top's synthesis reads the partitions' Liberty for their modules. CI writes those views from
 # the slice's global placement and the front end's floorplan; a release writes them from the routed
@@ -68,10 +72,13 @@ levels-final: partitions-final
 	$(MAKE) --no-print-directory -f flow/top.mk top-floorplan
 	$(MAKE) --no-print-directory -f flow/top.mk top-final
 
-# The slice gets one ECO round on its routed database before its views are written. The front
-# end's and the top's rounds (frontend-eco, top-eco) made timing worse (E06, E07) and stay out.
+# The slice gets one ECO round on its routed database, then each partition a patch round
+# (flow/patch.mk) before its views are written. The front end's and the top's ECO rounds
+# (frontend-eco, top-eco) made timing worse (E06, E07) and stay out.
 partitions-final: slice-all frontend-all
 	$(MAKE) --no-print-directory slice-eco
+	$(MAKE) --no-print-directory slice-patch
+	$(MAKE) --no-print-directory frontend-patch
 
 slice-all: $(SLICE_SRAM_LIBS)
 	$(SLICE) finish

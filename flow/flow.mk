@@ -21,6 +21,8 @@ FRONTEND = $(ORFS) DESIGN_CONFIG=flow/acl_frontend/config.mk WORK_HOME=$(FRONTEN
 
 SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+include flow/patch.mk
+
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-gpl slice-views slice-timing \
 	frontend-synth frontend-outline frontend-floorplan frontend-place frontend-views frontend-timing \
 	ci-slice-gpl partitions-place partitions-views
@@ -104,7 +106,32 @@ $(1)-eco:
 	cp $$($(3))/6_final.sdc $$($(3))/../eco/6_eco_in.sdc
 	$$($(2)) FLOW_VARIANT=eco ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_HOLD_BUFFER_PS=15 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_SDC=$(CURDIR)/constraints/$(5).sdc RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$$($(2)) FLOW_VARIANT=eco do-6_report do-gds
-	for file in odb gds spef v sdc def; do cp $$($(3))/../eco/6_final.$$$$file $$($(3))/6_final.$$$$file; done
+	for file in odb gds spef v def; do cp $$($(3))/../eco/6_final.$$$$file $$($(3))/6_final.$$$$file; done
+	cp $$($(3))/../eco/6_1_fill.sdc $$($(3))/6_final.sdc
+	cp $$($(3))/6_final.odb $$($(3))/6_final.gds $$($(4))/
+
+# A patch on the routed database (variant patch): slacks from one-corner sessions, a plan of
+# bounded edits (scripts/eco_plan.py), and a route of the touched nets only. Its final database,
+# parasitics and GDS then take the place of the level's own, as after the ECO round.
+$(1)-patch:
+	rm -rf $$($(3))/../patch
+	mkdir -p $$($(3))/../patch
+	for file in odb sdc spef; do cp $$($(3))/6_final.$$$$file $$($(3))/../patch/6_eco_in.$$$$file; done
+	$$($(2)) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/$(5).sdc ECO_CORNER=slow \
+		ECO_SLACK_OUT=$(CURDIR)/$$($(3))/../patch/slacks_slow.txt $$(PATCH_SLACK_VARS) \
+		RUN_SCRIPT=flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_slow run
+	$$($(2)) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/$(5).sdc ECO_CORNER=fast \
+		ECO_SLACK_OUT=$(CURDIR)/$$($(3))/../patch/slacks_fast.txt $$(PATCH_SLACK_VARS) \
+		ECO_SETUP_FILE=$(CURDIR)/$$($(3))/../patch/slacks_slow.txt \
+		RUN_SCRIPT=flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
+	$(PYTHON_EXE) scripts/eco_plan.py $$(PATCH_PLAN_ARGS) $$(patsubst %,--moves %,$$(wildcard flow/$(5)/eco_moves.txt)) \
+		--slow $$($(3))/../patch/slacks_slow.txt --fast $$($(3))/../patch/slacks_fast.txt \
+		--out $$($(3))/../patch/plan.txt
+	$$($(2)) FLOW_VARIANT=patch ECO_PLAN=$(CURDIR)/$$($(3))/../patch/plan.txt \
+		ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=patch run
+	$$($(2)) FLOW_VARIANT=patch do-6_report do-gds
+	for file in odb gds spef v def; do cp $$($(3))/../patch/6_final.$$$$file $$($(3))/6_final.$$$$file; done
+	cp $$($(3))/../patch/6_1_fill.sdc $$($(3))/6_final.sdc
 	cp $$($(3))/6_final.odb $$($(3))/6_final.gds $$($(4))/
 endef
 

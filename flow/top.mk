@@ -8,6 +8,8 @@ TOP_PLAN = $(TOP_WORK)/plan
 TOP_RESULTS = $(TOP_WORK)/results/asap7/acl_top/base
 TOP_VIEWS = $(if $(ACL_VIEWS),$(ACL_VIEWS),$(CURDIR)/build/views)
 
+include flow/patch.mk
+
 # Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform overwrites DONT_USE_CELLS,
 # so the whole list is given here. Of the platform's weak xp cells, the HB delay cells stay usable:
 # ring_clk's 120 ps hold uncertainty needs about that much delay on every link of its scan chain,
@@ -26,7 +28,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-plan top-floorplan top-bumps top-place top-timing top-cts top-grt top-route top-final top-eco
+.PHONY: top-synth top-plan top-floorplan top-bumps top-place top-timing top-cts top-grt top-route top-final top-eco top-patch
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -75,6 +77,28 @@ top-eco:
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	for file in odb gds spef v sdc def; do cp $(TOP_ECO)/6_final.$$file $(TOP_RESULTS)/6_final.$$file; done
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
+
+# A patch on the routed database, as for the partitions (flow/patch.mk).
+TOP_PATCH = $(TOP_WORK)/results/asap7/acl_top/patch
+
+top-patch:
+	rm -rf $(TOP_PATCH)
+	mkdir -p $(TOP_PATCH)
+	for file in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_PATCH)/6_eco_in.$$file; done
+	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=slow \
+		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_slow run
+	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=fast \
+		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
+	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --slow $(TOP_PATCH)/slacks_slow.txt \
+		--fast $(TOP_PATCH)/slacks_fast.txt --out $(TOP_PATCH)/plan.txt
+	$(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=patch run
+	$(TOP_FLOW) FLOW_VARIANT=patch do-6_report do-gds
+	for file in odb gds spef v def; do cp $(TOP_PATCH)/6_final.$$file $(TOP_RESULTS)/6_final.$$file; done
+	cp $(TOP_PATCH)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
 
 TOP_TIMING_ODB ?= $(TOP_RESULTS)/3_place.odb

@@ -100,7 +100,9 @@ if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set ::env(SKIP_PIN_SWAP) 1
 repair_timing_helper
-source [file join [file dirname [file normalize [info script]]] eco_hold_fix.tcl]
+# Hold misses that the resizer leaves are for the patch round (flow/patch.mk), which reads each
+# corner in a session of its own. The step that stood here took each path's clock source for its
+# endpoint, since a path's pins run from its end back to the source, and placed no buffer.
 global_connect
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,8 @@ foreach path_end [sta::find_timing_paths -path_delay max -slack_max 0 -group_pat
             lappend buffers [get_full_name $inst]
         }
     }
-    lappend misses [list [lindex $pins end] $buffers]
+    # The pins run from the path's end back to its clock source.
+    lappend misses [list [$path_end pin] $buffers]
 }
 
 set excess {}

@@ -1,0 +1,244 @@
+# PATCH ON THE ROUTED DATABASE
+# Applies the edits that scripts/eco_plan.py wrote (ECO_PLAN) and routes only the nets they touch:
+# every other wire stays as routed. Edits:
+#   insert PIN COUNT    COUNT buffers (ECO_HOLD_BUFFER) in a chain ahead of the pin
+#   remove INSTANCE     a hold buffer whose output has one sink; the sink takes the buffer's input
+#   split NET           a buffer-driven net gets a copy of its driver, beside it, for its far half
+#                       of sinks
+#   size INSTANCE MASTER  another master of the same function
+#   move INSTANCE X Y   to the legal site nearest (X, Y) in microns
+# Unchanged cells are locked while the new and moved ones are legalized. The result is this
+# variant's 6_1_fill, from which the flow writes the final database, parasitics and GDS.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+set edits {}
+set complete 0
+set handle [open $::env(ECO_PLAN)]
+while {[gets $handle line] >= 0} {
+    if {$line eq "end"} {
+        set complete 1
+        break
+    }
+    lappend edits $line
+}
+close $handle
+if {!$complete} {
+    error "eco_patch: $::env(ECO_PLAN) has no closing 'end' line"
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+global_route -start_incremental -allow_congestion
+
+set touched_nets {}
+set placed_insts {}
+set removed 0
+set added 0
+proc touch {net} {
+    global touched_nets
+    if {$net ne "NULL" && $net ne ""} {
+        dict set touched_nets [$net getName] 1
+    }
+}
+proc new_net {stem} {
+    global block added
+    set net [odb::dbNet_create $block ${stem}_$added]
+    dict set ::touched_nets [$net getName] 1
+    return $net
+}
+proc find_iterm {name} {
+    # Names come from the timer, which reads the database's escaped names plainly.
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "eco_patch: no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+        error "eco_patch: no instance pin for $name"
+    }
+    return $iterm
+}
+proc sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+foreach edit $edits {
+    set words [split $edit " "]
+    switch -- [lindex $words 0] {
+        insert {
+            lassign $words - name count
+            set iterm [find_iterm $name]
+            lassign [[$iterm getInst] getLocation] x y
+            for {set index 0} {$index < $count} {incr index} {
+                set input [$iterm getNet]
+                touch $input
+                set output [new_net eco_patch_net]
+                set buffer [odb::dbInst_create $block $buffer_master eco_patch_$added]
+                $iterm disconnect
+                $iterm connect $output
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $output
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                lappend placed_insts $buffer
+                incr added
+            }
+        }
+        remove {
+            set inst [$block findInst [lindex $words 1]]
+            if {$inst eq "NULL"} {
+                error "eco_patch: no instance [lindex $words 1]"
+            }
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            set loads [sinks $output]
+            if {[llength $loads] != 1 || [llength [$output getBTerms]] > 0} {
+                puts "eco_patch: [lindex $words 1] kept, its output has [llength $loads] sinks"
+                continue
+            }
+            set load [lindex $loads 0]
+            $load disconnect
+            $load connect $input
+            touch $input
+            dict unset touched_nets [$output getName]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        split {
+            set net [$block findNet [lindex $words 1]]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                error "eco_patch: no signal net [lindex $words 1]"
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                puts "eco_patch: [lindex $words 1] kept, not driven by a buffer"
+                continue
+            }
+            # The sinks are cut at their median across the longer spread; the half farther from
+            # the driver gets a copy of it placed beside it, so that the net ahead of the driver
+            # gains only an input pin. A copy at the far half's centre (first front-end round)
+            # lengthened that net behind a NAND2x1 and cost a configuration read path 50 ps.
+            set points {}
+            foreach iterm [sinks $net] {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend points [list $x $y $iterm]
+            }
+            set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+            set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+            set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+            set sorted [lsort -integer -index $axis $points]
+            set half [expr {[llength $sorted] / 2}]
+            set low [lrange $sorted 0 [expr {$half - 1}]]
+            set high [lrange $sorted $half end]
+            lassign [$driver getLocation] dx dy
+            set driver_at [expr {$axis == 0 ? $dx : $dy}]
+            set low_mid [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
+            set high_mid [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
+            set far [expr {abs($high_mid - $driver_at) >= abs($low_mid - $driver_at) ? $high : $low}]
+            set copy [odb::dbInst_create $block [$driver getMaster] eco_patch_split_$added]
+            set output [new_net eco_patch_split_net]
+            set input [[$driver findITerm A] getNet]
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $output
+            foreach point $far {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            touch $input
+            touch $net
+            $copy setLocation $dx $dy
+            $copy setPlacementStatus PLACED
+            lappend placed_insts $copy
+            incr added
+        }
+        size {
+            lassign $words - name master_name
+            set inst [$block findInst $name]
+            set master [[ord::get_db] findMaster $master_name]
+            if {$inst eq "NULL" || $master eq "NULL"} {
+                error "eco_patch: cannot size $name to $master_name"
+            }
+            $inst swapMaster $master
+            $inst setPlacementStatus PLACED
+            lappend placed_insts $inst
+        }
+        move {
+            lassign $words - name x y
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco_patch: no instance $name"
+            }
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            lappend placed_insts $inst
+        }
+        default {
+            error "eco_patch: cannot read '$edit'"
+        }
+    }
+}
+puts "eco_patch: [llength $edits] edits, $added cells added, $removed removed"
+
+# LEGALIZATION
+# Only the new and moved cells may move: the rest are locked, and get their status back after.
+global_connect
+set status {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $placed_insts $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM}} {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+}
+check_placement -verbose
+foreach inst $placed_insts {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+
+# ROUTING
+# Only the touched nets lose their wires; the rest keep theirs, and the detailed router routes
+# what has none.
+set rerouted 0
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "eco_patch: $rerouted nets to route again"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/patch_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

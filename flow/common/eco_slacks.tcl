@@ -1,0 +1,143 @@
+# SLACKS FOR A PATCH
+# One corner a session (ECO_CORNER slow or fast), as sign-off times them: with both corners loaded,
+# a clock's latency and some arcs mix them. Reads the routed database and its extracted parasitics,
+# and writes ECO_SLACK_OUT, a line per item:
+#   setup PIN SLACK_PS BUFFER...   slow: endpoints under ECO_SLACK_WINDOW_PS, with the hold buffers
+#                                  on their worst setup path, endpoint first
+#   hold PIN SLACK_PS START        fast: endpoints under ECO_SLACK_WINDOW_PS, with their startpoint
+#   delay INSTANCE PS              fast: a hold buffer's delay on the hold path to an endpoint that
+#                                  the slow corner's file (ECO_SETUP_FILE) lists with buffers
+#   weak INSTANCE MASTER           slow: a BUFx2 or BUFx3 on a missed path that drives more than
+#                                  ECO_WEAK_FANOUT pins
+#   slew NET DRIVER SLEW_PS        slow: nets whose slew at a sink is over ECO_SLEW_FRACTION of ECO_SLEW_LIMIT_PS
+#   end                            the file is complete
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+set corner $::env(ECO_CORNER)
+if {$corner ni {slow fast}} {
+    error "eco_slacks: ECO_CORNER must be slow or fast, not $corner"
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_eco_in.odb
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(RESULTS_DIR)/6_eco_in.spef
+set_propagated_clock [all_clocks]
+
+set window $::env(ECO_SLACK_WINDOW_PS)
+set out [open $::env(ECO_SLACK_OUT).tmp w]
+
+# Path ends are read first: a slack query times the design again and frees them.
+set path_delay [expr {$corner eq "slow" ? "max" : "min"}]
+set ends {}
+set weak {}
+foreach path_end [sta::find_timing_paths -path_delay $path_delay -slack_max $window \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    set buffers {}
+    if {$corner eq "slow"} {
+        # The path's pins run from its end back to its clock source.
+        set missed [expr {[$path_end slack] < 0}]
+        foreach pin [[$path_end path] pins] {
+            if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            if {[string match hold* [$inst getName]]} {
+                lappend buffers [$inst getName]
+            }
+            # A weak buffer that drives many pins on a missed path.
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$missed && [regexp {^BUFx[23]_} [[$inst getMaster] getName]] && $net ne "NULL"
+                && [llength [$net getITerms]] > $::env(ECO_WEAK_FANOUT)} {
+                dict set weak [$inst getName] [[$inst getMaster] getName]
+            }
+        }
+    }
+    lappend ends [list [$path_end pin] $buffers [get_full_name [get_property $path_end startpoint]]]
+}
+foreach end $ends {
+    lassign $end pin buffers start
+    if {$corner eq "slow"} {
+        set slack [get_property $pin slack_max]
+        puts $out [join [concat setup [list [get_full_name $pin]] [format %.2f $slack] $buffers] " "]
+    } else {
+        set slack [get_property $pin slack_min]
+        puts $out "hold [get_full_name $pin] [format %.2f $slack] $start"
+    }
+}
+
+# Each hold buffer's own delay at the fast corner, read off the hold path's report, since a
+# removal is bounded by it.
+if {$corner eq "fast" && [info exists ::env(ECO_SETUP_FILE)] && $::env(ECO_SETUP_FILE) ne ""} {
+    set delays {}
+    set handle [open $::env(ECO_SETUP_FILE)]
+    while {[gets $handle line] >= 0} {
+        set words [split $line " "]
+        if {[lindex $words 0] ne "setup" || [llength $words] < 4} {
+            continue
+        }
+        set scratch $::env(ECO_SLACK_OUT).path
+        sta::redirect_file_begin $scratch
+        report_checks -path_delay min -to [get_pins [lindex $words 1]] -format full -digits 3
+        sta::redirect_file_end
+        set scratch_handle [open $scratch]
+        set report [read $scratch_handle]
+        close $scratch_handle
+        file delete $scratch
+        if {$report eq ""} {
+            error "eco_slacks: no hold path report for [lindex $words 1]"
+        }
+        foreach row [split $report \n] {
+            if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)/Y\s+\(} $row - delay - inst]
+                && [lsearch -exact [lrange $words 3 end] $inst] >= 0} {
+                if {![dict exists $delays $inst] || [dict get $delays $inst] < $delay} {
+                    dict set delays $inst $delay
+                }
+            }
+        }
+    }
+    close $handle
+    dict for {inst delay} $delays {
+        puts $out "delay $inst $delay"
+    }
+}
+
+dict for {inst master} $weak {
+    puts $out "weak $inst $master"
+}
+
+if {$corner eq "slow"} {
+    # The cells' Liberty limit (max_transition), in ps.
+    set fraction $::env(ECO_SLEW_FRACTION)
+    set limit $::env(ECO_SLEW_LIMIT_PS)
+    set seen {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[sta::pin_direction $pin] ne "input"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $fraction * $limit} {
+            set net [get_nets -of_objects $pin]
+            set name [get_full_name $net]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            set driver ""
+            foreach candidate [get_pins -of_objects $net -filter "direction==output"] {
+                set driver [get_full_name [get_cells -of_objects $candidate]]
+            }
+            dict set seen $name 1
+            puts $out "slew $name $driver [format %.1f $slew]"
+        }
+    }
+}
+puts $out end
+close $out
+file rename -force $::env(ECO_SLACK_OUT).tmp $::env(ECO_SLACK_OUT)

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""Plan a patch on a routed database from the slacks of one-corner sessions.
+
+Reads the files that flow/common/eco_slacks.tcl writes for the slow and the fast corner, and
+writes one edit a line:
+
+    insert PIN COUNT      COUNT buffers ahead of a data pin whose fast-corner hold is short
+    remove INSTANCE       a hold buffer on a path whose slow-corner setup is short
+    split NET             a net whose slew at a sink nears the limit gets a second driver
+    size INSTANCE MASTER  a weak buffer on a missed setup path, one drive up
+    move INSTANCE X Y     from the level's own list of moves (microns)
+
+Each edit is bounded by the other corner: a buffer goes in only where the slow corner's setup
+slack pays for it at its slowest, and comes out only where the fast corner's hold slack stays
+above the target at its fastest. An endpoint that is absent from a file has at least the file's
+window of slack. A file without its closing 'end' line, or with a line that doesn't parse, stops
+the plan.
+"""
+import argparse
+import math
+import sys
+
+
+UPSIZE = {"BUFx2": "BUFx4", "BUFx3": "BUFx6f"}
+
+
+def read_slacks(path, kind):
+    slacks, buffers, slews, delays, weak = {}, {}, [], {}, []
+    complete = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if complete or not words:
+                sys.exit(f"eco_plan: {path}:{number}: unexpected line after 'end' or empty line")
+            if words == ["end"]:
+                complete = True
+            elif words[0] == kind and len(words) >= 3:
+                slacks[words[1]] = float(words[2])
+                buffers[words[1]] = words[3:]
+            elif words[0] == "delay" and len(words) == 3:
+                delays[words[1]] = float(words[2])
+            elif words[0] == "weak" and len(words) == 3:
+                weak.append((words[1], words[2]))
+            elif words[0] == "slew" and len(words) == 4:
+                slews.append((words[1], words[2], float(words[3])))
+            else:
+                sys.exit(f"eco_plan: {path}:{number}: cannot read '{line.strip()}'")
+    if not complete:
+        sys.exit(f"eco_plan: {path} has no closing 'end' line")
+    return slacks, buffers, slews, delays, weak
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--slow", required=True)
+    parser.add_argument("--fast", required=True)
+    parser.add_argument("--moves", help="lines 'move INSTANCE X Y'")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--window", type=float, required=True, help="the files' slack window, ps")
+    parser.add_argument("--setup-keep", type=float, required=True, help="setup slack to keep, ps")
+    parser.add_argument("--hold-keep", type=float, required=True,
+                        help="hold slack to keep on paths from input ports, ps")
+    parser.add_argument("--hold-keep-inside", type=float, required=True,
+                        help="hold slack to keep on paths that start inside the level, ps")
+    parser.add_argument("--buffer-fast-min", type=float, required=True,
+                        help="least delay of an inserted buffer at the fast corner, ps")
+    parser.add_argument("--buffer-slow-max", type=float, required=True,
+                        help="most delay of an inserted buffer at the slow corner, ps")
+    parser.add_argument("--buffer-fast-max", type=float, required=True,
+                        help="most delay of a removed hold buffer at the fast corner, ps, where "
+                             "the fast file gives none")
+    parser.add_argument("--buffer-slow-min", type=float, required=True,
+                        help="least delay of a removed hold buffer at the slow corner, ps")
+    parser.add_argument("--removal-factor", type=float, required=True,
+                        help="a removed buffer's fast-corner delay is counted this many times, "
+                             "since the driver ahead of it then sees the pin's wire and load")
+    parser.add_argument("--max-insert", type=int, default=4)
+    args = parser.parse_args()
+
+    setup, path_buffers, slews, _, weak = read_slacks(args.slow, "setup")
+    hold, starts, _, delays, _ = read_slacks(args.fast, "hold")
+
+    def keep_for(start):
+        """Hold to keep: a path from an input port crosses from the top, where flat timing reads
+        hold a few ps worse; a path inside the level only needs to meet."""
+        if not start:
+            return args.hold_keep
+        return args.hold_keep if "/" not in start[0] else args.hold_keep_inside
+
+    edits, notes = [], []
+    removed = set()
+    for pin, slack in sorted(setup.items(), key=lambda item: item[1]):
+        if slack >= args.setup_keep:
+            continue
+        hold_slack = hold.get(pin, args.window)
+        needed = math.ceil((args.setup_keep - slack) / args.buffer_slow_min)
+        candidates = [name for name in path_buffers[pin] if name not in removed]
+        count = 0
+        for name in candidates:
+            # A buffer's own fast-corner delay where the fast file has it, else the bound.
+            cost = args.removal_factor * delays.get(name, args.buffer_fast_max)
+            if count >= needed or hold_slack - cost < keep_for(starts.get(pin)):
+                break
+            hold_slack -= cost
+            removed.add(name)
+            edits.append(f"remove {name}")
+            count += 1
+        if count < needed:
+            notes.append(f"setup {pin} {slack:.1f} ps: {count} of {needed} hold buffers can go "
+                         f"(hold {hold_slack:.1f} ps, {len(candidates)} on the path)")
+
+    for pin, slack in sorted(hold.items(), key=lambda item: item[1]):
+        keep = keep_for(starts.get(pin))
+        if slack >= keep:
+            continue
+        setup_slack = setup.get(pin, args.window)
+        needed = math.ceil((keep - slack) / args.buffer_fast_min)
+        allowed = math.floor((setup_slack - args.setup_keep) / args.buffer_slow_max)
+        count = max(0, min(needed, allowed, args.max_insert))
+        if "/" not in pin:
+            notes.append(f"hold {pin} {slack:.1f} ps: a port, left alone")
+            continue
+        if count > 0:
+            edits.append(f"insert {pin} {count}")
+        if count < needed:
+            notes.append(f"hold {pin} {slack:.1f} ps: {count} of {needed} buffers fit "
+                         f"(setup {setup_slack:.1f} ps)")
+
+    # A weak buffer on a missed path takes the next drive up with the same threshold voltage.
+    for inst, master in weak:
+        size, flavour = master.split("_", 1)
+        edits.append(f"size {inst} {UPSIZE[size]}_{flavour}")
+        notes.append(f"weak {inst} {master}: {UPSIZE[size]}")
+
+    for net, driver, slew in slews:
+        edits.append(f"split {net}")
+        notes.append(f"slew {net} {slew:.1f} ps from {driver}: split")
+
+    if args.moves:
+        with open(args.moves) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                if len(words) != 4 or words[0] != "move":
+                    sys.exit(f"eco_plan: {args.moves}:{number}: cannot read '{line.strip()}'")
+                float(words[2]), float(words[3])
+                edits.append(" ".join(words))
+
+    with open(args.out, "w") as handle:
+        handle.write("".join(edit + "\n" for edit in edits))
+        handle.write("end\n")
+    for note in notes:
+        print(f"eco_plan: {note}")
+    print(f"eco_plan: {len(edits)} edits "
+          f"({sum(e.startswith('insert') for e in edits)} insert, "
+          f"{sum(e.startswith('remove') for e in edits)} remove, "
+          f"{sum(e.startswith('split') for e in edits)} split, "
+          f"{sum(e.startswith('size') for e in edits)} size, "
+          f"{sum(e.startswith('move') for e in edits)} move)")
+
+
+if __name__ == "__main__":
+    main()

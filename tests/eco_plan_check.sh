@@ -1,0 +1,24 @@
+#!/bin/sh
+# The patch planner on a small case with a known plan, then on a fast-corner file cut short, which
+# must stop it. Usage: tests/eco_plan_check.sh OUT_DIR
+set -eu
+out=$1
+mkdir -p "$out"
+cases=tests/cases/eco_plan
+args="--window 60 --setup-keep 8 --hold-keep 8 --hold-keep-inside 0 --buffer-fast-min 8 \
+      --buffer-slow-max 24 --buffer-fast-max 20 --buffer-slow-min 15 --removal-factor 2"
+python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast $cases/fast.txt --out "$out/plan.txt"
+if ! diff -u $cases/expected.txt "$out/plan.txt"; then
+    echo "eco_plan_check: FAIL, the plan differs from the expected one"
+    exit 1
+fi
+echo "eco_plan_check: PASS, the plan is the expected one"
+
+# Fault input: the fast file without its closing line.
+grep -v '^end$' $cases/fast.txt > "$out/fast_cut.txt"
+if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast "$out/fast_cut.txt" \
+        --out "$out/plan_cut.txt" 2> "$out/cut.log"; then
+    echo "eco_plan_check: FAIL, a fast file without its 'end' line gave a plan"
+    exit 1
+fi
+echo "eco_plan_check: PASS, a cut file stops the planner ($(cat "$out/cut.log"))"
