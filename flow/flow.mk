@@ -128,7 +128,7 @@ $(1)-patch:
 		--slow $$($(3))/../patch/slacks_slow.txt --fast $$($(3))/../patch/slacks_fast.txt \
 		--out $$($(3))/../patch/plan.txt
 	$$($(2)) FLOW_VARIANT=patch ECO_PLAN=$(CURDIR)/$$($(3))/../patch/plan.txt \
-		ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=patch run
+		ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=patch run
 	$$($(2)) FLOW_VARIANT=patch do-6_report do-gds
 	for file in odb gds spef v def; do cp $$($(3))/../patch/6_final.$$$$file $$($(3))/6_final.$$$$file; done
 	cp $$($(3))/../patch/6_1_fill.sdc $$($(3))/6_final.sdc

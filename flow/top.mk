@@ -82,6 +82,8 @@ top-eco:
 # A patch on the routed database, as for the partitions (flow/patch.mk).
 TOP_PATCH = $(TOP_WORK)/results/asap7/acl_top/patch
 
+# Weak buffers on missed setup paths go one drive up at the top (flow/patch.mk).
+top-patch: PATCH_WEAK_DELAY_PS = 80
 top-patch:
 	rm -rf $(TOP_PATCH)
 	mkdir -p $(TOP_PATCH)
@@ -92,9 +94,9 @@ top-patch:
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=fast \
 		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
-	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --slow $(TOP_PATCH)/slacks_slow.txt \
+	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --moves flow/acl_top/eco_moves.txt --slow $(TOP_PATCH)/slacks_slow.txt \
 		--fast $(TOP_PATCH)/slacks_fast.txt --out $(TOP_PATCH)/plan.txt
-	$(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+	$(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=patch run
 	$(TOP_FLOW) FLOW_VARIANT=patch do-6_report do-gds
 	for file in odb gds spef v def; do cp $(TOP_PATCH)/6_final.$$file $(TOP_RESULTS)/6_final.$$file; done

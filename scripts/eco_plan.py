@@ -8,7 +8,8 @@ writes one edit a line:
     remove INSTANCE       a hold buffer on a path whose slow-corner setup is short
     split NET             a net whose slew at a sink nears the limit gets a second driver
     size INSTANCE MASTER  a weak buffer on a missed setup path, one drive up
-    move INSTANCE X Y     from the level's own list of moves (microns)
+    move INSTANCE X Y     from the level's own list (microns)
+    retap PIN             from the level's own list: a clock pin to the nearest other leaf
 
 Each edit is bounded by the other corner: a buffer goes in only where the slow corner's setup
 slack pays for it at its slowest, and comes out only where the fast corner's hold slack stays
@@ -54,7 +55,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
-    parser.add_argument("--moves", help="lines 'move INSTANCE X Y'")
+    parser.add_argument("--moves", help="the level's own edits: lines 'move INSTANCE X Y' or 'retap PIN'")
     parser.add_argument("--out", required=True)
     parser.add_argument("--window", type=float, required=True, help="the files' slack window, ps")
     parser.add_argument("--setup-keep", type=float, required=True, help="setup slack to keep, ps")
@@ -142,9 +143,10 @@ def main():
                 words = line.split("#")[0].split()
                 if not words:
                     continue
-                if len(words) != 4 or words[0] != "move":
+                if words[0] == "move" and len(words) == 4:
+                    float(words[2]), float(words[3])
+                elif not (words[0] == "retap" and len(words) == 2):
                     sys.exit(f"eco_plan: {args.moves}:{number}: cannot read '{line.strip()}'")
-                float(words[2]), float(words[3])
                 edits.append(" ".join(words))
 
     with open(args.out, "w") as handle:
@@ -157,7 +159,8 @@ def main():
           f"{sum(e.startswith('remove') for e in edits)} remove, "
           f"{sum(e.startswith('split') for e in edits)} split, "
           f"{sum(e.startswith('size') for e in edits)} size, "
-          f"{sum(e.startswith('move') for e in edits)} move)")
+          f"{sum(e.startswith('move') for e in edits)} move, "
+          f"{sum(e.startswith('retap') for e in edits)} retap)")
 
 
 if __name__ == "__main__":

@@ -3,8 +3,10 @@
 # every other wire stays as routed. Edits:
 #   insert PIN COUNT    COUNT buffers (ECO_HOLD_BUFFER) in a chain ahead of the pin
 #   remove INSTANCE     a hold buffer whose output has one sink; the sink takes the buffer's input
-#   split NET           a buffer-driven net gets a copy of its driver, beside it, for its far half
-#                       of sinks
+#   split NET           a buffer-driven net of four sinks or more gets a copy of its driver, beside
+#                       it, for its far half of sinks; any other net gets a repeater halfway to
+#                       its far sinks
+#   retap PIN           a clock pin to the nearest other leaf buffer of its tree
 #   size INSTANCE MASTER  another master of the same function
 #   move INSTANCE X Y   to the legal site nearest (X, Y) in microns
 # Unchanged cells are locked while the new and moved ones are legalized. The result is this
@@ -119,7 +121,9 @@ foreach edit $edits {
             incr removed
         }
         split {
-            set net [$block findNet [lindex $words 1]]
+            # Names come from the timer.
+            set found [get_nets -quiet [lindex $words 1]]
+            set net [expr {[llength $found] == 1 ? [sta::sta_to_db_net $found] : "NULL"}]
             if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
                 error "eco_patch: no signal net [lindex $words 1]"
             }
@@ -129,8 +133,49 @@ foreach edit $edits {
                     set driver [$iterm getInst]
                 }
             }
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-                puts "eco_patch: [lindex $words 1] kept, not driven by a buffer"
+            if {$driver eq ""} {
+                puts "eco_patch: [lindex $words 1] kept, no driver"
+                continue
+            }
+            # A net of fewer than four sinks, or one that a buffer does not drive, gets a repeater
+            # (ECO_REPEATER) halfway to its far sinks, which it then drives: the sinks farther from
+            # the driver than half the farthest one.
+            if {[llength [sinks $net]] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
+                lassign [$driver getLocation] dx dy
+                set far {}
+                set reach 0
+                foreach iterm [sinks $net] {
+                    lassign [[$iterm getInst] getLocation] x y
+                    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+                }
+                foreach iterm [sinks $net] {
+                    lassign [[$iterm getInst] getLocation] x y
+                    if {abs($x - $dx) + abs($y - $dy) > $reach / 2} {
+                        lappend far [list $x $y $iterm]
+                    }
+                }
+                set sx 0
+                set sy 0
+                foreach point $far {
+                    incr sx [lindex $point 0]
+                    incr sy [lindex $point 1]
+                }
+                set cx [expr {$sx / [llength $far]}]
+                set cy [expr {$sy / [llength $far]}]
+                set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_REPEATER)] eco_patch_repeater_$added]
+                set output [new_net eco_patch_repeater_net]
+                [$repeater findITerm A] connect $net
+                [$repeater findITerm Y] connect $output
+                foreach point $far {
+                    set iterm [lindex $point 2]
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                touch $net
+                $repeater setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
+                $repeater setPlacementStatus PLACED
+                lappend placed_insts $repeater
+                incr added
                 continue
             }
             # The sinks are cut at their median across the longer spread; the half farther from
@@ -173,7 +218,8 @@ foreach edit $edits {
         }
         size {
             lassign $words - name master_name
-            set inst [$block findInst $name]
+            set found [get_cells -quiet $name]
+            set inst [expr {[llength $found] == 1 ? [sta::sta_to_db_inst $found] : "NULL"}]
             set master [[ord::get_db] findMaster $master_name]
             if {$inst eq "NULL" || $master eq "NULL"} {
                 error "eco_patch: cannot size $name to $master_name"
@@ -181,6 +227,40 @@ foreach edit $edits {
             $inst swapMaster $master
             $inst setPlacementStatus PLACED
             lappend placed_insts $inst
+        }
+        retap {
+            # A clock pin to the nearest leaf buffer of the same tree (its name's clock suffix).
+            set iterm [find_iterm [lindex $words 1]]
+            set net [$iterm getNet]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$driver getName] - tree]} {
+                error "eco_patch: [lindex $words 1] is not on a leaf of the tree"
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            set best_distance 0
+            foreach inst [$block getInsts] {
+                if {$inst eq $driver || ![string match "clkbuf_leaf_*_$tree" [$inst getName]]} {
+                    continue
+                }
+                lassign [$inst getLocation] lx ly
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
+            }
+            set new_net [[$best findITerm Y] getNet]
+            $iterm disconnect
+            $iterm connect $new_net
+            touch $net
+            touch $new_net
+            puts "eco_patch: [lindex $words 1] from [$driver getName] to [$best getName], [expr {$best_distance / $dbu}] um away"
         }
         move {
             lassign $words - name x y
@@ -218,6 +298,38 @@ foreach inst $placed_insts {
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
     }
+}
+
+# NEIGHBOURS
+# The detailed router stopped on the top (DRT-1231, an untouched flop's pin beside a new cell left
+# without an access point). With ECO_NEIGHBOUR_HALO_UM set, every cell within that distance of a
+# new or moved cell has its nets routed again too.
+set halo [expr {[info exists ::env(ECO_NEIGHBOUR_HALO_UM)] ? round($::env(ECO_NEIGHBOUR_HALO_UM) * $dbu) : 0}]
+if {$halo > 0} {
+    set boxes {}
+    foreach inst $placed_insts {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                foreach iterm [$inst getITerms] {
+                    touch [$iterm getNet]
+                }
+                incr neighbours
+                break
+            }
+        }
+    }
+    puts "eco_patch: $neighbours cells within the halo of a new or moved cell"
 }
 
 # ROUTING

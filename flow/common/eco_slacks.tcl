@@ -7,8 +7,8 @@
 #   hold PIN SLACK_PS START        fast: endpoints under ECO_SLACK_WINDOW_PS, with their startpoint
 #   delay INSTANCE PS              fast: a hold buffer's delay on the hold path to an endpoint that
 #                                  the slow corner's file (ECO_SETUP_FILE) lists with buffers
-#   weak INSTANCE MASTER           slow: a BUFx2 or BUFx3 on a missed path that drives more than
-#                                  ECO_WEAK_FANOUT pins
+#   weak INSTANCE MASTER           slow: a BUFx2 or BUFx3 on a missed path that takes more than
+#                                  ECO_WEAK_DELAY_PS
 #   slew NET DRIVER SLEW_PS        slow: nets whose slew at a sink is over ECO_SLEW_FRACTION of ECO_SLEW_LIMIT_PS
 #   end                            the file is complete
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -40,7 +40,6 @@ foreach path_end [sta::find_timing_paths -path_delay $path_delay -slack_max $win
     set buffers {}
     if {$corner eq "slow"} {
         # The path's pins run from its end back to its clock source.
-        set missed [expr {[$path_end slack] < 0}]
         foreach pin [[$path_end path] pins] {
             if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} {
                 continue
@@ -51,12 +50,6 @@ foreach path_end [sta::find_timing_paths -path_delay $path_delay -slack_max $win
             }
             if {[string match hold* [$inst getName]]} {
                 lappend buffers [$inst getName]
-            }
-            # A weak buffer that drives many pins on a missed path.
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            if {$missed && [regexp {^BUFx[23]_} [[$inst getMaster] getName]] && $net ne "NULL"
-                && [llength [$net getITerms]] > $::env(ECO_WEAK_FANOUT)} {
-                dict set weak [$inst getName] [[$inst getMaster] getName]
             }
         }
     }
@@ -109,6 +102,33 @@ if {$corner eq "fast" && [info exists ::env(ECO_SETUP_FILE)] && $::env(ECO_SETUP
     }
 }
 
+# A BUFx2 or BUFx3 that takes more than ECO_WEAK_DELAY_PS on a missed setup path, as the path's
+# report reads it (its input wire included).
+if {$corner eq "slow"} {
+    foreach end $ends {
+        set pin [lindex $end 0]
+        if {[get_property $pin slack_max] >= 0} {
+            continue
+        }
+        set scratch $::env(ECO_SLACK_OUT).path
+        sta::redirect_file_begin $scratch
+        report_checks -path_delay max -to $pin -format full -digits 3
+        sta::redirect_file_end
+        set scratch_handle [open $scratch]
+        set report [read $scratch_handle]
+        close $scratch_handle
+        file delete $scratch
+        if {$report eq ""} {
+            error "eco_slacks: no setup path report for [get_full_name $pin]"
+        }
+        foreach row [split $report \n] {
+            if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)/Y\s+\((BUFx[23]_\S+)\)} $row - delay - inst master]
+                && $delay > $::env(ECO_WEAK_DELAY_PS)} {
+                dict set weak $inst $master
+            }
+        }
+    }
+}
 dict for {inst master} $weak {
     puts $out "weak $inst $master"
 }
@@ -119,7 +139,8 @@ if {$corner eq "slow"} {
     set limit $::env(ECO_SLEW_LIMIT_PS)
     set seen {}
     foreach pin [get_pins -hierarchical *] {
-        if {[sta::pin_direction $pin] ne "input"} {
+        # As sign-off judges it: cell pins, not a partition's.
+        if {[sta::pin_direction $pin] ne "input" || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
             continue
         }
         set slew [get_property $pin slew_max]
