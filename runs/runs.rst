@@ -269,6 +269,86 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not kept
      - 0
      - not kept
+   * - E08
+     - acl_slice
+     - ac87532
+     - patch on E05 at 30 ps a buffer, sign-off (not kept)
+     - not kept
+     - not kept
+     - -3.1 (FF)
+     - not read
+     - 0
+     - not kept
+   * - E09
+     - acl_slice
+     - ac87532
+     - patch on E05, sign-off
+     - +2.7
+     - 0
+     - +1.4 (FF)
+     - not read
+     - 0
+     - 1,856.0
+   * - F06
+     - acl_frontend
+     - ac87532
+     - patch on F05, far-centre split, sign-off (not kept)
+     - -52.1
+     - not kept
+     - -3.9 (FF)
+     - not read
+     - 0
+     - not kept
+   * - F07
+     - acl_frontend
+     - ac87532
+     - patch on F05, sign-off
+     - -22.5
+     - -111.3
+     - +3.6 (FF)
+     - not read
+     - 0
+     - 1,961.3
+   * - F08
+     - acl_frontend
+     - ac87532
+     - patch on F05 with sizing, flow (not kept)
+     - -43.2
+     - -169.4
+     - +3.6 (FF)
+     - not read
+     - not read
+     - not kept
+   * - A03
+     - acl_top
+     - ac87532
+     - sign-off with the views of E09 and F07
+     - -9.2
+     - -43.5
+     - -3.7 (FF)
+     - 0
+     - 0
+     - 2,205.4
+   * - E10
+     - acl_top
+     - 8b9af6b, no halo
+     - patch on A03, stopped in detailed route (DRT-1231)
+     - not run
+     - not run
+     - not run
+     - not read
+     - stopped
+     - not kept
+   * - E11
+     - acl_top
+     - 8b9af6b
+     - patch on A03 with a 5 um halo, stopped in detailed route (DRT-1231)
+     - not run
+     - not run
+     - not run
+     - not read
+     - 334 at the stop
+     - not kept
    * - B01
      - acl_top
      - e319cc3
@@ -303,3 +383,11 @@ T06, E02 and E04 have no rows of their own. T06 built the top's clock tree three
 placement to try the new balance, E02 was a series of ECO trials on a copy of F04 that stopped on
 tool faults, and E04 read slacks in the wrong unit. All are described in
 ``runs/s03_closure.rst``.
+
+E08 to E11, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``. Their overflow is
+"not read" because a patch routes only the touched nets with the incremental global router, whose
+figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
+with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's
+copy at its far sinks' centre and counted a removed buffer's delay once, and F08 sized weak buffers
+up in the front end by an earlier form of the rule (more than 8 pins rather than a delay), which no
+commit holds.

@@ -1,44 +1,44 @@
 name,figure,value
 acl_frontend,bench_latency_cycles,9
 acl_frontend,bench_lookup_mlps,1054.74
-acl_frontend,cell_area_um2,1961.2
+acl_frontend,cell_area_um2,1961.35
 acl_frontend,core_area_um2,2472.77
 acl_frontend,die_area_um2,2687.62
 acl_frontend,excepted_endpoints,0
 acl_frontend,exceptions,2
-acl_frontend,hold_slack_ns,0.003625
+acl_frontend,hold_slack_ns,0.003603
 acl_frontend,period_ns,0.8888
-acl_frontend,power_mw,2.04526
-acl_frontend,setup_slack_ns,-0.02192
+acl_frontend,power_mw,2.04512
+acl_frontend,setup_slack_ns,-0.022505
 acl_frontend,synth_cells,9717
 acl_frontend,timed_endpoints,10078
-acl_frontend,wire_length_um,104717
+acl_frontend,wire_length_um,104861
 acl_slice,bench_latency_cycles,9
 acl_slice,bench_lookup_mlps,1054.74
-acl_slice,cell_area_um2,1852.36
+acl_slice,cell_area_um2,1856
 acl_slice,core_area_um2,17086.6
 acl_slice,die_area_um2,17665.7
 acl_slice,excepted_endpoints,0
 acl_slice,exceptions,2
-acl_slice,hold_slack_ns,-0.005645
+acl_slice,hold_slack_ns,0.001433
 acl_slice,period_ns,0.8888
 acl_slice,power_mw,69.5893
-acl_slice,setup_slack_ns,0.011597
+acl_slice,setup_slack_ns,0.002678
 acl_slice,synth_cells,11946
 acl_slice,timed_endpoints,7510
-acl_slice,wire_length_um,187311
+acl_slice,wire_length_um,187329
 acl_top,bench_latency_cycles,9
 acl_top,bench_lookup_mlps,1054.74
-acl_top,cell_area_um2,2241.49
+acl_top,cell_area_um2,2205.4
 acl_top,core_area_um2,118857
 acl_top,die_area_um2,119329
 acl_top,excepted_endpoints,494
 acl_top,exceptions,12
-acl_top,hold_slack_ns,-0.017714
+acl_top,hold_slack_ns,-0.003718
 acl_top,max_delays_ns,0.8888
 acl_top,period_ns,0.8888
-acl_top,power_mw,301.465
-acl_top,setup_slack_ns,-0.03546
+acl_top,power_mw,298.398
+acl_top,setup_slack_ns,-0.009214
 acl_top,synth_cells,5725
 acl_top,timed_endpoints,11617
-acl_top,wire_length_um,536586
+acl_top,wire_length_um,524899
