@@ -289,6 +289,12 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# With ECO_PAD_SITES set, the new and moved cells keep that many sites clear on each side, so
+# that they do not take the routing access of a neighbour's pin.
+if {[info exists ::env(ECO_PAD_SITES)] && $::env(ECO_PAD_SITES) > 0 && [llength $placed_insts] > 0} {
+    set_placement_padding -instances [get_cells [lmap inst $placed_insts {$inst getName}]] \
+        -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
+}
 detailed_placement
 dict for {name placement} $status {
     [$block findInst $name] setPlacementStatus $placement
