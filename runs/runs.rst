@@ -349,6 +349,16 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 334 at the stop
      - not kept
+   * - E12
+     - acl_top
+     - c577944
+     - patch on A03 with a 5 um halo and one site of padding, stopped for time in detailed route
+     - not run
+     - not run
+     - not run
+     - not read
+     - 374 at the stop
+     - not kept
    * - B01
      - acl_top
      - e319cc3
@@ -384,7 +394,7 @@ placement to try the new balance, E02 was a series of ECO trials on a copy of F0
 tool faults, and E04 read slacks in the wrong unit. All are described in
 ``runs/s03_closure.rst``.
 
-E08 to E11, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``. Their overflow is
+E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
 with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's

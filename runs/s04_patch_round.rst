@@ -1,5 +1,5 @@
-Patch round on the routed partitions, top against the final views (E08, E09, F06 to F08, A03)
-==============================================================================================
+Patch round on the routed partitions, top against the final views (E08 to E12, F06 to F08, A03)
+================================================================================================
 
 The closure round left the slice open on hold at its ``lu_chunk`` input registers and on its VSS
 drop, and the front end open on setup and slew. This round adds a patch on the routed database
@@ -113,8 +113,8 @@ Sign-off of A03 on the timing and electrical groups (``--only slack,electrical,c
 - clock slew 63.3 ps at TT (limit 60) at the two spare flops of group 95, 77 um from their leaf;
 - macros passes: the top now reads the front end's final LEF.
 
-Patch rounds on the top (E10, E11), stopped
--------------------------------------------
+Patch rounds on the top (E10 to E12), stopped
+---------------------------------------------
 
 The plan for A03 (``make -f flow/top.mk top-patch``) had 18 edits: a BUFx2 ahead of each of the two
 scan inputs short on hold, ``place3793`` and ``input132`` one drive up (over 80 ps on a missed
@@ -133,10 +133,14 @@ not run").
   334 violations) with DRT-1231 on ``u_key.key_q[88]``'s data input, whose input buffer ``input132``
   the plan had sized up.
 
-Neither round wrote a database, so the top is signed off as A03 and its misses stay in
-``signoff/pending``. The round's edits are in ``flow/acl_top/eco_moves.txt`` and the plan; what it
-needs next is a legalization that keeps new cells clear of their neighbours' pins, or the failing
-pin's net destroyed and the route run again, as often as the router asks.
+- E12 (commit c577944) also kept one site clear on each side of every new or moved cell
+  (``ECO_PAD_SITES``). It met no DRT-1231 in 27 minutes of detailed routing (2,851 violations after
+  the first iteration, 374 at 90% of the second) and was stopped there, since its route, report and
+  a sign-off of the result would not have ended inside this round.
+
+No round wrote a database, so the top is signed off as A03 and its misses stay in
+``signoff/pending``. The round's edits are in ``flow/acl_top/eco_moves.txt`` and the plan; E12's
+settings are the next run.
 
 Sign-off of A03
 ---------------
@@ -166,7 +170,7 @@ What was not run
 ----------------
 
 - ``make signoff`` from a clean checkout in one go; RTL freeze is therefore not declared.
-- A top patch round that gets through detailed routing (see above).
+- A top patch round through to the end of detailed routing (E12 was stopped on time, see above).
 - Any front-end change for the key input registers' leaf, which arrives about 38 ps before the
   mean, or for ``place1531``.
 - The front end's outline at 58% utilization.
