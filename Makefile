@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 LEVELS := acl_slice acl_frontend acl_top
 
 .PHONY: check-ir-top check-ir-top-fault
-.PHONY: test signoff signoff-% early-% function eco-plan-check handoff clean-ci levels-final partitions-final slice-all \
+.PHONY: test signoff signoff-% early-% function eco-plan-check handoff clean-ci levels-final partitions-final slice-all slice-rounds \
 	frontend-all own-checks scan-shift flat-timing fourstate ci-own-checks fourstate-fault
 
 # FLOW TARGETS
@@ -75,13 +75,21 @@ levels-final: partitions-final
 # The slice gets one ECO round on its routed database, then each partition a patch round
 # (flow/patch.mk) before its views are written. The front end's and the top's ECO rounds
 # (frontend-eco, top-eco) made timing worse (E06, E07) and stay out.
-partitions-final: slice-all frontend-all
+# The two partitions build side by side (8 and 4 threads), then their rounds (4 and 4 threads).
+partitions-final:
+	$(MAKE) --no-print-directory -j2 slice-all frontend-all
+	$(MAKE) --no-print-directory -j2 slice-rounds frontend-patch
+
+slice-rounds:
 	$(MAKE) --no-print-directory slice-eco
 	$(MAKE) --no-print-directory slice-patch
-	$(MAKE) --no-print-directory frontend-patch
+
+# The detailed router repeats exactly only at a fixed thread count: the slice's flow to GDS runs
+# at 8 threads (as R04 did), its rounds and the front end at FLOW_CORES (4).
+SLICE_CORES ?= 8
 
 slice-all: $(SLICE_SRAM_LIBS)
-	$(SLICE) finish
+	$(SLICE) NUM_CORES=$(SLICE_CORES) finish
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/1_synth.v
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/
 
