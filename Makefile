@@ -88,12 +88,12 @@ slice-rounds:
 # at 8 threads (as R04 did), its rounds and the front end at FLOW_CORES (4).
 SLICE_CORES ?= 8
 
-slice-all: $(SLICE_SRAM_LIBS)
+slice-all: slice-floorplan
 	$(SLICE) NUM_CORES=$(SLICE_CORES) finish
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/1_synth.v
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/
 
-frontend-all:
+frontend-all: frontend-floorplan
 	$(FRONTEND) finish
 	cp $(FRONTEND_RESULTS)/1_2_yosys.v $(FRONTEND_WORK)/1_synth.v
 	cp $(FRONTEND_RESULTS)/6_final.odb $(FRONTEND_RESULTS)/6_final.gds $(FRONTEND_WORK)/
