@@ -1,4 +1,6 @@
 # PARTITION FLOWS
+# The flow's Makefile runs with -j1: under a parallel make it looks for the floorplan's SDC before
+# the step that writes it.
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 FLOW_CORES ?= 4
@@ -7,7 +9,7 @@ FLOW_CORES ?= 4
 # DFFHQx4 has no scan twin. The scan flops stay usable, so that repair can size them.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 

@@ -21,7 +21,7 @@ TOP_PT_STAGE1 ?= u_pt_stage1.*
 TOP_PT_STAGE2 ?= u_pt_stage2.*
 TOP_RING_STOP ?= u_ring_stop.*
 
-TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
+TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/acl_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	ACL_VIEWS=$(TOP_VIEWS) \
