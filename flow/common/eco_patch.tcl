@@ -338,6 +338,38 @@ if {$halo > 0} {
     puts "eco_patch: $neighbours cells within the halo of a new or moved cell"
 }
 
+# PINS WITHOUT ACCESS
+# On a routed top, the detailed router stopped in its second or third iteration with DRT-1231 on
+# untouched flops' pins far from any new cell (runs E10 to E12). ECO_REROUTE_PINS names a file of
+# such pins, one a line ('#' starts a comment), whose nets lose their wires as well.
+proc pin_net {name} {
+    set block [ord::get_db_block]
+    set cut [string last "/" $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco_patch: no instance for pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "eco_patch: no pin $name"
+    }
+    return [$iterm getNet]
+}
+if {[info exists ::env(ECO_REROUTE_PINS)] && $::env(ECO_REROUTE_PINS) ne ""} {
+    set handle [open $::env(ECO_REROUTE_PINS)]
+    set listed 0
+    while {[gets $handle line] >= 0} {
+        set line [string trim [lindex [split $line "#"] 0]]
+        if {$line eq ""} {
+            continue
+        }
+        touch [pin_net $line]
+        incr listed
+    }
+    close $handle
+    puts "eco_patch: $listed listed pins have their nets routed again"
+}
+
 # ROUTING
 # Only the touched nets lose their wires; the rest keep theirs, and the detailed router routes
 # what has none.
@@ -354,7 +386,31 @@ foreach name [dict keys $touched_nets] {
 }
 puts "eco_patch: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/patch_drc.rpt -verbose 1
+# Where the router still stops with DRT-1231, the pins it names lose their nets' wires and it runs
+# again, up to ECO_ROUTE_TRIES times in all; the guides of those nets stay from the routed database.
+set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 1}]
+for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/patch_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    if {![string match "*DRT-1231*" $message] || [llength $pins] == 0 || $try >= $tries} {
+        error $message
+    }
+    foreach pin $pins {
+        set net [pin_net $pin]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco_patch: try $try stopped at $pin without an access point: [$net getName] loses its wires"
+    }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
