@@ -71,10 +71,12 @@ levels-final: partitions-final
 	$(MAKE) --no-print-directory partitions-views
 	$(MAKE) --no-print-directory -f flow/top.mk top-floorplan
 	$(MAKE) --no-print-directory -f flow/top.mk top-final
+	$(MAKE) --no-print-directory -f flow/top.mk top-patch
 
 # The slice gets one ECO round on its routed database, then each partition a patch round
-# (flow/patch.mk) before its views are written. The front end's and the top's ECO rounds
-# (frontend-eco, top-eco) made timing worse (E06, E07) and stay out.
+# (flow/patch.mk) before its views are written, and the top a patch round after its route. The
+# front end's and the top's ECO rounds (frontend-eco, top-eco) made timing worse (E06, E07) and
+# stay out.
 # The two partitions build side by side (8 and 4 threads), then their rounds (4 and 4 threads).
 partitions-final:
 	$(MAKE) --no-print-directory -j2 slice-all frontend-all

@@ -359,6 +359,26 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 374 at the stop
      - not kept
+   * - E13
+     - acl_top
+     - c577944
+     - patch on A03 as E12, run to the end: stopped in detailed route (DRT-1231)
+     - not run
+     - not run
+     - not run
+     - not read
+     - 112 at the stop
+     - not kept
+   * - E14
+     - acl_top
+     - bc2021a
+     - patch on A03 with the nets of the two stopping pins routed again, sign-off
+     - -11.3
+     - -58.6
+     - +1.6 (FF)
+     - not read
+     - 0
+     - 2,206.8
    * - B01
      - acl_top
      - e319cc3
@@ -394,7 +414,8 @@ placement to try the new balance, E02 was a series of ECO trials on a copy of F0
 tool faults, and E04 read slacks in the wrong unit. All are described in
 ``runs/s03_closure.rst``.
 
-E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``. Their overflow is
+E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, E13 and E14 in
+``runs/s05_clean_build.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
 with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's

@@ -29,16 +29,16 @@ acl_slice,timed_endpoints,7510
 acl_slice,wire_length_um,187329
 acl_top,bench_latency_cycles,9
 acl_top,bench_lookup_mlps,1054.74
-acl_top,cell_area_um2,2205.4
+acl_top,cell_area_um2,2206.83
 acl_top,core_area_um2,118857
 acl_top,die_area_um2,119329
 acl_top,excepted_endpoints,494
 acl_top,exceptions,12
-acl_top,hold_slack_ns,-0.003718
+acl_top,hold_slack_ns,0.001645
 acl_top,max_delays_ns,0.8888
 acl_top,period_ns,0.8888
-acl_top,power_mw,298.398
-acl_top,setup_slack_ns,-0.009214
+acl_top,power_mw,300.424
+acl_top,setup_slack_ns,-0.011287
 acl_top,synth_cells,5725
 acl_top,timed_endpoints,11617
-acl_top,wire_length_um,524899
+acl_top,wire_length_um,524724

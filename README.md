@@ -10,34 +10,34 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top of run A03 (see `runs/runs.rst`).
+The picture is the routed top of run E14 (see `runs/runs.rst`).
 
 ## Status
 
 This is the first full pass: every level goes from the RTL to GDS through scan, clock trees,
 routing and fill, and every level has been through the whole sign-off. **The design is not
 signed off.** The slice is (SIGNOFF PASS, run E09); the front end is open on setup (F07), and the
-top on setup, hold, data and clock-pin slew and its drop figure, a tool row (A03). Each miss stands
+top on setup and its drop figure, a tool row (E14, the patch round on A03). Each miss stands
 in `signoff/pending` with its figure and in the run records of `runs/`. The specification is in `doc/` (start at `doc/index.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | slice +2.7 ps; front end -22.5 ps (21 endpoints: thermometer_count and key input registers); top -9.2 ps with the partitions as views (u_slice0 into u_result); flat crossings -17.1 ps (the same path) | E09 at ac87532, F07 at ac87532, A03 at ac87532 |
-| Hold at FF, 8 ps uncertainty | >= 0 | slice +1.4 ps; front end +3.6 ps; top -3.7 ps (two scan inputs in u_pt_stage2); flat crossings +9.5 ps | E09, F07, A03 |
-| Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3, A03 |
-| Lookup latency | at most 14 cycles | 9 | B01 e319cc3, A03 |
-| Port registers near the mean clock arrival | within 44.4 ps at every corner | top 42.9 ps at SS, 39.6 at TT, 38.0 at FF; slice and front end pass | A03, E09, F07 |
-| Partition and top clock balance | flat timing closes | the top was balanced to the final views; flat crossings miss setup by 17.1 ps on the path the top misses and pass hold (+9.5 ps) | A03 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | slice +2.7 ps; front end -22.5 ps (21 endpoints: thermometer_count and key input registers); top -11.3 ps with the partitions as views (u_slice0 into u_result); flat crossings -19.4 ps (the same path) | E09 at ac87532, F07 at ac87532, E14 at bc2021a |
+| Hold at FF, 8 ps uncertainty | >= 0 | slice +1.4 ps; front end +3.6 ps; top +1.6 ps; flat crossings +8.5 ps | E09, F07, E14 |
+| Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3, E14 |
+| Lookup latency | at most 14 cycles | 9 | B01 e319cc3, E14 |
+| Port registers near the mean clock arrival | within 44.4 ps at every corner | top 41.6 ps at SS, 34.3 at TT, 33.1 at FF; slice and front end pass | E14, E09, F07 |
+| Partition and top clock balance | flat timing closes | the top was balanced to the final views; flat crossings miss setup by 19.4 ps on the path the top misses and pass hold (+8.5 ps) | E14 |
 | Starting utilization | slice 52%, front end 58% | slice 51.7%; front end 60.4% (open) | E09, F07 |
 | Channels between partitions | at most 12 um | 11.83 to 11.99 um | P06 |
-| Die aspect, long side east-west | near 3:2 | 422.9 x 282.1 um, 1.50 | A03 |
-| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.58% | E09, F07, A03 |
-| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.36%, 16.9 um; front end 3.08%, 5.2 um; top 7.07%, 22.1 um (straight-line distance) | E09, F07, A03 |
-| IR drop | slice and front end 0.5%, top 2.5% | slice 0.323%, front end 0.412%; top 2.230% with each partition's power on its straps (own check, partition drop included); sign-off's 13.0% is a tool row | E09, F07, A03 |
-| Slew | 320 ps on data pins, 60 ps on clock pins at TT | slice and front end pass; top 7 data pins at SS (worst 394 ps) and two spare flops' clock pins at 63.3 ps | E09, F07, A03 |
-| DRC, LVS, routing, antenna | clean | all three levels clean (the top's DRC on 250 of 1,247 windows); sign-off has no antenna rules for ASAP7 | E09, F07, A03 |
-| Scan shift through every chain | every chain passes | each partition's chains and the top with all 25 chains linked: pass on the routed netlists | E09, F07, A03 |
-| Coverage | 90% of lines and branches | slice 100% / 100%, front end 100% / 100%, top passes | E09, F07, A03 |
+| Die aspect, long side east-west | near 3:2 | 422.9 x 282.1 um, 1.50 | E14 |
+| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.58% | E09, F07, E14 |
+| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.36%, 16.9 um; front end 3.08%, 5.2 um; top 7.07%, 22.1 um (straight-line distance) | E09, F07, E14 |
+| IR drop | slice and front end 0.5%, top 2.5% | slice 0.323%, front end 0.412%; top 2.230% with each partition's power on its straps (own check, partition drop included); sign-off's 13.0% is a tool row | E09, F07, E14 |
+| Slew | 320 ps on data pins, 60 ps on clock pins at TT | every level passes; top worst 312 ps on data pins at SS and 29.0 ps on clock pins at TT | E09, F07, E14 |
+| DRC, LVS, routing, antenna | clean | all three levels clean (the top's DRC on 250 of 1,247 windows); sign-off has no antenna rules for ASAP7 | E09, F07, E14 |
+| Scan shift through every chain | every chain passes | each partition's chains and the top with all 25 chains linked: pass on the routed netlists | E09, F07, E14 |
+| Coverage | 90% of lines and branches | slice 100% / 100%, front end 100% / 100%, top passes | E09, F07, E14 |
 
 ### Planned sizes
 
