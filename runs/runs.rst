@@ -379,6 +379,16 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 0
      - 2,206.8
+   * - B04
+     - acl_top
+     - 997d6f6 and the bench change
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - B01
      - acl_top
      - e319cc3

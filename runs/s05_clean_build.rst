@@ -54,3 +54,32 @@ try. The drop figure stays a tool row (12.99% of VDD at ``u_slice1``).
 Own checks on E14: SLVT 2.58% of cells; spares 7.07% of cell area, worst site 22.07 um from a
 spare; outline, channels (11.83 to 11.99 um) and pins pass; ``check-ir-top`` 2.230% of VDD at
 ``u_slice2`` (its fault input fails at 323.9%); the four-state simulation passes.
+
+Bench for two control survivors (B04)
+-------------------------------------
+
+Two control-logic mutants had survived every draw since B02, and both now fail a run. The bench
+of 997d6f6 plus two checks was run under ``signoff run signoff/acl_top.toml --only
+lock,design,bench,mutants`` (run B04):
+
+- Mutant 97 (``bank_map[b] == port_code`` stuck at 0 in ``u_slice0.u_address``) skips the port
+  table while it sits in the spare bank. A port commit leaves the new port table in the spare
+  until its copy-back, so the commit run now moves the spare through B0 to B9 and commits a
+  port-restricted rule from each bank under traffic. The mutant fails ``commit`` (a key matches
+  slice 0's rule 50 where rule 51 must win).
+- Mutant 106 (``ring_rst`` stuck at 1 in ``u_ring_stop.waiting``) never launches a request that
+  waits for one in flight, and answers it NO_TIME. At the specified clock a round trip never makes a
+  request wait, so the slow-clock run now sends six back-to-back write pairs at clk periods of 1.5
+  and 1.75 ns, where both must be answered OK and all twelve executed. The mutant fails
+  ``ring_slow``.
+
+==========  ===============  ========
+Draw        E14's sign-off   B04
+==========  ===============  ========
+all         27 of 30         27 of 30
+control     18 of 20         20 of 20
+==========  ===============  ========
+
+The bench's simulated time rose from 481.8 to 504.2 us over its 11 runs. The survivors of the
+full draw are those of E14's sign-off: ``swap_pending`` stuck at 0, ``access_stage`` not cleared by the core
+handshake reset, and an inverted clock on a clock gate, which no zero-delay simulation shows.

@@ -2067,6 +2067,68 @@ module acl_tb;
       check_slice_registers(s);
       clk_wait(200);
     end
+    port_commits_every_bank();
+  endtask
+
+  // PORT COMMITS FROM EVERY SPARE BANK
+  // A one-table commit leaves the spare where that table was, so the spare is moved through B0 to B9,
+  // and a port commit from each place keeps the new port table in that bank until its copy-back.
+  // Every port has index 60 before the first boundary change, so rule 50 never matches and a lookup
+  // that skipped the port table would return it ahead of rule 51.
+  task automatic port_commits_every_bank();
+    rule_t narrow;
+    rule_t fallback;
+    drain_keys();
+    fallback = rule_any(2);
+    fallback = rule_byte(fallback, 2, 8'hE7);
+    narrow = rule_any(1);
+    narrow = rule_byte(narrow, 2, 8'hE7);
+    narrow = rule_ports(narrow, 0, 29);
+    for (int s = 0; s < 4; s++)
+      program_rule(s, 51, fallback);
+    wait_round(4'hF);
+    for (int s = 0; s < 4; s++)
+      program_rule(s, 50, narrow);
+    wait_round(4'hF);
+    for (int s = 0; s < 4; s++)
+      set_enable(s, sb_enable[1][s] | (64'h3 << 50));
+    ring_idle();
+    settle();
+    pool_key.delete();
+    pool_random.delete();
+    pool_add(make_key(32'h0000_E700, 32'h0, 0, 0), {32'hFFFF_00FF, 32'hFFFF_FFFF, 16'hFFFF, 8'hFF, 1'b1, 23'h0});
+
+    for (int bank = 0; bank < 10; bank++) begin
+      bit [3:0] moved;
+
+      // spare to this bank, with no keys so that the copy takes every cycle
+      drain_keys();
+      moved = 0;
+      for (int s = 0; s < 4; s++)
+        if (spare_of(0, s) != bank) begin
+          commit(s, 50, 10'h1 << sb_map[0][s][bank]);
+          moved[s] = 1;
+        end
+      wait_round(moved);
+      for (int s = 0; s < 4; s++) begin
+        read_expect(2 + s, SL_BANK_MAP_LO);
+        read_expect(2 + s, SL_BANK_MAP_HI);
+        if (spare_of(0, s) != bank)
+          fail($sformatf("bench: the spare of slice %0d is not B%0d", s, bank));
+      end
+
+      // port commit under traffic, alternating between two ranges that leave out index 60
+      narrow = rule_ports(narrow, (bank % 2) ? 0 : 30, (bank % 2) ? 29 : 59);
+      traffic(2, 60);
+      for (int s = 0; s < 4; s++) begin
+        write_reg(2 + s, SL_STAGE_PORT, narrow.port);
+        commit(s, 50, 10'h200);
+      end
+      wait_round(4'hF);
+    end
+    drain_keys();
+    for (int s = 0; s < 4; s++)
+      check_slice_registers(s);
   endtask
 
   // REFUSALS WHILE BUSY, DIRECT WRITES, TABLE REPLACE, PORT ENTRY 63
@@ -3222,6 +3284,7 @@ module acl_tb;
   // that DIRECT_ENTRY shows afterwards must lie between the two.
   task automatic test_ring_slow();
     real periods [10] = '{1.0, 1.15, 1.3, 1.5, 1.75, 2.0, 2.5, 3.5, 6.0, 10.0};
+    real pair_periods [2] = '{1.5, 1.75};
     real specified;
     bit [31:0] data;
     bit [7:0] entry;
@@ -3291,6 +3354,43 @@ module acl_tb;
     end
     if (late_total == 0)
       fail("no request of the slow bursts was answered NO_TIME");
+
+    // a request that waits for one in flight
+    // A round trip takes at most six clk cycles and two ring_clk edges. Up to a clk period of 2 ns the
+    // second write of a back-to-back pair can therefore wait for the first and still be answered OK
+    // before its header leaves the line. The pairs run at 1.5 and 1.75 ns, where the second one waits.
+    for (int i = 0; i < 2; i++) begin
+      int executed;
+      int spare;
+      period_ns = pair_periods[i];
+      for (int k = 0; k < 6; k++) begin
+        int first;
+        int second;
+        bit seen;
+        clk_wait(1 + k);
+        first = packet_new(16'h8000, address_of(2, SL_DIRECT_DATA_HI), 16'h0, 16'(2 * k), 4);
+        second = packet_new(16'h8000, address_of(2, SL_DIRECT_DATA_HI), 16'h0, 16'(2 * k + 1), 4);
+        packet_queue(first);
+        packet_queue(second);
+        ring_wait(second, seen);
+        if (!pk_checked[first] || !pk_checked[second])
+          fail($sformatf("clk %0.2f ns: a write of a back-to-back pair got no response", pair_periods[i]));
+        else if (pk_status[first] != OK || pk_status[second] != OK)
+          fail($sformatf("clk %0.2f ns: back-to-back writes answered %0d and %0d, not OK", pair_periods[i],
+                         pk_status[first], pk_status[second]));
+      end
+      period_ns = specified;
+      clk_wait(40);
+      read_unchecked(2, SL_DIRECT_ENTRY, data);
+      executed = (int'(data[7:0]) - int'(entry) + 256) % 256;
+      if (executed != 12)
+        fail($sformatf("clk %0.2f ns: %0d of 12 back-to-back writes executed", pair_periods[i], executed));
+      spare = spare_of(0, 0);
+      for (int e = 0; e < executed; e++)
+        sb_known[0][spare][8'(int'(entry) + e)] = '0;
+      entry = data[7:0];
+      sb_direct_entry[0] = entry;
+    end
     check_reg(0, TOP_SCRATCH, 32'h5105_0A7E);
     read_expect(2, SL_DIRECT_ENTRY);
     check_slice_registers(0);
