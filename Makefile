@@ -20,7 +20,7 @@ test: function ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-ac
 	ci-own-checks fourstate fourstate-fault eco-plan-check
 
 function:
-	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 
 # The patch planner (scripts/eco_plan.py) on a case with a known plan, and on a cut input.
 eco-plan-check:

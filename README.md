@@ -59,8 +59,8 @@ with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Ve
 make test
 ```
 
-This runs the function checks (`signoff run --only lock,design,bench,mutants`; coverage joins them at
-RTL freeze), the slice
+This runs the function checks (`signoff run --only lock,design,bench,mutants,coverage` on the top,
+whose testbench covers the RTL of every level), the slice
 through global placement with its constraint, macro and supply checks, the partition views, the
 top's synthesis, `signoff run --early` on every level, the floorplan and scan check, the SLVT and
 spare checks and the scan shift simulation on the slice's placement, each with its fault input, and
