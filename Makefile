@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 LEVELS := acl_slice acl_frontend acl_top
 
 .PHONY: check-ir-top check-ir-top-fault
-.PHONY: test signoff signoff-% early-% function eco-plan-check handoff clean-ci levels-final partitions-final slice-all slice-rounds \
+.PHONY: test test-flow test-steps signoff signoff-% early-% function eco-plan-check handoff clean-ci levels-final partitions-final slice-all slice-rounds \
 	frontend-all own-checks scan-shift flat-timing fourstate ci-own-checks fourstate-fault
 
 # FLOW TARGETS
@@ -15,9 +15,16 @@ include flow/top.mk
 
 # CI
 # Function checks, the slice through global placement, early sign-off of every level and the
-# floorplan and scan target check.
-test: function ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan check-floorplan-fault \
-	ci-own-checks fourstate fourstate-fault eco-plan-check
+# floorplan and scan target check. The function checks run beside the rest, since the coverage
+# model alone takes about 15 minutes to compile.
+test:
+	$(MAKE) --no-print-directory -j2 function test-flow
+
+test-flow:
+	$(MAKE) --no-print-directory -j1 test-steps
+
+test-steps: ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan \
+	check-floorplan-fault ci-own-checks fourstate fourstate-fault eco-plan-check
 
 function:
 	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function
