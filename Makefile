@@ -68,11 +68,12 @@ check-floorplan: ci-slice-gpl
 
 # SIGN-OFF
 # From a clean checkout: both partitions to GDS, their routed views, the top to GDS, then the
-# sign-off command on every level and the project's own checks.
+# sign-off command on every level and the project's own checks. Every own check runs even where
+# one fails (-k), and make then exits with an error.
 signoff: levels-final
 	$(MAKE) --no-print-directory signoff-acl_slice signoff-acl_frontend
 	$(MAKE) --no-print-directory signoff-acl_top
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory -k own-checks
 
 levels-final: partitions-final
 	$(MAKE) --no-print-directory partitions-views
