@@ -379,6 +379,36 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 0
      - 2,206.8
+   * - M01
+     - acl_slice
+     - fabf48c
+     - make signoff from a clean clone, sign-off (database of E09)
+     - +2.7
+     - 0
+     - +1.4 (FF)
+     - not read
+     - 0
+     - 1,856.0
+   * - M01
+     - acl_frontend
+     - fabf48c
+     - make signoff from a clean clone, sign-off (database of F07)
+     - -22.5
+     - -111.3
+     - +3.6 (FF)
+     - not read
+     - 0
+     - 1,961.3
+   * - M01
+     - acl_top
+     - fabf48c
+     - make signoff from a clean clone, sign-off (database of A03); stopped at flat timing
+     - -9.2
+     - -43.5
+     - -3.7 (FF)
+     - 0
+     - 0
+     - 2,205.4
    * - B04
      - acl_top
      - 997d6f6 and the bench change
@@ -424,8 +454,8 @@ placement to try the new balance, E02 was a series of ECO trials on a copy of F0
 tool faults, and E04 read slacks in the wrong unit. All are described in
 ``runs/s03_closure.rst``.
 
-E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, E13 and E14 in
-``runs/s05_clean_build.rst``. Their overflow is
+E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M01, E13, E14 and
+B04 in ``runs/s05_clean_build.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
 with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's

@@ -1,5 +1,72 @@
-Top patch round and a clean build
-=================================
+Clean build, RTL freeze and the top's patch round
+=================================================
+
+Clean build (M01)
+-----------------
+
+M01 is ``make signoff`` in a fresh clone of fabf48c, with an empty build folder, at 8 threads for
+the slice's flow and the top and 4 for the front end and the rounds. The first two starts failed in
+their first minutes and led to two fixes, so that make can start from nothing:
+
+- a495265: each partition is built from its synthesis, outline and floorplan targets, and
+- fabf48c: the flow's Makefile runs with ``-j1``. Under a parallel make it asks for the
+  floorplan's SDC before the step that writes it::
+
+      make[2]: *** No rule to make target '.../base/2_1_floorplan.sdc', needed by
+      '.../base/2_floorplan.sdc'.  Stop.
+
+The third start ran for 192 minutes and stopped in the own checks at flat timing, which fails on
+the top's known misses::
+
+    FLAT slow/func    FAIL  setup -40.7 ps (18)  hold 13.5 ps (0)  crossing setup -17.1 hold 43.3 ps
+    FLAT fast/func    FAIL  setup 153.7 ps (0)  hold -3.7 ps (2)  crossing setup 257.2 hold 9.5 ps
+    make: *** [Makefile:68: signoff] Error 2
+
+=========================================  ==========  ===================
+Step                                       Finished    Minutes
+=========================================  ==========  ===================
+Slice and front end to GDS, side by side   16:05       38
+Slice ECO round, both patch rounds         16:33       28
+Partition views                            16:34       1
+Top to GDS (detailed routing 36 minutes)   17:25       51
+Sign-off of the slice                      17:48       23
+Sign-off of the front end                  18:10       22
+Sign-off of the top                        18:34       24
+Own checks up to flat timing               18:39       5
+=========================================  ==========  ===================
+
+Every database came out byte for byte as the stages run one by one had left it. The slice's
+final database has the md5 sum of E09's, the front end's that of F07, the partition views are the
+same files, and the top's database after the tree and at the end equals A03's. Each sign-off's
+record check compares the figures with ``runs/signoff.csv`` and passed (16, 16 and 17 items).
+
+============  =====================  ==========  ===========  ===============
+Level         Verdict                Setup (ps)  Hold (ps)    Same database
+============  =====================  ==========  ===========  ===============
+acl_slice     SIGNOFF PASS, 28       +2.7        +1.4         E09
+acl_frontend  SIGNOFF OPEN, slack    -22.5       +3.6         F07
+acl_top       SIGNOFF OPEN           -9.2        -3.7         A03
+============  =====================  ==========  ===========  ===============
+
+The top was open on slack, clocks, electrical, levels and its drop figure (a tool row), as A03
+was. The own checks before flat timing passed: SLVT, spares, outline, channels, pins and layers
+on the three levels, and the scan shift simulation through every chain at every level. Make
+stopped before the four-state simulation and the top's drop check. Both were run afterwards in the
+same tree: the four-state simulation passes, and ``check-ir-top`` reads 2.230% of VDD (its fault
+input fails at 323.9%). Since 36c598b, ``make signoff`` runs every own check even where one fails.
+
+At fabf48c, ``make signoff`` had no patch round for the top. E14 below is that round on the
+same database, and 997d6f6 added it to ``make signoff``.
+
+RTL freeze
+----------
+
+With M01 run and recorded, the RTL is frozen at 173ca5b, the last RTL change (the slice
+engine's cancel race, ``runs/s03_closure.rst``). From here an RTL change needs a reason from a
+report, a review finding or a failing test, and CI runs coverage with the function checks
+(39fd120). In a clean clone with an empty home folder, ``.ci/run`` passed in 27 minutes 52 seconds
+at 39fd120, with the function checks ahead of the rest, and in 20 minutes 15 seconds at ecbd602,
+which runs them side by side (coverage alone took 1,214 s there).
 
 Top patch round (E13, E14)
 --------------------------

@@ -17,7 +17,9 @@ The picture is the routed top of run E14 (see `runs/runs.rst`).
 This is the first full pass: every level goes from the RTL to GDS through scan, clock trees,
 routing and fill, and every level has been through the whole sign-off. **The design is not
 signed off.** The slice is (SIGNOFF PASS, run E09); the front end is open on setup (F07), and the
-top on setup and its drop figure, a tool row (E14, the patch round on A03). Each miss stands
+top on setup, on the front end's verdict (levels) and on its drop figure, a tool row (E14, the
+patch round on A03). `make signoff` has run
+from a clean checkout (M01) and the RTL is frozen (see below). Each miss stands
 in `signoff/pending` with its figure and in the run records of `runs/`. The specification is in `doc/` (start at `doc/index.rst`).
 
 | Target | Limit | Measured | Run, commit |
@@ -38,6 +40,13 @@ in `signoff/pending` with its figure and in the run records of `runs/`. The spec
 | DRC, LVS, routing, antenna | clean | all three levels clean (the top's DRC on 250 of 1,247 windows); sign-off has no antenna rules for ASAP7 | E09, F07, E14 |
 | Scan shift through every chain | every chain passes | each partition's chains and the top with all 25 chains linked: pass on the routed netlists | E09, F07, E14 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, front end 100% / 100%, top passes | E09, F07, E14 |
+
+### RTL freeze
+
+The RTL is frozen at 173ca5b, its last change, from the commit that records M01 on. From then on,
+an RTL change needs a reason from a report, a review finding or a failing test, recorded in
+`runs/`, and CI runs coverage with the function checks. Later changes to the testbench, the
+constraints and the flow are not bound by the freeze.
 
 ### Planned sizes
 
@@ -66,24 +75,31 @@ top's synthesis, `signoff run --early` on every level, the floorplan and scan ch
 spare checks and the scan shift simulation on the slice's placement, each with its fault input, and
 the four-state simulation of the RTL in Icarus with its fault input, and the patch planner
 (`scripts/eco_plan.py`) on a case with a known plan and on a cut input, which must stop it. `.ci/run` installs what is
-missing and calls it.
+missing and calls it. From a clean clone with an empty home folder it took 20 minutes at ecbd602;
+the coverage model needs about 20 GB while it compiles.
 
 ```
 make signoff
 ```
 
-This rebuilds both partitions to GDS, the slice with one ECO round on its routed database
-(`flow/common/eco.tcl`), then each partition with a patch round (`flow/patch.mk`: slacks read one
-corner a session, a bounded plan by `scripts/eco_plan.py`, only the touched nets routed again),
-writes their views (one session a corner), takes the top to GDS, runs `signoff run` on every level and then the project's own checks: SLVT share,
-spare groups, floorplan targets and layer use on the final databases, the scan shift simulation
-through every chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the
-hierarchy in `sta` (`scripts/flat_timing.sh`), the four-state simulation
-(`scripts/fourstate_sim.sh`) and the top's static drop with each partition's power spread over its
-pins (`scripts/check_ir_top.py`, with its fault input). It takes
-about three hours on this machine, most of it in the top's detailed routing, which needs about
-21 GB. It has not yet run from a clean checkout in one go; the results above come from the stages
-run one by one (see `runs/`).
+This rebuilds both partitions to GDS side by side, the slice with one ECO round on its routed
+database (`flow/common/eco.tcl`), then each partition with a patch round (`flow/patch.mk`: slacks
+read one corner a session, a bounded plan by `scripts/eco_plan.py`, only the touched nets routed
+again), writes their views (one session a corner), takes the top to GDS and through its own patch
+round, runs `signoff run` on every level and then the project's own checks: SLVT share, spare
+groups, floorplan targets and layer use on the final databases, the scan shift simulation through
+every chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the hierarchy
+in `sta` (`scripts/flat_timing.sh`), the four-state simulation (`scripts/fourstate_sim.sh`) and the
+top's static drop with each partition's power spread over its pins (`scripts/check_ir_top.py`, with
+its fault input). The top's detailed routing and the coverage model each need about 20 GB, so
+nothing else of that size should run beside it.
+
+`make signoff` ran once from a clean clone of fabf48c (run M01, 192 minutes). It rebuilt every
+database byte for byte as the stages run one by one had left them (E09, F07, A03), gave SIGNOFF
+PASS on the slice and SIGNOFF OPEN on the front end and the top, and stopped in the own checks at
+flat timing, which fails on the top's known misses. The two checks after it were run by hand in the
+same tree and pass. That commit had no patch round for the top, and E14 is that round on M01's top
+database. A clean run of the present `make signoff` as a whole has not been made.
 
 The sign-off command's drop analysis cannot judge the top: it puts each partition's power at one
 point per pin strap, so the figure is the drop of one 0.12 um M5 segment carrying a block's share
