@@ -409,6 +409,16 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 0
      - 0
      - 2,205.4
+   * - E15
+     - acl_top
+     - 36c598b
+     - patch round on M01's top database in M01's tree, sign-off (database of E14)
+     - -11.3
+     - -58.6
+     - +1.6 (FF)
+     - not read
+     - 0
+     - 2,206.8
    * - B04
      - acl_top
      - 997d6f6 and the bench change
@@ -454,7 +464,7 @@ placement to try the new balance, E02 was a series of ECO trials on a copy of F0
 tool faults, and E04 read slacks in the wrong unit. All are described in
 ``runs/s03_closure.rst``.
 
-E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M01, E13, E14 and
+E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M01, E13 to E15 and
 B04 in ``runs/s05_clean_build.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran

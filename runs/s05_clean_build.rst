@@ -122,6 +122,31 @@ Own checks on E14: SLVT 2.58% of cells; spares 7.07% of cell area, worst site 22
 spare; outline, channels (11.83 to 11.99 um) and pins pass; ``check-ir-top`` 2.230% of VDD at
 ``u_slice2`` (its fault input fails at 323.9%); the four-state simulation passes.
 
+The patch round in M01's tree (E15)
+-----------------------------------
+
+With M01's tree brought to 36c598b, E15 ran the top's patch round (``make -f flow/top.mk
+top-patch``), the top's sign-off and ``make -k own-checks`` there. Together with M01 this covers the
+present ``make signoff`` from a clean clone, in two pieces. The slacks and the plan equalled E14's,
+the router took the same path (2,482, 202, 104, 5, then 0 violations), and the final database has
+the md5 sum of E14's. Its sign-off::
+
+    SIGNOFF OPEN acl_top (not signed off): 27 passed; open: ir, slack, levels
+
+The sign-off had setup -11.3 ps, hold +1.6 ps and the record check passing (17 items). Its bench
+and mutants ran on B04's testbench. With ``-k``, every own check ran. All of them pass except flat
+timing, which fails on the top's miss (slow/func setup -36.3 ps on ``pt_in[127]`` into stage 1, the flat port budget that
+``runs/s04_patch_round.rst`` describes for A03, and crossings -19.4 ps; hold +1.6 ps, crossings
++8.5 ps).
+``make -k own-checks`` therefore exited with an error.
+
+What was not run:
+
+- ``make signoff`` at 36c598b as one command from a clean clone. M01 and E15 cover it in two
+  pieces, in one tree.
+- A buffer at ``u_slice0``'s ``win_priority[3]`` pin, the next edit for the top's setup miss.
+- Any front-end change for its setup miss or its utilization.
+
 Bench for two control survivors (B04)
 -------------------------------------
 

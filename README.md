@@ -98,8 +98,10 @@ nothing else of that size should run beside it.
 database byte for byte as the stages run one by one had left them (E09, F07, A03), gave SIGNOFF
 PASS on the slice and SIGNOFF OPEN on the front end and the top, and stopped in the own checks at
 flat timing, which fails on the top's known misses. The two checks after it were run by hand in the
-same tree and pass. That commit had no patch round for the top, and E14 is that round on M01's top
-database. A clean run of the present `make signoff` as a whole has not been made.
+same tree and pass. That commit had no patch round for the top. E15 then ran the top's patch round, its sign-off
+and every own check in the same tree at 36c598b. Its database equals E14's, its sign-off gives the
+same figures, and of the own checks only flat timing fails, on the top's setup miss. The present
+`make signoff` has therefore run from a clean clone in two pieces, never as one command.
 
 The sign-off command's drop analysis cannot judge the top: it puts each partition's power at one
 point per pin strap, so the figure is the drop of one 0.12 um M5 segment carrying a block's share
