@@ -24,3 +24,8 @@ ir_drop_pct = 0.5                      # partition's share of 3%; the top has 2.
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                # starting utilization 58%: about 2,800 um2
+max = 2860

@@ -28,3 +28,8 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_128x64 = 2.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                # starting utilization 52%: about 17,560 um2
+max = 17900

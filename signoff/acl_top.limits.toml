@@ -78,3 +78,8 @@ min = 1050
 [[goal]]
 figure = "bench_latency_cycles"        # FIGURE latency_cycles, accepting edge to result
 max = 14
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                # partitions at their starting utilization, channels of 12 um at most
+max = 120500
