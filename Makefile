@@ -117,7 +117,7 @@ OPENROAD_PY = openroad -no_init -exit -python
 FLOORPLAN_JSON = build/$(1)/logs/asap7/$(1)/base/2_1_floorplan.json
 
 own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-spares-$(level) check-layout-$(level)) \
-	scan-shift flat-timing fourstate check-ir-top check-ir-top-fault
+	scan-shift flat-timing flat-timing-fault fourstate check-ir-top check-ir-top-fault
 
 # The top's static drop with each partition's power on its own M5 straps, and its fault input:
 # the M5-M6 vias over the upper half of u_slice0 removed, which must fail.
@@ -148,6 +148,10 @@ scan-shift:
 
 flat-timing:
 	scripts/flat_timing.sh --levels build/signoff --out build/flat/run
+
+# The top SDC without its flat reference, which must fail on a port reference inside a partition.
+flat-timing-fault:
+	tests/faults/flat_timing_reference.sh --levels build/signoff
 
 fourstate:
 	scripts/fourstate_sim.sh --out build/fourstate

@@ -61,9 +61,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
+# In flat timing the partitions' registers are leaf cells too. The ports keep the reference of
+# the top's own sign-off there, the top's own registers' mean, which the flat session provides.
 source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival clk]
-set ring_arrival [at_mean_arrival ring_clk]
+if {[info commands ::flat_port_reference] ne ""} {
+  set core_arrival [::flat_port_reference clk]
+  set ring_arrival [::flat_port_reference ring_clk]
+} else {
+  set core_arrival [at_mean_arrival clk]
+  set ring_arrival [at_mean_arrival ring_clk]
+}
 
 set key_inputs [get_ports {key_valid key_data[*]}]
 set result_outputs [get_ports {key_ready result_valid result_data[*]}]

@@ -156,10 +156,64 @@ foreach line $annotation {
     }
 }
 
+proc level_of {name} {
+    foreach instance $::partitions {
+        if {[string match $instance/* $name]} {
+            return $instance
+        }
+    }
+    return $::top
+}
+
+# PORT REFERENCE
+# The top's port budgets are defined against the mean clock arrival of the top's own registers, as
+# in the top's sign-off, where each partition is a block and its registers are no sinks. Here the
+# partitions' registers are leaf cells too, and on average about 100 ps later, so the stock mean
+# would move every port budget of the top. The top SDC takes its reference pins from this proc
+# when it exists.
+proc ::flat_port_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return [list -clock $name]
+    }
+    set own {}
+    dict for {pin corners} $pins {
+        if {[level_of [sta::get_full_name $pin]] eq $::top} {
+            dict set own $pin $corners
+        }
+    }
+    if {![dict size $own]} {
+        stop "no register of $::top itself is clocked by $name"
+    }
+    set sums {}
+    dict for {pin corners} $own {
+        dict for {corner time} $corners {
+            dict incr counts $corner
+            dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
+        }
+    }
+    set own_means [dict map {corner sum} $sums {expr {$sum / [dict get $counts $corner]}}]
+    set ranked {}
+    dict for {pin corners} $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} {
+            continue
+        }
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        stop "every register of $::top on $name is clocked inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    set ::clock_arrival::chosen($name,$label) $pin
+    return [list -clock $name -reference_pin $pin]
+}
+
 # CONSTRAINTS
-# With clock_tree_built set, the top SDC propagates the clocks and counts its port budgets from
-# the mean clock arrival. Note that in this flat session the mean takes in the partitions'
-# registers too, so the reference pins can differ from those of the top's own sign-off.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 read_sdc $sdc
@@ -176,9 +230,36 @@ if {[llength $sram_cells]} {
 }
 
 set references {}
+set foreign_references {}
 if {[array exists ::clock_arrival::chosen]} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {
         lappend references [string map {, " at "} $key]
+        set pin [lindex [split $key ,] 1]
+        if {[level_of $pin] ne $top} {
+            lappend foreign_references $pin
+        }
+    }
+}
+
+# CLOCK ARRIVAL PER LEVEL
+# Mean, earliest and latest arrival of each clock at the registers of every level, midway between
+# early and late, as the port reference takes it.
+set arrival_rows {}
+if {$clocks eq "propagated"} {
+    set groups {}
+    dict for {clock pins} [::clock_arrival::latencies {}] {
+        dict for {pin corners} $pins {
+            set level [level_of [sta::get_full_name $pin]]
+            dict for {corner time} $corners {
+                dict lappend groups [list $clock $level] [sta::time_sta_ui $time]
+            }
+        }
+    }
+    foreach key [lsort [dict keys $groups]] {
+        set values [dict get $groups $key]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        lappend arrival_rows [list {*}$key [llength $values] $mean \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
 }
 
@@ -219,15 +300,6 @@ proc rows {paths} {
     return $rows
 }
 
-proc level_of {name} {
-    foreach instance $::partitions {
-        if {[string match $instance/* $name]} {
-            return $instance
-        }
-    }
-    return $::top
-}
-
 set boundary [get_pins -quiet [lmap instance $partitions {string cat $instance /*}]]
 set results {}
 foreach {check side} {setup max hold min} {
@@ -248,12 +320,21 @@ foreach {check side} {setup max hold min} {
         report_checks -path_delay $side -through $boundary -group_path_count $path_count \
             -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
             -fields {slew capacitance fanout} -digits 1 > $out/${check}_crossing.rpt
+        # Each partition's worst path in and out, so that the clock offset between the levels
+        # shows in both directions.
         foreach instance $partitions {
-            set paths [find_timing_paths -path_delay $side -through [get_pins $instance/*] \
-                -group_path_count 1 -endpoint_path_count 1]
-            set found [lsort -real -index 0 [rows $paths]]
-            if {[llength $found]} {
-                lappend crossing_rows [linsert [lindex $found 0] 1 $instance]
+            foreach direction {input output} {
+                set pins [get_pins -quiet $instance/* -filter "direction == $direction"]
+                if {![llength $pins]} {
+                    continue
+                }
+                set paths [find_timing_paths -path_delay $side -through $pins \
+                    -group_path_count 1 -endpoint_path_count 1]
+                set found [lsort -real -index 0 [rows $paths]]
+                if {[llength $found]} {
+                    lappend crossing_rows [linsert [lindex $found 0] 1 \
+                        "$instance [expr {$direction eq "input" ? "in" : "out"}]"]
+                }
             }
         }
         set crossing_rows [lsort -real -index 0 $crossing_rows]
@@ -297,6 +378,9 @@ if {$unclocked > 0} {
 if {$one_edge > 0} {
     lappend reasons "$one_edge register pins clocked on one edge"
 }
+if {[llength $foreign_references]} {
+    lappend reasons "port budgets referenced to a partition register ([join $foreign_references {, }])"
+}
 if {$estimated} {
     lappend reasons "estimated parasitics"
 }
@@ -321,6 +405,12 @@ puts $report "register clock pins: $unclocked unclocked, $one_edge reached by on
 puts $report "clocks: $clocks, reference pins [expr {[llength $references] ? [join $references {; }] : "none"}]"
 puts $report "ICG arcs mended: $mended, SRAM views derated: [llength $sram_cells],\
     physical-only cells: $physical"
+puts $report ""
+puts $report "Clock arrival at the registers of each level (ps)"
+puts $report [format "  %-10s %-12s %7s %9s %9s %9s" clock level registers mean earliest latest]
+foreach row $arrival_rows {
+    puts $report [format "  %-10s %-12s %7d %9.1f %9.1f %9.1f" {*}$row]
+}
 foreach check {setup hold} {
     puts $report ""
     puts $report "Worst $path_count $check paths (x = crosses a partition boundary)"
@@ -333,7 +423,7 @@ foreach check {setup hold} {
     puts $report "Worst $check path through each partition"
     foreach row [dict get $results $check crossing_rows] {
         lassign $row slack instance start end
-        puts $report [format "  %-10s %9.1f  %s -> %s" $instance $slack $start $end]
+        puts $report [format "  %-14s %9.1f  %s -> %s" $instance $slack $start $end]
     }
 }
 close $report
