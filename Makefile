@@ -7,11 +7,12 @@ LEVELS := acl_slice acl_frontend acl_top
 
 .PHONY: check-ir-top check-ir-top-fault
 .PHONY: test test-flow test-steps signoff signoff-% early-% function eco-plan-check handoff clean-ci levels-final partitions-final slice-all slice-rounds \
-	frontend-all own-checks scan-shift flat-timing fourstate ci-own-checks fourstate-fault
+	frontend-all own-checks scan-shift flat-timing flat-timing-fault fourstate ci-own-checks fourstate-fault
 
 # FLOW TARGETS
 include flow/flow.mk
 include flow/top.mk
+include flow/pins.mk
 
 # CI
 # Function checks, the slice through global placement, early sign-off of every level and the
@@ -117,7 +118,8 @@ OPENROAD_PY = openroad -no_init -exit -python
 FLOORPLAN_JSON = build/$(1)/logs/asap7/$(1)/base/2_1_floorplan.json
 
 own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-spares-$(level) check-layout-$(level)) \
-	scan-shift flat-timing flat-timing-fault fourstate check-ir-top check-ir-top-fault
+	scan-shift flat-timing flat-timing-fault fourstate check-ir-top check-ir-top-fault \
+	check-partition-pins check-partition-pins-fault
 
 # The top's static drop with each partition's power on its own M5 straps, and its fault input:
 # the M5-M6 vias over the upper half of u_slice0 removed, which must fail.

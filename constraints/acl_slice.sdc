@@ -30,12 +30,17 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # DRIVERS AND LOADS
-# Timing views are written without driving cells, since write_timing_model counts the clock
-# port's driver into every arc.
+# The port contract with the top (see the clocking and timing section of the specification): the
+# top keeps the slew at every data input within input_slew and the load on every output within
+# output_load, and the timing views carry both as pin limits. Timing views are written without
+# driving cells, since write_timing_model counts the clock port's driver into every arc.
+set ::acl_input_slew 160
+set ::acl_output_load 30
 if {![info exists ::env(VIEW_CORNER)]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y -input_transition_rise $::acl_input_slew \
+        -input_transition_fall $::acl_input_slew [all_inputs]
 }
-set_load 10 [all_outputs]
+set_load $::acl_output_load [all_outputs]
 
 # MODE CONTROL
 # Scan enable is low in functional operation and high throughout the shift.
@@ -46,37 +51,34 @@ if {$mode eq "func"} {
 }
 
 # PORT BUDGETS
-# Every partition port is registered on both sides, so a crossing is flop to pin, top wire,
-# pin to flop. Each partition keeps a quarter of the period for its own side (clock to output
-# and port buffer, or port buffer and setup), and the top wire gets the half between them,
-# since it runs up to 200 um along the south strip and also absorbs the skew between the
-# partitions' clock pins.
+# Each budget is the time the outside of the pin took in the top's layout (E14), with 15% added,
+# counted from this partition's mean clock arrival. The lookup crossing runs partition to
+# partition, so its period is split between the front end, the top's buffered wire and the slice.
+# In shift mode every port has 3.0 ns each way.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_budget [expr {0.75 * $period}]
+set shift [expr {$mode eq "shift"}]
 
 # Lookup from the front end
 set lookup_inputs [get_ports {lu_valid lu_slot lu_epoch lu_chunk[*] lu_proto[*] lu_index[*]}]
-set_input_delay {*}$outside -max $port_budget $lookup_inputs
+set_input_delay {*}$outside -max [expr {$shift ? 3000.0 : 450}] $lookup_inputs
 set_input_delay {*}$outside -min 0 $lookup_inputs
 
 # Winner to the top merge
 set winner_outputs [get_ports {win_hit win_priority[*] win_rule[*]}]
-set_output_delay {*}$outside -max $port_budget $winner_outputs
+set_output_delay {*}$outside -max [expr {$shift ? 3000.0 : 640}] $winner_outputs
 set_output_delay {*}$outside -min 0 $winner_outputs
 
 # Configuration bus
 set config_inputs [get_ports {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]}]
 set config_outputs [get_ports {cfg_rdata[*] cfg_port_ready[*]}]
-set_input_delay {*}$outside -max $port_budget $config_inputs
+set_input_delay {*}$outside -max [expr {$shift ? 3000.0 : 355}] $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
-set_output_delay {*}$outside -max $port_budget $config_outputs
+set_output_delay {*}$outside -max [expr {$shift ? 3000.0 : 360}] $config_outputs
 set_output_delay {*}$outside -min 0 $config_outputs
 
-# Synchronous reset
-# rst_sync fans out to most registers of the partition, so it gets half of the period inside;
-# the top drives it from a register of its own beside the partition's pin.
-set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports rst_sync]
+# Synchronous reset from the top's reset register
+set_input_delay {*}$outside -max [expr {$shift ? 3000.0 : 400}] [get_ports rst_sync]
 set_input_delay {*}$outside -min 0 [get_ports rst_sync]
 
 # Scan

@@ -385,9 +385,75 @@ The trees are built in three parts at each level:
 - At the top, each partition clock pin gets a chain of buffers along the south strip, one every
   60 um. Delay stages in front of the top's own tree and delay buffers in front of the early
   partitions then bring every partition's registers (pin arrival plus the midpoint of its view's
-  insertion delay) and the top's registers to within 10 ps of the latest.
+  insertion delay) to within 10 ps of the latest, and the top's registers to within 10 ps of an
+  aim 34 ps after it (see the clock offset below).
 
 ``ring_clk`` enters near the centre of the north edge and clocks the ring stop only.
+
+Clock offset between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The balance at the tree is judged on placement estimates, and the top's own tree reads faster once
+routed. In E14 the top's registers were 16 ps ahead of the latest slice at the tree, and the flat
+timing of the routed design put their mean arrival at SS at 396.0 ps, against 449.5 ps in the
+front end and 477.9 to 481.7 ps in the slices. Every crossing out of a slice therefore lost about
+85 ps and every crossing into one gained it: the worst flat setup slack was -19.4 ps out of
+``u_slice0`` (``win_priority`` into the result register) and +77.4 ps into ``u_slice3``
+(``rst_sync``).
+
+We aim the top's registers 36 ps ahead of the slices' once routed, which splits that difference
+evenly between the two directions (about +29 ps each on E14's paths). At the tree this is an aim
+of 34 ps after the latest partition (``CLOCK_TOP_OFFSET_PS``), which allows for the 70 ps that the
+top's tree gains from the estimate to the routed layout. The offset moves no port budget of the
+top, since those count from the top's own registers, and it stays inside the port skew limit at
+the top's ports. Flat timing reports the arrival at every level (``scripts/flat_timing.sh``) and
+shows whether the aim was met.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition port is registered on both sides. A partition's SDC gives its ports a budget,
+counted from its own registers' mean clock arrival, for the time spent outside the pin. The first
+budgets were a quarter of the period for each partition and half for the top, with a 10 fF load
+and a ``BUFx4`` driver on every port. The top's layout (E14, ``scripts/port_figures.tcl`` at SS)
+showed them to be far from use. A front-end lookup output drove 86 fF, the four slices over about
+400 um of wire with no repeater, and the slices' ``lu_*`` pins saw up to 601 ps of slew. The
+winner outputs drove up to 28 fF, where ``u_slice0``'s output arc took 474 ps.
+
+The budgets now follow the top's layout. Each is the largest time that the outside of the pin took
+in E14, with 15% added. The lookup crossing runs from partition to partition, so its period is
+split: 250 ps for the front end's side, 200 ps for the top's buffered wire (127 ps unbuffered in
+E14) and 438.8 ps for the slice's side.
+
+=========  ======================  =========  =========================  ===========
+Level      Ports                   Direction  Outside the pin in E14      Budget (ps)
+=========  ======================  =========  =========================  ===========
+slice      ``lu_*``                in         front end and top wire     450
+slice      ``win_*``               out        610 (wire and merge)       640
+slice      ``cfg_*`` in            in         309                        355
+slice      ``cfg_rdata``,          out        312                        360
+           ``cfg_port_ready``
+slice      ``rst_sync``            in         341                        400
+front end  ``key_*``               in         157                        180
+front end  ``lu_*``                out        top wire and slice         638.8
+front end  ``cfg_*`` in            in         326                        375
+front end  ``cfg_rdata``           out        295                        340
+front end  ``rst_sync``            in         268                        310
+=========  ======================  =========  =========================  ===========
+
+Hold budgets stay at 0 ps (data no earlier than the mean clock arrival), so each partition repairs
+its own hold at its pins. The top still times hold at every partition pin with the views. The scan
+ports keep half a period in ``func`` and 3.0 ns each way in ``shift``.
+
+The ports also follow a contract with the top. Every data input sees at most 160 ps of slew (half
+of the cells' 320 ps limit) and every output at most 30 fF (28 fF measured, with a little margin).
+A partition's SDC drives its inputs from a ``BUFx4`` with a 160 ps input transition and loads its
+outputs with 30 fF, so it sizes its own port drivers for that load. Its timing views carry the two
+figures as ``max_transition`` and ``max_capacitance`` on its pins, so the top's repair buffers the
+nets between partitions to them and sign-off's electrical check holds the top to them. The
+project's own partition-pin check (``scripts/check_partition_pins.tcl``) also holds every partition
+pin to the data slew limit.
+
 
 =========  ========  ============  ==========================
 Mode       ``clk``   ``ring_clk``  ``scan_en``, ``scan_mode``

@@ -71,23 +71,27 @@ module acl_frontend (
   end
 
   // COMPARATOR COPIES
-  // Each group of fifteen comparators reads its own copy of the port and the epoch. With one
-  // register for all sixty boundaries, the epoch drove 960 multiplexers and the port's fan-out
-  // missed setup by 64 ps. The copies are kept apart from each other through synthesis.
+  // Each group of fifteen comparators reads its own copy of the port, and each comparator its own
+  // copy of the epoch. With one register for all sixty boundaries, the epoch drove 960
+  // multiplexers and the port's fan-out missed setup by 64 ps. With one epoch copy per group, its
+  // 240 multiplexer selects took a three-level buffer tree and missed by 22.5 ps. The copies are
+  // kept apart from each other through synthesis.
   localparam int GROUPS = 4;
 
-  logic [GROUPS-1:0]       group_epoch;
+  logic [BOUNDARIES-1:0]   comparator_epoch;
   logic [GROUPS-1:0][15:0] group_port;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_copy
+  for (genvar i = 0; i < BOUNDARIES; i++) begin : g_epoch_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst_sync)
-        group_epoch[g] <= 1'b0;
+        comparator_epoch[i] <= 1'b0;
       else
-        group_epoch[g] <= key_epoch;
+        comparator_epoch[i] <= key_epoch;
     end
+  end
 
+  for (genvar g = 0; g < GROUPS; g++) begin : g_copy
     (* keep *)
     always_ff @(posedge clk) begin
       group_port[g] <= key_port;
@@ -189,7 +193,7 @@ module acl_frontend (
   for (genvar i = 0; i < BOUNDARIES; i++) begin : g_compare
     logic [15:0] selected;
 
-    assign selected = group_epoch[i / 15] ? boundary1[i] : boundary0[i];
+    assign selected = comparator_epoch[i] ? boundary1[i] : boundary0[i];
     assign port_above[i] = group_port[i / 15] >= selected;
   end
 

@@ -24,15 +24,52 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement by the flow's own scripts"
 
 # PORT BUDGETS
-# Both sides of a partition port are registered. The partition keeps a quarter of the period for
-# its own side and the top wire gets half; rst_sync and the scan ports get half a period.
+# The budgets of the SDC by interface, each the time the outside of the pin took in the top's
+# layout with 15% added, and the port contract's 30 fF on every output.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.18]
+output_ns = [0.0, 0.34]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "key_*"
+modes = ["func"]
+input_ns = [0.0, 0.18]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "lu_*"
+modes = ["func"]
+output_ns = [0.0, 0.6388]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.34]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "rst_sync"
+modes = ["func"]
+input_ns = [0.0, 0.31]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.4444]
 output_ns = [0.0, 0.4444]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+load_ff = 30
 
 [[timing.port]]
 name = "*"
@@ -40,7 +77,7 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+load_ff = 30
 
 # STRUCTURE
 [[allow]]

@@ -33,15 +33,52 @@ name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
 # PORT BUDGETS
-# Both sides of a partition port are registered. The partition keeps a quarter of the period for
-# its own side and the top wire gets half; rst_sync and the scan ports get half a period.
+# The budgets of the SDC by interface, each the time the outside of the pin took in the top's
+# layout with 15% added, and the port contract's 30 fF on every output.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "lu_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "win_*"
+modes = ["func"]
+output_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "rst_sync"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.4444]
 output_ns = [0.0, 0.4444]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+load_ff = 30
 
 [[timing.port]]
 name = "*"
@@ -49,4 +86,4 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+load_ff = 30

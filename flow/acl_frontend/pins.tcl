@@ -72,18 +72,18 @@ proc place_edge_pins {edge groups start end} {
 
 # SOUTH EDGE
 # Key from the top's key register, lookup bus to the slices
-place_edge_pins south {key_valid key_slot key_epoch key_frag key_port key_proto key_addr} 0.910 14.112
-place_edge_pins south {clk rst_sync} 14.264 15.933
-place_edge_pins south {lu_valid lu_slot lu_epoch lu_index lu_proto lu_chunk} 16.084 29.438
+place_edge_pins south {key_valid key_slot key_epoch key_frag key_port key_proto key_addr} 0.959 14.865
+place_edge_pins south {clk rst_sync} 15.025 16.783
+place_edge_pins south {lu_valid lu_slot lu_epoch lu_index lu_proto lu_chunk} 16.943 31.009
 
 # NORTH EDGE
 # Scan chains at both ends, configuration bus in the middle
-place_edge_pins north {scan_in:0-0} 0.607 1.821
-place_edge_pins north {scan_out:0-0} 3.035 4.249
-place_edge_pins north {scan_in:1-1} 4.856 6.070
-place_edge_pins north {scan_out:1-1} 7.284 8.497
-place_edge_pins north {scan_in:2-2} 21.851 23.064
-place_edge_pins north {scan_out:2-2} 24.278 25.492
-place_edge_pins north {scan_in:3-3} 26.099 27.313
-place_edge_pins north {scan_out:3-3} 28.527 29.741
-place_edge_pins north {scan_en cfg_sel cfg_write cfg_addr cfg_wdata cfg_rdata} 9.104 21.244
+place_edge_pins north {scan_in:0-0} 0.639 1.918
+place_edge_pins north {scan_out:0-0} 3.197 4.476
+place_edge_pins north {scan_in:1-1} 5.115 6.394
+place_edge_pins north {scan_out:1-1} 7.672 8.951
+place_edge_pins north {scan_in:2-2} 23.017 24.296
+place_edge_pins north {scan_out:2-2} 25.574 26.853
+place_edge_pins north {scan_in:3-3} 27.492 28.771
+place_edge_pins north {scan_out:3-3} 30.050 31.329
+place_edge_pins north {scan_en cfg_sel cfg_write cfg_addr cfg_wdata cfg_rdata} 9.590 22.378

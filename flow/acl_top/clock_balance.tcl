@@ -398,17 +398,19 @@ proc partition_arrival {name} {
 }
 
 # BALANCE
-# The latest partition sets the target. The top's tree is delayed up to it first; if a stage
-# overshoots, the target moves up to the registers. Then each partition gets delay buffers up to
-# the target. Steps are never taken back, so the loop ends.
+# The latest partition sets the target, and the top's registers aim CLOCK_TOP_OFFSET_PS after it.
+# The top's tree is delayed up to that first; if a stage overshoots, the target moves up with the
+# registers. Then each partition gets delay buffers up to the target. Steps are never taken back,
+# so the loop ends.
 set tolerance [expr {$::env(CLOCK_BALANCE_TOLERANCE_PS) * 1e-12}]
+set offset [expr {$::env(CLOCK_TOP_OFFSET_PS) * 1e-12}]
 set target 0.0
 foreach name $::partition_clock_pins {
     set target [expr {max($target, [partition_arrival $name])}]
 }
 set register_stages 0
 set registers [register_mean]
-while {$target - $registers > $tolerance && $register_stages < 20} {
+while {$target + $offset - $registers > $tolerance && $register_stages < 20} {
     set loads {}
     foreach iterm [$port_net getITerms] {
         if {[[$iterm getInst] getName] ne "partition_clock_root" && [$iterm isInputSignal]} {
@@ -425,7 +427,7 @@ while {$target - $registers > $tolerance && $register_stages < 20} {
     update_arrivals
     set registers [register_mean]
 }
-set target [expr {max($target, $registers)}]
+set target [expr {max($target, $registers - $offset)}]
 
 set added 0
 foreach name $::partition_clock_pins {

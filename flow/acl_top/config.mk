@@ -68,6 +68,11 @@ export POST_CTS_TCL = $(ACL_ROOT)/flow/acl_top/post_cts.tcl
 export PRE_CTS_TCL = $(ACL_ROOT)/flow/acl_top/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE_PS = 10
+# The top's own tree reads about 70 ps faster once routed than at this stage's estimate, while the
+# slices' arrivals agree within 2 ps (E14: top registers 16 ps ahead of the latest slice at the tree,
+# 86 ps ahead in flat timing). The offset puts them about 36 ps ahead of the slices once routed,
+# which balances E14's flat crossings (setup -19.4 ps out of the slices, +77.4 ps into them).
+export CLOCK_TOP_OFFSET_PS = 34
 export CLOCK_TRIM_WINDOW_PS = 50
 export CLOCK_SEGMENT_UM = 60
 export CLOCK_LANE_UM = 4

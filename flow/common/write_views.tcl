@@ -29,6 +29,25 @@ if {$stage_number >= 4} {
 # write_timing_model counts the source latency into the model.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_LIB)
+
+# PIN LIMITS
+# The SDC's port contract goes into the view as pin limits, so that the top's repair buffers its
+# nets to them and sign-off holds the partition pins to them: a max_transition on every data
+# input and a max_capacitance on every output.
+set channel [open $::env(VIEW_LIB)]
+set text [read $channel]
+close $channel
+set inputs [regsub -all {(pin\("(?!(?:clk|VDD|VSS)"\))[^"]+"\) \{\n(\s+)direction : input;\n)} $text \
+    "\\1\\2max_transition : $::acl_input_slew;\n" text]
+set outputs [regsub -all {(pin\("[^"]+"\) \{\n(\s+)direction : output;\n)} $text \
+    "\\1\\2max_capacitance : $::acl_output_load;\n" text]
+if {$inputs == 0 || $outputs == 0} {
+    utl::error FLW 9430 "write_views: no pin limits written ($inputs inputs, $outputs outputs)"
+}
+set channel [open $::env(VIEW_LIB) w]
+puts -nonewline $channel $text
+close $channel
+puts "write_views: max_transition $::acl_input_slew ps on $inputs inputs, max_capacitance $::acl_output_load fF on $outputs outputs"
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
