@@ -12,6 +12,7 @@ LEVELS := acl_slice acl_frontend acl_top
 # FLOW TARGETS
 include flow/flow.mk
 include flow/top.mk
+include eco/b1.mk
 include flow/pins.mk
 
 # CI
