@@ -11,6 +11,15 @@ COLOURS = [
     ("u_ring_stop", (40, 170, 70)),
     ("u_bank", (150, 150, 150)),
     ("spare_", (230, 160, 20)),
+    # slice registers
+    ("u_priority", (60, 90, 220)),
+    ("u_engine", (220, 60, 60)),
+    ("u_config", (40, 170, 70)),
+    # front-end registers
+    ("u_set0", (60, 90, 220)),
+    ("u_set1", (120, 60, 200)),
+    ("thermometer_count", (220, 60, 60)),
+    ("lu_", (220, 60, 60)),
 ]
 CELL = (40, 40, 40)
 MACRO = (200, 200, 200)
