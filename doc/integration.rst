@@ -1,12 +1,16 @@
 Bengaline-ACL Integration Notes
 ===============================
 
-Bengaline-ACL is delivered as one hard block of 422.928 x 282.150 um (from the floorplan, to be
-confirmed by the routed layout) with its pins on all four edges and its power taken from an area
+Bengaline-ACL is delivered as one hard block of 422.928 x 282.150 um (119,329 um2, the routed
+layout of E14 at bc2021a) with its signal pins on all four edges and its power taken from an area
 bump array. The DPU places four instances, for ingress and egress of two 400 GbE ports, and
 strings them on one configuration ring. These notes give what chip integration needs. The ports
 and registers are specified in Bengaline-ACL Interface and the design in Bengaline-ACL
 Specification.
+
+The A0 figures below are from the databases that were signed off as A0: the slice of E09, the
+front end of F07 (both at ac87532) and the top of E14 (bc2021a), whose sign-off E15 repeated with
+the same database.
 
 Clocks
 ------
@@ -22,30 +26,31 @@ both (shift)   as above            10 ns         ``scan_en`` = ``scan_mode`` = 1
 
 - The block needs no relation between ``clk`` and ``ring_clk``. Every crossing inside it is
   synchronized.
-- The top's clock tree is balanced to the partitions' internal latency. The insertion delay seen
-  at the ``clk`` pin is given in the block's timing view.
 - The uncertainty assumed at the pins is 25 ps for setup and 8 ps for hold on ``clk`` and 120 ps on
   ``ring_clk``.
 
-Resets
-------
+The insertion delay is the mean clock arrival at the top's own registers, from the clock pin,
+midway between early and late. The sign-off of E14 gives:
 
-- ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time,
-  without relation to either clock. They are synchronized inside the block.
-- ``rst_n`` must stay low for at least 32 ``clk`` cycles and ``ring_rst_n`` for at least 8
-  ``ring_clk`` cycles, with both clocks running. This holds at power-up too.
-- Either reset may be applied alone. A core reset leaves the ring running and answers ring accesses
-  with CORE_RESET. A ring reset leaves the core classifying and keeps every register.
-- ``key_ready`` changes only at ``clk`` edges, also when ``rst_n`` falls, so the parser never sees
-  it change inside its setup window.
-- In ``shift`` mode ``scan_mode`` bypasses the reset synchronizers. Both resets should be held high
-  during shift.
+==============  =========  =========  =========  ==========================================
+Clock           SS         TT         FF         Port registers within (SS, TT, FF)
+==============  =========  =========  =========  ==========================================
+``clk``         396.0 ps   299.6 ps   245.7 ps   41.6, 34.3 and 33.1 ps of the mean (limit 44.4)
+``ring_clk``    99.5 ps    74.0 ps    59.6 ps    5.6, 4.3 and 4.5 ps of the mean (limit 200)
+==============  =========  =========  =========  ==========================================
 
-Port timing
------------
+The port budgets below count from a register at that mean. A chip register that launches into the
+block or captures from it must therefore be clocked about one insertion delay after the block's
+``clk`` pin, and the chip's tree has to reach the pin that much earlier. The registers inside the
+partitions arrive later than the top's (449.5 ps in the front end and 477.9 to 481.7 ps in the
+slices at SS, flat timing of E14 at 056b9e9, run S06), but every functional port meets a register
+of the top first. The block's Liberty carries the insertion in its arcs.
 
-The budgets are external delays against the port's own clock. Every input is assumed driven by
-``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
+Port budgets
+------------
+
+The budgets are external delays against the port's own clock, with a minimum of 0 on every port.
+Every input is assumed driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
 
 ===================================================  =========  ===========  ==========  ========
 Ports                                                Clock      Input delay  Output      Mode
@@ -58,12 +63,54 @@ Ports                                                Clock      Input delay  Out
 ``pt_out``                                           clk                     445 ps      func
 ``ring_in_valid``, ``ring_in_data``                  ring_clk   2.0 ns                   func
 ``ring_out_valid``, ``ring_out_data``                ring_clk                2.0 ns      func
-``scan_in``, ``scan_en``, ``scan_mode``              (shift)    3.0 ns                   shift
-``scan_out``                                         (shift)                 3.0 ns      shift
+``scan_en``, ``scan_mode``, ``scan_in[23:0]``        clk        355 ps                   func
+``scan_out[23:0]``                                   clk                     400 ps      func
+``scan_in[24]``                                      ring_clk   355 ps                   func
+``scan_out[24]``                                     ring_clk                400 ps      func
+every port but the clocks and resets                 own clock  3.0 ns       3.0 ns      shift
 ===================================================  =========  ===========  ==========  ========
 
-Every output is driven from a register, through buffers only. ``rst_n`` and ``ring_rst_n`` are
-asynchronous and need no timing at the pins.
+In ``shift`` the ring ports and chain 24 are timed against ``ring_clk`` and the rest against
+``clk``. Every output is driven from a register, through buffers only. ``rst_n`` and
+``ring_rst_n`` are asynchronous and need no timing at the pins.
+
+E14 meets every budget at SS, TT and FF. Its tightest output is ``pt_out[240]`` with 14.0 ps of
+setup slack at SS. Its one setup miss (-11.3 ps at SS, seven endpoints from ``u_slice0`` into the
+result register) is inside the block.
+
+Pass-through bus
+----------------
+
+``pt_out`` in cycle n equals ``pt_in`` in cycle n-2 (576 bits). The bus enters on the west edge and
+leaves on the east edge on M6, with ``pt_in[i]`` and ``pt_out[i]`` at the same height, one row every
+0.38 um from y = 22.3 to 243.3 um. Stage 1 sits in channel P1 (x = 101.4 to 113.2 um) and stage 2 in
+P2 (x = 309.6 to 321.4 um), so the outer runs of about 107 um each take 888.8 - 445 - 25 = 418.8 ps
+less the flop's own time and the middle run has a full cycle.
+
+- The bus carries no valid bit of its own. Its 1,152 flops have no reset, so ``pt_out`` is unknown
+  for the first two cycles after power-up, and neither reset disturbs it.
+- The flops are scan flops on the top's ``clk`` chains (``scan_in[23:20]``), so the bus holds
+  scan data after a shift.
+- The chip routes ``pt_in`` to the west pins and takes ``pt_out`` from the east pins of the same
+  row.
+
+Resets
+------
+
+- ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time,
+  without relation to either clock. They are synchronized inside the block.
+- ``rst_n`` must stay low for at least 32 ``clk`` cycles (28.4 ns) and ``ring_rst_n`` for at least
+  8 ``ring_clk`` cycles (32 ns), with both clocks running. This holds at power-up too. Each figure
+  is about twice what the reset handshake between the two domains needs (Bengaline-ACL
+  Specification, section Resets).
+- Either reset may be applied alone. A core reset leaves the ring running and answers ring accesses
+  with CORE_RESET. A ring reset leaves the core classifying and keeps every register.
+- ``key_ready`` changes only at ``clk`` edges, also when ``rst_n`` falls, so the parser never sees
+  it change inside its setup window.
+- The block's constraints bound the path from each reset pin to the first flops to one core period
+  (888.8 ps) and do not time hold on it.
+- In ``shift`` mode ``scan_mode`` bypasses the reset synchronizers. Both resets must be held high
+  during shift, as the constraints of that mode assume.
 
 Pin edges
 ---------
@@ -75,16 +122,40 @@ south  ``key_valid``, ``key_data``                                     M5     x 
 south  ``clk``, ``rst_n``                                              M5     x = 211.45, 212.17
 south  ``key_ready``, ``result_valid``, ``result_data``                M5     x = 212.5 to 230.9
 north  ``scan_*``                                                      M5     x = 185.1 to 194.9
-north  ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``)               M5     x = 198.2 to 224.5
+north  ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``)               M5     x = 198.2 to 223.7
 west   ``pt_in[575:0]``                                                M6     y = 22.3 to 243.3
 east   ``pt_out[575:0]``                                               M6     y = 22.3 to 243.3
 =====  ==============================================================  =====  =======================
 
-The key link and the result face the parser and the action engine on the south side. The
-pass-through bus enters west and leaves east two cycles later, and ``pt_in[i]`` and ``pt_out[i]``
-sit at the same height. Positions are from the block's lower left corner and are final for the
-floorplan. The block routes signals up to M7 and keeps M8 and M9 for its power grid. The chip must
-not route over it on M8 or M9.
+The key link and the result face the parser and the action engine on the south side. Positions
+are those of E14's routed layout, from the block's lower left corner. The block routes signals up to M7 and keeps M8 and M9 for
+its power grid. The chip must not route over it on M8 or M9.
+
+Scan chains
+-----------
+
+The block has 25 chains, each with its own ``scan_in`` and ``scan_out`` bit. Shift runs both clocks
+at 10 ns with ``scan_en`` and ``scan_mode`` at 1 and both resets high. A chain stays inside one
+clock domain and needs no lockup latch.
+
+==============================  ==============  ======  ============  ===================
+``scan_in``, ``scan_out`` bits  Level           Chains  Clock         Flops a chain
+==============================  ==============  ======  ============  ===================
+3:0                             ``u_frontend``  4       ``clk``       597, 598, 598, 598
+7:4                             ``u_slice0``    4       ``clk``       358, 359, 359, 359
+11:8                            ``u_slice1``    4       ``clk``       as ``u_slice0``
+15:12                           ``u_slice2``    4       ``clk``       as ``u_slice0``
+19:16                           ``u_slice3``    4       ``clk``       as ``u_slice0``
+23:20                           top             4       ``clk``       417, 418, 418, 418
+24                              top             1       ``ring_clk``  482
+==============================  ==============  ======  ============  ===================
+
+- The lengths are those of the specification, counted at placement with the spare flops. The
+  longest ``clk`` chain therefore takes 598 shift cycles.
+- The ring chain is 15% longer than the top's ``clk`` chains, outside the 5% balance, which is
+  open.
+- The project's shift simulation passes through every chain of the routed netlists, with the
+  top's 25 chains linked (own checks of A03, and of E15 on E14's database).
 
 Power
 -----
@@ -92,17 +163,40 @@ Power
 The block has one supply pair, VDD and VSS, fed from 40 VDD and 40 VSS bumps of 16 um at 50 um
 pitch per rail (bump map in Bengaline-ACL Specification, section Bump map, with the origin at the
 block's lower left corner). The VDD bumps form an 8 x 5 array from (23.964, 28.575) um and the VSS
-bumps the same array offset by (25, 25) um. Static IR drop inside the block stays within 3% per rail, measured from
-those bumps. The package and chip grid above the bumps are outside that budget.
+bumps the same array offset by (25, 25) um. Every pad lies over three M9 straps of its own rail.
 
-===========================  =============  ================================================
-Figure                       Value          Source
-===========================  =============  ================================================
-SRAM macro power             128 mW         specified, 32 mW per slice
-Logic and clock power        not yet run    workload run activity, routed layout
-Leakage                      not yet run    routed layout, SS and FF corners
-Total per instance           not yet run    sum of the above
-===========================  =============  ================================================
+Static IR drop inside the block must stay within 3% per rail, from those bumps, shared as 2.5% for
+the top and 0.5% for each partition. The package and chip grid above the bumps are outside that
+budget.
+
+=====================  ==============================  ======================================
+Level                  Worst static drop               Run
+=====================  ==============================  ======================================
+top                    2.230% of VDD, at ``u_slice2``  own drop check of E14 (bc2021a)
+slice                  0.323% of VDD, 0.319% of VSS    sign-off of E09 (ac87532)
+front end              0.334% of VDD, 0.412% of VSS    sign-off of F07 (ac87532)
+=====================  ==============================  ======================================
+
+The sign-off's own drop figure for the top (12.99% of VDD) puts each partition's current at one
+point per strap and stands as a tool row. The project's drop check spreads it over the straps as
+placed.
+
+===========================  ==========  ===================================================
+Figure                       Value       Source
+===========================  ==========  ===================================================
+SRAM macro power             128 mW      specified, 32 mW per slice
+Total per instance           300.4 mW    sign-off of E14, workload activity, TT, ``func``
+Four slices                  278.4 mW    69.59 mW each, sign-off of E09
+Front end                    2.05 mW     sign-off of F07
+Top's own cells              20.0 mW     E14, 3.99 mW of it in the clock tree, 0.02 mW
+                                         leakage
+===========================  ==========  ===================================================
+
+- The slice's 69.59 mW holds 66.7 mW of macro power. That is the specified 32 mW plus the 34.7 mW
+  that the kit's SRAM Liberty charges of its own, which the specification counts out. Without it,
+  an instance draws about 161.6 mW (estimate).
+- The activity comes from a simulation without cell delays, so glitch power is left out.
+- Leakage is from the TT corner only. SS and FF leakage were not run.
 
 Configuration ring
 ------------------
@@ -167,3 +261,87 @@ epoch 0 is current, so set 0 cannot be written. The tables keep their old conten
    each of the nine tables, or by committing every rule with the full mask (0x3FF). A commit with
    mask 0 sets a rule's priority alone.
 3. Enable the rules.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each revision into ``build/handoff/<rev>/<level>/`` for the
+top and both partitions. It builds A0 from the main build's final databases, and B1 once the ECO
+has written its databases. The inputs are make variables (``A0_ROOT``, ``A0_VIEWS``, ``B1_ROOT``,
+``B1_VIEWS``), so that a kept copy of a revision can be handed off again.
+
+=======================  ==================================  ==========================================
+View                     Files                               Written from
+=======================  ==================================  ==========================================
+Layout                   ``<level>.gds``                     the final GDS. The top's holds the
+                                                             partition layouts.
+Abstract                 ``<level>.lef``                     the final database, occupied layers
+                                                             bloated
+Timing model             ``<level>_SS.lib``, ``_TT``,        the final database with its parasitics,
+                         ``_FF``                             one session a corner
+Netlist                  ``<level>.v``                       the final database, without fill, taps
+                                                             and decap
+Parasitics               ``<level>.spef``                    the kit's extraction rules
+Constraints              ``<level>_<mode>_<corner>.sdc``     the level's SDC read on the final database
+                                                             and written out, ``func`` and ``shift``
+=======================  ==================================  ==========================================
+
+- The partitions' LEF and Liberty are the views that the flow wrote for the top from the same
+  databases. The top's are written the same way: no driving cells on the inputs, source latency 0
+  and the constraints of the implementation flow (``scan_mode`` 0, ``scan_en`` free). The top's
+  SDC sets driving cells in every mode, so the hand-off skips them while it reads it.
+- The top is timed with the partition views of its own revision.
+- ASAP7 comes with one set of extraction rules, which holds a single model, and OpenROAD's
+  extraction offers corners only as models of that file. There is therefore one SPEF, and it
+  serves SS, TT and FF, as in the flow and in sign-off.
+- The port budgets refer to the register nearest the mean clock arrival, which the SDC finds at
+  each corner on the routed layout. A written SDC is therefore bound to one mode and one corner.
+  Values are in ps and fF, as in the project's own SDC files.
+- In ``shift`` the register found can differ from the one sign-off uses, because sign-off reads
+  the kit's clock-gate Liberty without the condition on its clock arc, and the flow and the
+  hand-off read it as the kit has it. The shift budgets are 3.0 ns of a 10 ns period.
+- The SDC comes from the constraints as they stand, or as they stood at ``A0_SDC_COMMIT`` or
+  ``B1_SDC_COMMIT``. A0 was signed off with the constraints of d0205ea. The partition budgets
+  changed after it (run S06), so A0 is handed off with ``A0_SDC_COMMIT=d0205ea``.
+- ``sources.md5`` in each folder lists the commit, the constraints and the sums of the inputs, and
+  ``views.md5`` the sums of the views.
+
+Revisions
+---------
+
+A0 and B1 have the same outline, pins, bumps, timing budgets and register map, except as listed.
+B1 is a metal-only change on the partitions' routed A0 databases (Bengaline-ACL Specification,
+section Spares and the B1 revision).
+
+==============================  ==================================  ==================================
+Item                            A0                                  B1
+==============================  ==================================  ==================================
+Index of a non-first fragment   its port interval, 0 to 60          63, which only any-port rules
+                                                                    cover
+Slice STATUS bit 3              reads 0                             commit_dropped, sticky, write 1
+                                                                    to clear
+Partition layouts               as signed off                       spare cells reconnected in metal,
+                                                                    no cell added or moved
+Top                             as signed off                       A0's database, streamed out again
+                                                                    with the B1 partition layouts
+==============================  ==================================  ==================================
+
+- In B1 the partitions' GDS, netlists, SPEF and Liberty change, and so do the top's GDS and
+  Liberty. The outlines and pins stay, and the top keeps its netlist and SPEF.
+- Software that reads slice STATUS bit 3 sees 0 in A0 for every dropped commit and must keep
+  committing only after busy reads 0 (section Rule change). In B1 the bit records the drop.
+- Rules that match non-first fragments by port in A0 no longer do so in B1, where only any-port
+  rules match them.
+- The B1 layout must not differ from A0 on any layer below M1. ``make xor-<level>`` compares the
+  two GDS of a level (``A0_GDS`` and ``B1_GDS``, by default under ``A0_ROOT`` and ``B1_ROOT``)
+  layer by layer, flattened from the top cell, and ``make xor-fault`` shows it failing on an A0
+  copy with one standard cell moved.
+- The layers below M1 are those under M1 (19/0) in the kit's layer map: well, fin, P_SUB, Gate,
+  Dummy, GCut, Active, Nselect, Pselect, LIG, LISD and V0, with every datatype. The source-drain
+  trench (SDT, 88) and the threshold implants (SLVT 97, LVT 98, SRAMVT 110) count with them,
+  because they are base-layer masks that the kit numbers above the metals. BOUNDARY (100) counts
+  too, since every standard cell draws it with its base layers. The metals M1 to M9 and the vias
+  V1 to V9 may differ, and the markers (SRAMDRC, TEXT, the die area) are reported only. A layer
+  that is not in the map fails the comparison, since it cannot be placed above or below M1.
+- The kit's SRAM cells hold no layout, so the XOR sees a moved SRAM only through the wires to it.
+  No B1 change moves one.
