@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/top.mk
 include eco/b1.mk
 include flow/pins.mk
+include flow/handoff.mk
 
 # CI
 # Function checks, the slice through global placement, early sign-off of every level and the
