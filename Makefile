@@ -29,7 +29,8 @@ test-flow:
 test-steps: ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan \
 	check-floorplan-fault ci-own-checks fourstate fourstate-fault eco-plan-check
 
-function:
+# The sign-off configurations name the flow's run-time copies of the SRAM views.
+function: $(SLICE_SRAM_LIBS)
 	$(SIGNOFF) run signoff/acl_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 
 # The patch planner (scripts/eco_plan.py) on a case with a known plan, and on a cut input.

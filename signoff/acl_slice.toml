@@ -24,13 +24,17 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement by the flow's own scripts"
 
 # MACROS
+# The flow's run-time copies of the SRAM views, without the internal power that power.macro_mw
+# gives instead.
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib = { typical = "build/acl_slice/lib/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+lib = { typical = "build/acl_slice/lib/fakeram7_128x64.lib" }
 
 # PORT BUDGETS
 # The budgets of the SDC by interface, each the time the outside of the pin took in the top's
