@@ -1715,6 +1715,7 @@ module acl_tb;
   int ring_reset_length = 8;
   bit core_reset_active = 0;
   bit ring_reset_active = 0;
+  realtime core_rise_time = 0.0;
 
   initial begin
     forever begin
@@ -1724,6 +1725,7 @@ module acl_tb;
       clk_wait(core_reset_length);
       #(period_ns * 0.3);
       rst_n = 1'b1;
+      core_rise_time = $realtime;
       core_reset_active = 0;
     end
   end
@@ -1764,6 +1766,23 @@ module acl_tb;
   task automatic ring_reset_wait();
     while (ring_reset_active)
       @(ring_reset_active);
+  endtask
+
+  // Edges at chosen instants for the sweeps. The caller waits for the fall.
+  task automatic core_reset_until(realtime rise);
+    int p;
+    serve(REQUEST_RESET, 0, 0, 0, 0, p);
+    rst_n = 1'b0;
+    reset_count++;
+    #(rise - $realtime);
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+  endtask
+
+  task automatic ring_reset_until(realtime rise);
+    ring_rst_n = 1'b0;
+    #(rise - $realtime);
+    ring_rst_n = 1'b1;
   endtask
 
   task automatic core_reset(int cycles);
@@ -2834,7 +2853,7 @@ module acl_tb;
             fail($sformatf("offset %0d: read completed %0.1f ns after the reset fell returns its old data", k,
                            last_time - fall_time));
         end else if (pk_data[p2] == 0) begin
-          if (!waiting && last_time < rise_time)
+          if (last_time < rise_time)
             fail($sformatf("offset %0d: read that arrived in reset returns OK with reset data", k));
         end else
           fail($sformatf("offset %0d: read across a core reset returns %h", k, pk_data[p2]));
@@ -2850,6 +2869,8 @@ module acl_tb;
       check_reg(0, TOP_SCRATCH, 0);
       check_reg(2, SL_DIRECT_ENTRY, 0);
     end
+    reset_sweep(CORE_ONLY, 72);
+    core_release_sweep(52);
     check_slice_registers(0);
     clk_wait(200);
   endtask
@@ -2943,8 +2964,417 @@ module acl_tb;
       check_reg(0, TOP_SCRATCH, 32'h1111_2222);
       check_reg(2, SL_DIRECT_DATA_LO, 32'h4000_0000 | j);
     end
+    reset_sweep(RING_ONLY, 72);
+    ring_release_sweep(52);
     ring_idle();
     clk_wait(200);
+  endtask
+
+  // RESET EDGES SWEPT ACROSS A TRANSFER
+  // A step of 0.47 ns is about half a clk period and shares no short period with either clock, so
+  // the edges meet every cycle of the crossing at many phases.
+  localparam int CORE_ONLY = 0;
+  localparam int RING_ONLY = 1;
+  localparam int BOTH_RESETS = 2;
+  localparam real SWEEP_STEP = 0.47;
+
+  function automatic realtime away_from_edges(realtime moment);
+    for (int i = 0; i < 4; i++) begin
+      real phase;
+      moment = away_from_edge(moment);
+      phase = moment - RING_PHASE - 2.0 * $floor((moment - RING_PHASE) / 2.0);
+      if (phase < 0.05)
+        moment = moment + 0.05;
+      else if (phase > 1.95)
+        moment = moment + 0.1;
+    end
+    return moment;
+  endfunction
+
+  task automatic resets_of_mode(int mode);
+    if (mode != RING_ONLY)
+      core_reset_start(32);
+    if (mode != CORE_ONLY)
+      ring_reset_start(8);
+    core_reset_wait();
+    ring_reset_wait();
+  endtask
+
+  function automatic void forget_spare_entries(int s, bit [7:0] first, int count);
+    int spare;
+    spare = spare_of(0, s);
+    for (int e = 0; e < count; e++)
+      sb_known[s][spare][8'(int'(first) + e)] = '0;
+  endfunction
+
+  // A reset at minimum length falls in steps of 0.47 ns from 6 to 40 ns after the header of a read
+  // of SCRATCH, which runs alone or waits behind a DIRECT_DATA_HI write. Both toggles are 0 after
+  // a reset and every request in between is answered OK, so the bench knows the toggle value that
+  // the read carries and gives it each value in turn.
+  task automatic reset_sweep(int mode, int steps);
+    bit core;
+    int launched;
+    int answers [5];
+    int writes;
+    core = mode != RING_ONLY;
+    answers = '{0, 0, 0, 0, 0};
+    writes = 0;
+    ring_idle();
+    resets_of_mode(mode);
+    repeat (12)
+      @(posedge ring_clk);
+    read_expect(0, TOP_SCRATCH);
+    read_expect(2, SL_DIRECT_ENTRY);
+    launched = 2;
+    for (int k = 0; k < steps; k++) begin
+      int p1;
+      int p2;
+      bit waiting;
+      bit toggle;
+      bit seen;
+      bit written;
+      bit [31:0] value;
+      bit [7:0] entry;
+      bit [31:0] data;
+      realtime header_time;
+      realtime fall_time;
+      realtime rise_time;
+      realtime last_time;
+      waiting = k % 2;
+      toggle = (k / 2) % 2 == 0;
+      value = 32'h5D00_0000 | (32'(mode) << 16) | 32'(k);
+      entry = 8'h80 + 8'(k);
+      write_reg(0, TOP_SCRATCH, value);
+      write_reg(2, SL_DIRECT_ENTRY, entry);
+      launched += 2;
+      if ((launched + int'(waiting) + 1) % 2 != int'(toggle)) begin
+        write_reg(0, TOP_SCRATCH, value);
+        launched++;
+      end
+      ring_idle();
+      @(posedge ring_clk);
+      header_time = $realtime + RING_PERIOD;
+      p1 = 0;
+      if (waiting) begin
+        p1 = packet_new(16'h8000, address_of(2, SL_DIRECT_DATA_HI), 16'h0, 16'(k), 4);
+        pk_allowed[p1] = 4'b0011;
+        packet_queue(p1);
+      end
+      p2 = packet_new(16'h4000, address_of(0, TOP_SCRATCH), 16'h0, 16'h0, 4);
+      pk_allowed[p2] = 4'b0011;
+      packet_queue(p2);
+      fall_time = away_from_edges(header_time + 6.0 + SWEEP_STEP * real'(k));
+      #(fall_time - $realtime);
+      fall_time = $realtime;
+      resets_of_mode(mode);
+      rise_time = core_rise_time;
+      if (p1 != 0)
+        ring_wait(p1, seen);
+      ring_wait(p2, seen);
+      last_time = ring_sample_time(pk_last[p2]);
+      answers[pk_checked[p2] ? pk_status[p2] : 4]++;
+
+      // the read
+      if (pk_checked[p2] && pk_status[p2] == OK) begin
+        if (pk_data[p2] == value) begin
+          if (core && last_time > fall_time + RING_PERIOD)
+            fail($sformatf("sweep %0d step %0d: read whose last word came %0.2f ns after rst_n fell returns its old data",
+                           mode, k, last_time - fall_time));
+        end else if (pk_data[p2] == 0)
+          fail($sformatf("sweep %0d step %0d (toggle %0d, waiting %0d): read answered OK with reset data, reset %0.2f ns after its header",
+                         mode, k, toggle, waiting, fall_time - header_time));
+        else
+          fail($sformatf("sweep %0d step %0d: read across the reset returns %h, not %h", mode, k, pk_data[p2], value));
+      end else if (pk_checked[p2] && core && !waiting && last_time > fall_time + RING_PERIOD && last_time < rise_time &&
+                   pk_status[p2] != CORE_RESET)
+        fail($sformatf("sweep %0d step %0d: read in reset has status %0d", mode, k, pk_status[p2]));
+
+      // nothing replayed: a core reset clears both registers, a ring reset keeps them
+      repeat (12)
+        @(posedge ring_clk);
+      read_unchecked(2, SL_DIRECT_ENTRY, data);
+      written = data == 32'(entry) + 1;
+      writes += written;
+      if (core && data != 0)
+        fail($sformatf("sweep %0d step %0d: DIRECT_ENTRY %h after a core reset (a command replayed)", mode, k, data));
+      else if (!core && (data != 32'(entry) && !(waiting && written)))
+        fail($sformatf("sweep %0d step %0d: DIRECT_ENTRY %h after one write from %h (repeated or lost)", mode, k, data, entry));
+      else if (!core && waiting && pk_checked[p1] && pk_status[p1] == OK && !written)
+        fail($sformatf("sweep %0d step %0d: write answered OK but DIRECT_ENTRY is %h", mode, k, data));
+      if (!core) begin
+        sb_direct_entry[0] = data[7:0];
+        if (written)
+          forget_spare_entries(0, entry, 1);
+      end else
+        forget_spare_entries(0, entry, 1);
+      read_unchecked(0, TOP_SCRATCH, data);
+      if (data != (core ? 0 : value))
+        fail($sformatf("sweep %0d step %0d: SCRATCH %h after the reset", mode, k, data));
+      launched = 2;
+    end
+    $display("reset sweep %0d: %0d steps of %0.2f ns, reads answered OK %0d, CORE_RESET %0d, unanswered %0d, writes kept %0d",
+             mode, steps, SWEEP_STEP, answers[OK], answers[CORE_RESET], answers[4], writes);
+    ring_idle();
+  endtask
+
+  // CORE RESET RELEASE AGAINST A RING TRANSFER
+  // rst_n is low for 33 clk periods and rises in steps of 0.47 ns from 12 ns before the header of
+  // a DIRECT_DATA_HI write to 12 ns after it. The command held in the stop before the reset is also
+  // a DIRECT_DATA_HI write, so a replay after the reset shows in DIRECT_ENTRY.
+  task automatic core_release_sweep(int steps);
+    int executed_count;
+    executed_count = 0;
+    for (int k = 0; k < steps; k++) begin
+      int p1;
+      int p2;
+      bit seen;
+      bit executed;
+      bit [31:0] data;
+      realtime edge_time;
+      realtime header_time;
+      realtime fall_time;
+      realtime rise_time;
+      if (k % 2)
+        write_reg(0, TOP_SCRATCH, 32'h600D_0000 | 32'(k));
+      write_reg(2, SL_DIRECT_DATA_HI, k);
+      ring_idle();
+      @(posedge ring_clk);
+      edge_time = $realtime;
+      ring_gap(11);
+      header_time = edge_time + 12.0 * RING_PERIOD;
+      p1 = packet_new(16'h8000, address_of(2, SL_DIRECT_DATA_HI), 16'h0, 16'(k), 4);
+      pk_allowed[p1] = 4'b0011;
+      packet_queue(p1);
+      p2 = packet_new(16'h4000, address_of(2, SL_DIRECT_ENTRY), 16'h0, 16'h0, 4);
+      pk_allowed[p2] = 4'b0011;
+      packet_queue(p2);
+      rise_time = away_from_edges(header_time - 12.0 + SWEEP_STEP * real'(k));
+      fall_time = away_from_edges(rise_time - 33.0 * period_ns);
+      #(fall_time - $realtime);
+      core_reset_until(rise_time);
+      rise_time = $realtime;
+      ring_wait(p1, seen);
+      ring_wait(p2, seen);
+      if (!pk_checked[p1] || !pk_checked[p2])
+        fail($sformatf("release step %0d: a request around the release got no response", k));
+      else begin
+        if (header_time >= rise_time + 2.0 * RING_PERIOD && pk_status[p1] != OK)
+          fail($sformatf("release step %0d: write with its header %0.2f ns after the release has status %0d", k,
+                         header_time - rise_time, pk_status[p1]));
+        if (header_time + 4.0 * RING_PERIOD >= rise_time + 2.0 * RING_PERIOD && pk_status[p2] != OK)
+          fail($sformatf("release step %0d: read with its header %0.2f ns after the release has status %0d", k,
+                         header_time + 4.0 * RING_PERIOD - rise_time, pk_status[p2]));
+      end
+      executed = pk_checked[p1] && pk_status[p1] == OK;
+      executed_count += executed;
+      if (pk_checked[p2] && pk_status[p2] == OK && pk_data[p2] != 32'(executed))
+        fail($sformatf("release step %0d: DIRECT_ENTRY reads %h behind a write answered %0d", k, pk_data[p2],
+                       pk_status[p1]));
+      repeat (12)
+        @(posedge ring_clk);
+      read_unchecked(2, SL_DIRECT_ENTRY, data);
+      if (data != 32'(executed))
+        fail($sformatf("release step %0d: DIRECT_ENTRY %h after the release with the write answered %0d (replayed or lost)",
+                       k, data, pk_status[p1]));
+      sb_direct_entry[0] = data[7:0];
+      forget_spare_entries(0, 0, 1);
+    end
+    $display("core release sweep: %0d steps, write answered OK in %0d", steps, executed_count);
+    ring_idle();
+  endtask
+
+  // RING RESET RELEASE AGAINST A STREAM OF PACKETS
+  // ring_rst_n is low for a little over 8 ring_clk periods and rises in steps of 0.47 ns from 12 ns
+  // before to 12 ns after the one idle cycle of a stream of writes, which come back to back on both
+  // sides of it. Their data words read as a write to SCRATCH if they were framed as a header.
+  task automatic ring_release_sweep(int steps);
+    bit [31:0] data;
+    bit [7:0] entry;
+    int taken;
+    taken = 0;
+    wait_write(0, TOP_SCRATCH, 32'h2222_1111);
+    read_unchecked(2, SL_DIRECT_ENTRY, data);
+    entry = data[7:0];
+    for (int k = 0; k < steps; k++) begin
+      int stream [4];
+      int probe;
+      int executed;
+      bit seen;
+      realtime edge_time;
+      realtime gap_time;
+      realtime fall_time;
+      realtime rise_time;
+      // the command held before the reset is a DIRECT_DATA_HI write, with either toggle value
+      if (k % 2)
+        write_reg(0, TOP_SCRATCH, 32'h2222_1111);
+      write_reg(2, SL_DIRECT_DATA_HI, k);
+      entry++;
+      ring_idle();
+      @(posedge ring_clk);
+      edge_time = $realtime;
+      ring_gap(8);
+      for (int i = 0; i < 4; i++) begin
+        stream[i] = packet_new(16'h8000, address_of(2, SL_DIRECT_DATA_HI), 16'h8000, 16'h0003, 4);
+        pk_allowed[stream[i]] = 4'b0011;
+        packet_queue(stream[i]);
+        if (i == 0)
+          ring_gap(1);
+      end
+      ring_gap(1);
+      probe = packet_new(16'h4000, address_of(2, SL_DIRECT_ENTRY), 16'h0, 16'h0, 4);
+      packet_queue(probe);
+      gap_time = edge_time + 13.0 * RING_PERIOD;
+      rise_time = away_from_edges(gap_time - 12.0 + SWEEP_STEP * real'(k));
+      fall_time = away_from_edges(rise_time - 8.1 * RING_PERIOD);
+      #(fall_time - $realtime);
+      ring_reset_until(rise_time);
+      ring_wait(probe, seen);
+      if (!seen)
+        fail($sformatf("ring release step %0d: no response to the probe", k));
+      executed = 0;
+      for (int i = 0; i < 4; i++)
+        if (pk_checked[stream[i]] && pk_status[stream[i]] == OK)
+          executed++;
+      if (pk_data[probe] != 32'(int'(entry) + executed))
+        fail($sformatf("ring release step %0d: %0d writes answered OK, DIRECT_ENTRY moved from %h to %h", k, executed,
+                       entry, pk_data[probe]));
+      forget_spare_entries(0, entry, executed);
+      taken += executed;
+      entry = pk_data[probe][7:0];
+      sb_direct_entry[0] = entry;
+      check_reg(0, TOP_SCRATCH, 32'h2222_1111);
+    end
+    $display("ring release sweep: %0d steps, %0d of %0d stream writes answered OK", steps, taken, 4 * steps);
+    ring_idle();
+  endtask
+
+  // RESETS FROM RANDOM STATES
+  // Each round puts a core reset, a ring reset or both, at minimum length, at a random instant, with
+  // keys at a random rate, a random burst of ring accesses in flight and in some rounds a commit
+  // copying. The two resets of a pair overlap with a random offset.
+  task automatic resets_from_random_states(int rounds);
+    bit [31:0] data;
+    bit [7:0] entry;
+    for (int i = 0; i < rounds; i++) begin
+      int mode;
+      int count;
+      int packets [3];
+      int kinds [3];
+      bit core;
+      bit copying;
+      bit scratch_ok;
+      bit scratch_after;
+      int high_ok;
+      int high_after;
+      int high_open;
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      realtime fall_time;
+      realtime offset;
+      mode = i % 3;
+      core = mode != RING_ONLY;
+      old_value = random32() | 32'h1;
+      new_value = old_value ^ 32'h0100_0000;
+      traffic(2, 20 + random_below(80));
+      write_reg(2, SL_DIRECT_ENTRY, 8'h10);
+      wait_write(0, TOP_SCRATCH, old_value);
+      entry = 8'h10;
+      copying = random_below(3) == 0;
+      if (copying) begin
+        rule_t rule;
+        traffic(2, 20 + random_below(40));
+        rule = rule_any(1 + random_below(200));
+        rule = rule_byte(rule, random_below(8), random_below(256));
+        program_rule(2, random_below(64), rule, 10'(1) << random_below(9));
+        ring_idle();
+      end
+
+      // burst in flight
+      count = 1 + random_below(3);
+      for (int j = 0; j < count; j++) begin
+        kinds[j] = random_below(3);
+        case (kinds[j])
+          0: packets[j] = packet_new(16'h8000, address_of(0, TOP_SCRATCH), new_value[31:16], new_value[15:0], 4);
+          1: packets[j] = packet_new(16'h8000, address_of(2, SL_DIRECT_DATA_HI), 16'h0, 16'(i), 4);
+          default: packets[j] = packet_new(16'h4000, address_of(0, TOP_SCRATCH), 16'h0, 16'h0, 4);
+        endcase
+        pk_allowed[packets[j]] = 4'b0011;
+        packet_queue(packets[j]);
+        if (random_below(2))
+          ring_gap(random_below(3));
+      end
+      repeat (random_below(4 * count + 14))
+        @(posedge ring_clk);
+      fall_time = away_from_edges($realtime + real'(random_below(4000)) / 1000.0);
+      #(fall_time - $realtime);
+      if (mode == BOTH_RESETS) begin
+        offset = real'(random_below(16000)) / 1000.0 - 8.0;
+        if (offset >= 0.0) begin
+          core_reset_start(32);
+          #(away_from_edges($realtime + offset) - $realtime);
+          ring_reset_start(8);
+        end else begin
+          ring_reset_start(8);
+          #(away_from_edges($realtime - offset) - $realtime);
+          core_reset_start(32);
+        end
+        core_reset_wait();
+        ring_reset_wait();
+      end else
+        resets_of_mode(mode);
+      ring_idle();
+      repeat (12)
+        @(posedge ring_clk);
+
+      // each answer against the order of the burst
+      scratch_ok = 0;
+      scratch_after = 0;
+      high_ok = 0;
+      high_after = 0;
+      high_open = 0;
+      for (int j = 0; j < count; j++) begin
+        int p;
+        bit answered;
+        bit after;
+        p = packets[j];
+        answered = pk_checked[p];
+        after = core && ring_sample_time(pk_last[p]) > core_rise_time;
+        if (kinds[j] == 0 && answered && pk_status[p] == OK) begin
+          scratch_ok = 1;
+          scratch_after |= after;
+        end else if (kinds[j] == 1) begin
+          if (answered && pk_status[p] == OK) begin
+            high_ok++;
+            high_after += after;
+          end else if (!core)
+            high_open++;
+        end else if (kinds[j] == 2 && answered && pk_status[p] == OK) begin
+          if (core && after ? (pk_data[p] != 0 && pk_data[p] != new_value) :
+              (pk_data[p] != old_value && pk_data[p] != new_value) || (scratch_ok && pk_data[p] != new_value))
+            fail($sformatf("random round %0d (mode %0d): read %0d of the burst answered OK with %h (old %h, new %h)", i,
+                           mode, j, pk_data[p], old_value, new_value));
+        end
+      end
+      read_unchecked(0, TOP_SCRATCH, data);
+      if (core ? data != (scratch_after ? new_value : 0) :
+          (data != old_value && data != new_value) || (scratch_ok && data != new_value))
+        fail($sformatf("random round %0d (mode %0d): SCRATCH %h after the reset (old %h, new %h)", i, mode, data,
+                       old_value, new_value));
+      sb_scratch = data;
+      read_unchecked(2, SL_DIRECT_ENTRY, data);
+      if (core ? data != 32'(high_after) :
+          (data < 32'(int'(entry) + high_ok) || data > 32'(int'(entry) + high_ok + high_open)))
+        fail($sformatf("random round %0d (mode %0d): DIRECT_ENTRY %h, from %h with %0d writes answered OK and %0d open",
+                       i, mode, data, core ? 8'h00 : entry, core ? high_after : high_ok, high_open));
+      forget_spare_entries(0, entry, 4);
+      forget_spare_entries(0, 8'h00, 4);
+      sb_direct_entry[0] = data[7:0];
+      if (copying && !core)
+        wait_slice(2);
+      check_slice_registers(2);
+    end
+    traffic(1);
+    clk_wait(100);
   endtask
 
   // RESETS AT MINIMUM LENGTH, ALONE AND TOGETHER
@@ -3055,6 +3485,8 @@ module acl_tb;
     pool_add(make_key(32'h0A00_0000, 32'h0, 0, 0), {32'h00FF_FFFF, 32'hFFFF_FFFF, 16'hFFFF, 8'hFF, 1'b1, 23'h0});
     clk_wait(400);
 
+    reset_sweep(BOTH_RESETS, 72);
+    resets_from_random_states(18);
     statuses_in_reset();
     scan_bypass();
   endtask
@@ -3278,6 +3710,43 @@ module acl_tb;
     data = pk_data[p];
   endtask
 
+  // SECOND SWAP INSIDE THE PENDING WINDOW
+  // At the specified clocks two ring commands reach the top at least 18 clk cycles apart, after the
+  // slot that ends the pending window. With clk at 2.9 ns a back-to-back pair is about ten cycles
+  // apart, and each round starts it one cycle later after a slot cycle. The second swap must be
+  // refused in every round, while the first is pending or during the copy-back after it.
+  task automatic swap_while_pending();
+    real specified;
+    specified = period_ns;
+    for (int k = 0; k < 16; k++) begin
+      int target;
+      int p;
+      target = 1 - sb_epoch[0];
+      for (int s = 0; s < 4; s++)
+        write_reg(2 + s, SL_PORT_REGISTER, 1);
+      ring_idle();
+      period_ns = 2.9;
+      clk_wait(4);
+      @(negedge clk);
+      while (key_ready !== 1'b0)
+        @(negedge clk);
+      clk_wait(k);
+      for (int i = 0; i < 2; i++) begin
+        send_write(0, TOP_EPOCH_SWAP, target, p);
+        pk_allowed[p] = 4'b1001;
+      end
+      ring_idle();
+      clk_wait(20);
+      period_ns = specified;
+      clk_wait(40);
+      wait_all();
+      check_reg(0, TOP_STATUS, {29'h0, 1'(target), 2'b10});
+      write_reg(0, TOP_STATUS, 32'h2);
+    end
+    for (int s = 0; s < 4; s++)
+      check_slice_registers(s);
+  endtask
+
   // RING STATUSES WITH A SLOW CORE CLOCK
   // Bursts of back-to-back requests while clk runs slower than specified. A request answered OK
   // was executed once, one answered NO_TIME at most once, and the count of DIRECT_DATA_HI writes
@@ -3394,6 +3863,7 @@ module acl_tb;
     check_reg(0, TOP_SCRATCH, 32'h5105_0A7E);
     read_expect(2, SL_DIRECT_ENTRY);
     check_slice_registers(0);
+    swap_while_pending();
     clk_wait(200);
   endtask
 
