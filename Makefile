@@ -112,8 +112,9 @@ frontend-all: frontend-floorplan
 	cp $(FRONTEND_RESULTS)/1_2_yosys.v $(FRONTEND_WORK)/1_synth.v
 	cp $(FRONTEND_RESULTS)/6_final.odb $(FRONTEND_RESULTS)/6_final.gds $(FRONTEND_WORK)/
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* $(SIGNOFF_ARGS)
 
 # OWN CHECKS
 # What the sign-off command does not measure, on the final databases and netlists.
