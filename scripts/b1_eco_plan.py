@@ -548,7 +548,33 @@ def frontend_change(netlist, spares):
 #   set = commit_access & busy, clear = status_write & wdata_q[3]
 # and bit 3 of the read data register takes it under a STATUS read:
 #   cfg_rdata[3] D = old D | (flag & status_read & !rst)
-# A0 reads 0 in bit 3 of STATUS, so the OR at the register's D changes no other read.
+# A0 reads 0 in bit 3 of STATUS, so the OR changes no other read. The reset comes from a port late
+# in the cycle, so the OR goes on an input of the register's D driver that the driver already gates
+# with the reset, where there is one: the reset path then stays as in A0.
+def reset_gated_pin(netlist, driver, reset_value):
+    """An input of the driver for which driver(pin | x) = driver | (x & !rst), for any x."""
+    inst = driver.getInst()
+    function = netlist.functions.get(inst.getMaster().getName(), {}).get(driver.getMTerm().getName())
+    if function is None:
+        return None
+    code = netlist.compiled.setdefault(function, compile_function(function))
+    inputs = {"ONE": MASK, "ZERO": 0}
+    pins = []
+    for iterm in inst.getITerms():
+        if iterm.getIoType() == "INPUT" and iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet():
+            inputs[iterm.getMTerm().getName()] = netlist.value(iterm.getNet())
+            pins.append(iterm)
+    extra = netlist.generator.getrandbits(WIDTH)
+    target = (netlist.value(driver.getNet()) | (extra & ~reset_value)) & MASK
+    found = []
+    for iterm in pins:
+        trial = dict(inputs)
+        trial[iterm.getMTerm().getName()] |= extra
+        if eval(code, {}, trial) & MASK == target:
+            found.append((netlist.slacks.get(plain(iterm.getNet().getName()), -math.inf), iterm.getMTerm().getName(), iterm))
+    return max(found, key=lambda item: (item[0], item[1]))[2] if found else None
+
+
 def slice_change(netlist, spares):
     plan = Plan(netlist, spares, "slice")
     address = netlist.register_bits("u_config.addr_q")
@@ -585,6 +611,7 @@ def slice_change(netlist, spares):
         sys.exit(f"b1_eco_plan: {flag.getName()} has no QN net")
     anchor = netlist.location(flag)
 
+    # Flag
     commit_busy = plan.cover("commit_busy", {"sel": 1, "write": 1, "busy": 1, **decode(0x13)},
                              variables, allowed, anchor)
     set_n = plan.conjunction("set_n", commit_busy, 0)
@@ -595,14 +622,25 @@ def slice_change(netlist, spares):
     reset_true = reset_signal[1] if 1 in reset_signal else plan.gate("inv", "rst", A=reset_signal[0])
     plan.drive(flag, "D", plan.gate("aoi21", "flag_next", A1=set_n, A2=keep_n, B=reset_true))
 
+    # Read
     old = read_bit.findITerm("D").getNet()
-    if old is None or netlist.driver(old) is None:
+    driver = netlist.driver(old) if old is not None else None
+    if driver is None:
         sys.exit("b1_eco_plan: cfg_rdata[3] has no driven D input")
-    plan.notes.append(f"cfg_rdata[3] D: {plain(old.getName())}")
-    status_read = plan.cover("status_read", {"sel": 1, "write": 0, "rst": 0, **decode(0x00)},
-                             variables, allowed, anchor)
-    term = plan.conjunction("read_flag", [{0: flag_n}] + status_read, 1)
-    plan.drive(read_bit, "D", plan.gate("or2", "read_data", A=old, B=term))
+    status_read = plan.cover("status_read", {"sel": 1, "write": 0, **decode(0x00)}, variables, allowed, anchor)
+    flag_read = plan.conjunction("read_flag", [{0: flag_n}] + status_read, 1)
+    pin = reset_gated_pin(netlist, driver, variables["rst"])
+    if pin is not None:
+        plan.notes.append(f"cfg_rdata[3] D: {plain(old.getName())}, reset-gated by "
+                          f"{plain(driver.getInst().getName())}, OR on its {pin.getMTerm().getName()} "
+                          f"({plain(pin.getNet().getName())})")
+        plan.drive(driver.getInst(), pin.getMTerm().getName(),
+                   plan.gate("or2", "read_data", A=pin.getNet(), B=flag_read))
+    else:
+        plan.notes.append(f"cfg_rdata[3] D: {plain(old.getName())}, OR at the register")
+        reset_n = plan.cover("rst_n", {"rst": 0}, variables, allowed, anchor)[0]
+        term = plan.conjunction("read_reset", [{1: flag_read}, reset_n], 1)
+        plan.drive(read_bit, "D", plan.gate("or2", "read_data", A=old, B=term))
     plan.place(anchor)
     return plan
 
