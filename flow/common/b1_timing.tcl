@@ -34,15 +34,29 @@ if {[info exists ::env(B1_TIMING_PINS)] && [file exists $::env(B1_TIMING_PINS)]}
     set names [split [string trim [read $handle]] "\n"]
     close $handle
 }
-foreach net [[ord::get_db_block] getNets] {
-    if {![string match b1_* [$net getName]]} {
-        continue
-    }
+# A B1 net that ends on a gate of A0 is followed through that gate to its registers.
+proc register_inputs {net depth} {
+    set found {}
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getMaster] ne "NULL"
-            && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
         }
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        } elseif {$depth > 0 && ![string match spare_* [$inst getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend found {*}[register_inputs [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match b1_* [$net getName]]} {
+        lappend names {*}[register_inputs $net 1]
     }
 }
 set names [lsort -unique $names]
