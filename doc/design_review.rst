@@ -127,9 +127,12 @@ Interface.
      - serious
      - Resets cross on both edges through synchronizers. Each side's own toggle is cleared only
        once the other side is seen in reset.
-     - ring_reset, resets. The bench is a zero-delay simulation, so both flops of a
-       synchronizer always resolve on the same edge. A design that clears its own toggle at once
-       passes these runs too, and the race itself is not shown by any test yet.
+     - core_reset, ring_reset, resets. Each reset edge and its release are swept in 0.47 ns
+       steps across a ring transfer, and no command is replayed and no read is answered OK with
+       reset data (run B05). The bench is a zero-delay simulation, so a reset copy and a toggle
+       launched on one edge always leave their synchronizers on the same edge. A copy of the RTL
+       that clears each side's own toggle at once passes these runs too (B05), and the race itself
+       is not shown by any test yet.
    * - DR-18
      - A ring reset that ends between words of a packet misframes the stop, which takes data words
        as a header and can write a wrong register. Downstream, a cut packet is completed with
@@ -166,3 +169,51 @@ Interface.
      - A stop takes a request that arrives with hop count 0 and otherwise decrements it. A taken
        packet leaves as a response, which every later stop forwards unchanged.
      - ring
+
+Reset coverage
+--------------
+
+Two reset pins act on the design, ``rst_n`` for the core and ``ring_rst_n`` for the ring. The
+partitions have no reset pin of their own. Their ``rst_sync`` is ``rst_core`` registered once in
+the top, so it asserts and releases one ``clk`` edge after ``rst_core`` and is tested by every run
+that resets the core. In those runs the bench reads the status, enable, hold, bank-map and
+priority registers of the slices back after the reset and checks the lookups that follow against
+the reset bank map. The table names the testbench runs (their ``+test`` argument) that cover each
+case. The minimum lengths are 32 ``clk`` cycles and 8 ``ring_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - ``rst_n`` (and ``rst_sync``)
+     - ``ring_rst_n``
+   * - Alone
+     - core_reset, resets
+     - ring_reset, resets
+   * - In mid-traffic
+     - core_reset and resets, with a key offered in every cycle or at random rates and ring
+       accesses in flight
+     - ring_reset, with keys in every cycle and resets inside back-to-back packets
+   * - Access in the first cycle after it ends
+     - core_reset (a ring read in the first ring cycle after ``rst_n`` rises, keys offered in
+       every cycle), resets
+     - ring_reset and resets (a packet in the first ring cycle after, which must be dropped, and
+       a read behind one idle cycle), the start of every run
+   * - Minimum length alone
+     - core_reset, resets
+     - ring_reset, resets
+   * - Minimum length together
+     - the start of every run, resets (together, one inside the other, in 72 steps across a
+       transfer, and in six rounds with a random offset)
+     - as for ``rst_n``
+   * - From a random start state
+     - resets, which powers up with random registers and memories and then runs 18 rounds of
+       resets from random traffic, ring bursts and copies
+     - as for ``rst_n``
+   * - In each cycle of a transfer between clocks
+     - core_reset (assertion at each ``clk`` cycle over 20 ring cycles, in 0.47 ns steps over the
+       crossing, release in 0.47 ns steps), resets (both together in 0.47 ns steps)
+     - ring_reset (assertion at each ring cycle from the header, in 0.47 ns steps over the
+       crossing, release in 0.47 ns steps across the idle cycle that frames the next packet),
+       resets (both together)
