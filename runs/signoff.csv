@@ -1,18 +1,18 @@
 name,figure,value
 acl_frontend,bench_latency_cycles,9
 acl_frontend,bench_lookup_mlps,1054.74
-acl_frontend,cell_area_um2,1961.35
-acl_frontend,core_area_um2,2472.77
-acl_frontend,die_area_um2,2687.62
+acl_frontend,cell_area_um2,1969.99
+acl_frontend,core_area_um2,2612.74
+acl_frontend,die_area_um2,2831.09
 acl_frontend,excepted_endpoints,0
 acl_frontend,exceptions,2
-acl_frontend,hold_slack_ns,0.003603
+acl_frontend,hold_slack_ns,0.000603
 acl_frontend,period_ns,0.8888
-acl_frontend,power_mw,2.04512
-acl_frontend,setup_slack_ns,-0.022505
-acl_frontend,synth_cells,9717
-acl_frontend,timed_endpoints,10078
-acl_frontend,wire_length_um,104861
+acl_frontend,power_mw,2.26052
+acl_frontend,setup_slack_ns,0.011221
+acl_frontend,synth_cells,9833
+acl_frontend,timed_endpoints,10302
+acl_frontend,wire_length_um,106370
 acl_slice,bench_latency_cycles,9
 acl_slice,bench_lookup_mlps,1054.74
 acl_slice,cell_area_um2,1856
