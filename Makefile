@@ -13,6 +13,7 @@ LEVELS := acl_slice acl_frontend acl_top
 include flow/flow.mk
 include flow/top.mk
 include eco/b1.mk
+include eco/b1_test.mk
 include flow/pins.mk
 include flow/handoff.mk
 
