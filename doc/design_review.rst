@@ -4,8 +4,8 @@ Bengaline-ACL Design Review
 Each row is a fault that was shown on the architecture with a concrete case before design work
 began, together with its severity, the change made to the design and the testbench run or flow
 check that covers it. DR-17 to DR-22 were found on the architecture after the first sixteen fixes
-had been made. The rules that resulted are stated in Bengaline-ACL Specification and Bengaline-ACL
-Interface.
+had been made, and DR-23 to DR-29 on the first full pass. The rules that resulted are stated in
+Bengaline-ACL Specification and Bengaline-ACL Interface.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +169,59 @@ Interface.
      - A stop takes a request that arrives with hop count 0 and otherwise decrements it. A taken
        packet leaves as a response, which every later stop forwards unchanged.
      - ring
+   * - DR-23
+     - The partitions' SDCs put 10 fF on every output and a ``BUFx4`` on every input, with a
+       quarter of the period each way. In the top's layout (E14) a front-end lookup output drove
+       86 fF to four slices with no repeater, the slices' ``lu_*`` pins saw up to 601 ps of slew,
+       and ``u_slice0``'s winner output took 474 ps into 24.8 fF.
+     - serious
+     - Budgets by interface from the top's layout with 15% added, 30 fF on every output and
+       160 ps of input slew, carried into the views as pin limits so that the top buffers the
+       nets between partitions (Bengaline-ACL Specification, partition port budgets).
+     - S06; the top's electrical check; ``check-partition-pins``
+   * - DR-24
+     - The top's tree was balanced on placement estimates and read 70 ps faster once routed, so
+       the partitions' registers were about 85 ps later than the top's. Every crossing out of a
+       slice lost that offset (-19.4 ps flat, E14).
+     - serious
+     - The top aims its registers 34 ps after the latest partition at the tree, about 36 ps
+       ahead of the slices once routed, which balances the two directions.
+     - S06; flat timing (arrival per level, worst crossing in and out of each partition)
+   * - DR-25
+     - Flat timing counted the top's port budgets from the mean of every register in the flat
+       netlist, which lies in the partitions, and read -36.3 ps on ``pt_in[127]``.
+     - minor
+     - The flat session references the top's ports to the top's own registers, as the top's
+       sign-off does, and fails when a reference lies in a partition.
+     - ``flat-timing-fault``
+   * - DR-26
+     - One epoch register per comparator group drove 240 multiplexer selects through three
+       buffer levels, and the count of the thermometer missed setup by 22.5 ps (F07). Synthesis
+       had kept the group copies apart.
+     - serious
+     - One epoch register per comparator (60 flops), each driving its 16 selects.
+     - F09 sign-off
+   * - DR-27
+     - The front end's outline came from its first synthesis and started at 60.4% on the
+       present netlist. Taking it again with the aspect ratio made it 2.2 um taller and the top
+       overflowed on M6 (P07).
+     - minor
+     - The outline is derived from the present netlist at 58% and keeps the core height of
+       86.4 um, so the regions above the front end stay where they were.
+     - floorplan check; F09 and A04
+   * - DR-28
+     - The slice's timing rests on a typical-only SRAM view with a 10% derate, and the records gave
+       its slacks and power as measured figures.
+     - minor
+     - Every figure that rests on the SRAM views is marked as an estimate in the README and the
+       run records.
+     - README, run records
+   * - DR-29
+     - The records held a layout picture of the top only, and no worst path of any level.
+     - minor
+     - Each level's final run has its layout picture and short excerpts of its worst paths in
+       ``runs/``.
+     - S07
 
 Reset coverage
 --------------
