@@ -22,6 +22,7 @@ B1_SLICE_A0        ?= build/acl_slice/6_final.odb
 B1_SLICE_A0_SDC    ?= $(firstword $(wildcard $(B1_SLICE_A0:.odb=.sdc)) build/acl_slice/results/asap7/acl_slice/base/6_final.sdc)
 B1_TOP_A0          ?= build/acl_top/6_final.odb
 B1_TOP_A0_SDC      ?= $(firstword $(wildcard $(B1_TOP_A0:.odb=.sdc)) build/acl_top/results/asap7/acl_top/base/6_final.sdc)
+B1_TOP_A0_DEF      ?= $(firstword $(wildcard $(B1_TOP_A0:.odb=.def)) build/acl_top/results/asap7/acl_top/base/6_final.def)
 
 # The frozen A0 snapshot, copied into each work folder's a0/ as its A0 input, with the SDCs and the
 # view script that its sign-off used (the partitions' from 1c02383, the top's from 808b922).
@@ -35,6 +36,7 @@ B1_SLICE_A0        = $(B1_ECO_WORK)/acl_slice/a0/6_final.odb
 B1_SLICE_A0_SDC    = $(B1_ECO_WORK)/acl_slice/a0/6_final.sdc
 B1_TOP_A0          = $(B1_ECO_WORK)/acl_top/a0/6_final.odb
 B1_TOP_A0_SDC      = $(B1_ECO_WORK)/acl_top/a0/6_final.sdc
+B1_TOP_A0_DEF      = $(B1_ECO_WORK)/acl_top/a0/6_final.def
 B1_A0_VIEWS        = $(B1_SNAPSHOT)/views
 B1_ECO_SDC_DIR     = $(CURDIR)/$(B1_SNAPSHOT_CONTEXT)
 B1_ECO_VIEW_SCRIPT = $(B1_SNAPSHOT_CONTEXT)/write_views.tcl
@@ -145,17 +147,18 @@ b1-spares-fault:
 	grep '^FAIL b1-spares: moved' $(B1_ECO_WORK)/acl_slice/fault/check.log
 
 # SIGN-OFF
-# Each run has its own folder, and its frozen checks compare with the A0 database given above.
+# Each run has its own folder, and its frozen checks compare with the A0 layout given above: the
+# partitions' databases, and the top's DEF, since its B1 database is A0's file.
 signoff-b1-acl_frontend: B1_SIGNOFF_A0 = $(B1_FRONTEND_A0)
 signoff-b1-acl_slice: B1_SIGNOFF_A0 = $(B1_SLICE_A0)
-signoff-b1-acl_top: B1_SIGNOFF_A0 = $(B1_TOP_A0)
+signoff-b1-acl_top: B1_SIGNOFF_A0 = $(B1_TOP_A0_DEF)
 
 B1_SIGNOFF_ONLY ?=
 
 signoff-b1-acl_frontend signoff-b1-acl_slice signoff-b1-acl_top: signoff-b1-%:
-	nice -n 10 $(SIGNOFF) run signoff/$*_b1.toml -D a0_odb=$(B1_SIGNOFF_A0) \
+	nice -n 10 $(SIGNOFF) run signoff/$*_b1.toml -D a0_start=$(B1_SIGNOFF_A0) \
 		$(if $(filter snapshot,$(B1_A0_INPUT)),-D constraints=$(B1_SNAPSHOT_CONTEXT)) \
-		$(if $(B1_SIGNOFF_ONLY),--only $(B1_SIGNOFF_ONLY)) --out build/b1_signoff_$*
+		$(if $(B1_SIGNOFF_ONLY),--only $(B1_SIGNOFF_ONLY)) --out build/b1_signoff_$*$(B1_SIGNOFF_SUFFIX)
 
 # TIMING OF EACH CHANGE
 # B1 and its A0 start at the slow and the fast corner, one session each, in func mode with the SDC

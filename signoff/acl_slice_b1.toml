@@ -5,7 +5,7 @@ design = "designs/acl_slice_b1.json"
 # The frozen checks compare with the routed A0 database that the change started from, which
 # make signoff-b1-acl_slice passes from flow/b1.mk. The SDC is A0's.
 [vars]
-a0_odb = "build/acl_slice/6_final.odb"
+a0_start = "build/acl_slice/6_final.odb"
 constraints = "constraints"
 
 # B1 NETLISTS
@@ -102,7 +102,7 @@ load_ff = 30
 # Spare cells are reconnected in metal: every A0 cell keeps its master and place, the base layers,
 # the clock tree, the pins and the outline stay as in A0.
 [frozen]
-start = "$a0_odb"
+start = "$a0_start"
 keep = ["placement", "base_layers", "clock_tree", "pins", "outline"]
 reason = "B1 is a metal-only respin of A0"
 

@@ -4,10 +4,10 @@ patience = 4
 
 # A0 START
 # The top is not rebuilt for B1: its A0 routed database is streamed again with the B1 partitions'
-# views and GDS. The frozen checks compare with that database, which make signoff-b1-acl_top passes
-# from flow/b1.mk. The SDC is A0's.
+# views and GDS. The frozen checks compare with A0's DEF, since the B1 database is the same file as
+# A0's; make signoff-b1-acl_top passes it from flow/b1.mk. The SDC is A0's.
 [vars]
-a0_odb = "build/acl_top/6_final.odb"
+a0_start = "build/acl_top/results/asap7/acl_top/base/6_final.def"
 constraints = "constraints"
 
 [files]
@@ -85,7 +85,7 @@ reason = "read data is held while the acknowledge toggle crosses, and the ring s
 # SAME TOP
 # Every top cell, connection and wire is A0's, on every layer.
 [frozen]
-start = "$a0_odb"
+start = "$a0_start"
 keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "the B1 top is A0's routed top with the B1 partitions' views and GDS"

@@ -24,6 +24,41 @@ if {!$complete} {
     error "b1_eco: $::env(B1_PLAN) has no closing 'end' line"
 }
 
+# EXTENT
+# The top keeps its A0 routing around the A0 abstract, whose obstruction is the extent of every
+# shape in the level. New wires stay inside that extent: the strips between it and the die carry
+# routing obstructions while the routers run, so that the B1 abstract is A0's.
+set abstract $::env(RESULTS_DIR)/b1_a0_abstract.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+set handle [open $abstract]
+set text [read $handle]
+close $handle
+if {![regexp {OBS\s+LAYER\s+\S+\s*;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $text - ex0 ey0 ex1 ey1]} {
+    error "b1_eco: no obstruction in the A0 abstract $abstract"
+}
+set dbu [$block getDefUnits]
+lassign [list [expr {round($ex0 * $dbu)}] [expr {round($ey0 * $dbu)}] [expr {round($ex1 * $dbu)}] \
+    [expr {round($ey1 * $dbu)}]] ex0 ey0 ex1 ey1
+set die [$block getDieArea]
+set strips {}
+foreach strip [list [list [$die xMin] [$die yMin] $ex0 [$die yMax]] [list $ex1 [$die yMin] [$die xMax] [$die yMax]] \
+    [list [$die xMin] [$die yMin] [$die xMax] $ey0] [list [$die xMin] $ey1 [$die xMax] [$die yMax]]] {
+    lassign $strip x0 y0 x1 y1
+    if {$x1 > $x0 && $y1 > $y0} {
+        lappend strips $strip
+    }
+}
+set guards {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    foreach strip $strips {
+        lappend guards [odb::dbObstruction_create $block $layer {*}$strip]
+    }
+}
+puts "b1_eco: A0 extent [format {%.3f %.3f %.3f %.3f} {*}[lmap v [list $ex0 $ey0 $ex1 $ey1] {expr {double($v) / $dbu}}]] um, [llength $strips] strips kept clear"
+
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -147,6 +182,9 @@ for {set try 1} {1} {incr try} {
         }
         puts "b1_eco: try $try stopped at $pin without an access point: [$net getName] loses its wires"
     }
+}
+foreach guard $guards {
+    odb::dbObstruction_destroy $guard
 }
 check_antennas -report_file $::env(REPORTS_DIR)/b1_antennas.log
 global_connect
