@@ -82,7 +82,9 @@ top-eco:
 # A patch on the routed database, as for the partitions (flow/patch.mk).
 TOP_PATCH = $(TOP_WORK)/results/asap7/acl_top/patch
 
-# Weak buffers on missed setup paths go one drive up at the top (flow/patch.mk).
+# Weak buffers on missed setup paths go one drive up at the top (flow/patch.mk). A clock net that
+# the patch routes again goes on M4 and above: A04's tree had a 183 um net on the low layers with
+# 102 ps of wire delay and 310 ps of slew.
 top-patch: PATCH_WEAK_DELAY_PS = 80
 top-patch:
 	rm -rf $(TOP_PATCH)
@@ -97,7 +99,7 @@ top-patch:
 	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --moves flow/acl_top/eco_moves.txt --slow $(TOP_PATCH)/slacks_slow.txt \
 		--fast $(TOP_PATCH)/slacks_fast.txt --out $(TOP_PATCH)/plan.txt
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 ECO_PAD_SITES=1 \
-		ECO_REROUTE_PINS=$(CURDIR)/flow/acl_top/eco_reroute_pins.txt ECO_ROUTE_TRIES=3 \
+		ECO_REROUTE_PINS=$(CURDIR)/flow/acl_top/eco_reroute_pins.txt ECO_ROUTE_TRIES=3 MIN_CLK_ROUTING_LAYER=M4 \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=patch run
 	$(TOP_FLOW) FLOW_VARIANT=patch do-6_report do-gds
 	for file in odb gds spef v def; do cp $(TOP_PATCH)/6_final.$$file $(TOP_RESULTS)/6_final.$$file; done

@@ -5,7 +5,7 @@
 #   remove INSTANCE     a hold buffer whose output has one sink; the sink takes the buffer's input
 #   split NET           a buffer-driven net of four sinks or more gets a copy of its driver, beside
 #                       it, for its far half of sinks; any other net gets a repeater halfway to
-#                       its far sinks
+#                       its far sinks; a clock net is routed again
 #   retap PIN           a clock pin to the nearest other leaf buffer of its tree
 #   size INSTANCE MASTER  another master of the same function
 #   move INSTANCE X Y   to the legal site nearest (X, Y) in microns
@@ -124,8 +124,15 @@ foreach edit $edits {
             # Names come from the timer.
             set found [get_nets -quiet [lindex $words 1]]
             set net [expr {[llength $found] == 1 ? [sta::sta_to_db_net $found] : "NULL"}]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-                error "eco_patch: no signal net [lindex $words 1]"
+            if {$net eq "NULL"} {
+                error "eco_patch: no net [lindex $words 1]"
+            }
+            # A slow clock net keeps its tree and is only routed again, on the clock layers that
+            # the flow's routing settings give.
+            if {[$net getSigType] eq "CLOCK"} {
+                touch $net
+                puts "eco_patch: clock net [lindex $words 1] routed again"
+                continue
             }
             set driver ""
             foreach iterm [$net getITerms] {
