@@ -5,7 +5,7 @@
 # then writes the final database, parasitics and GDS, which are copied to B1_ECO_DIR/LEVEL. The top
 # keeps its A0 database and is streamed again with the B1 partitions' views and GDS.
 .PHONY: b1-frontend-eco b1-slice-eco b1-views b1-frontend-views b1-slice-views b1-top b1-spares b1-frontend-timing b1-slice-timing \
-	b1-spares-fault signoff-b1-acl_frontend signoff-b1-acl_slice signoff-b1-acl_top
+	b1-spares-fault b1-abstract-fault signoff-b1-acl_frontend signoff-b1-acl_slice signoff-b1-acl_top
 
 B1_ECO_DIR    ?= build/b1
 B1_ECO_WORK   ?= $(B1_ECO_DIR)/eco
@@ -89,26 +89,35 @@ b1-$(3)-eco: $(4)
 
 # PARTITION VIEWS
 # One session a corner, as flow/flow.mk writes A0's, with the GDS beside them for the top's merge.
-# The top keeps its A0 routing, so the B1 abstract must have A0's outline and pins. Its obstruction,
-# the extent of every shape, may grow inside the outline, and is printed where it does: the top's
-# DRC on the merged GDS then judges it.
+# The top keeps its A0 routing and the abstract that it was routed with: the B1 abstract must have
+# A0's outline and pins and lie inside A0's obstructions (scripts/b1_abstract.py), and A0's is then
+# the view. The fault input grows one of A0's obstructions by 30 nm, as the first front-end change
+# did (K01), which must fail.
 b1-$(3)-views:
 	@mkdir -p $(B1_ECO_DIR)/views/$(2)
 	$$($(1)_B1_FLOW) SDC_FILE=$(B1_ECO_SDC_DIR)/$(2).sdc VIEW_STAGE=6_final VIEW_CORNER=slow VIEW_LIB=$(B1_ECO_DIR)/views/$(2)/$(2)_SS.lib \
-		VIEW_LEF=$(B1_ECO_DIR)/views/$(2)/$(2).lef RUN_SCRIPT=$$(B1_ECO_VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_slow run
+		VIEW_LEF=$(B1_ECO_DIR)/views/$(2)/$(2).b1.lef RUN_SCRIPT=$$(B1_ECO_VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_slow run
 	$$($(1)_B1_FLOW) SDC_FILE=$(B1_ECO_SDC_DIR)/$(2).sdc VIEW_STAGE=6_final VIEW_CORNER=fast VIEW_LIB=$(B1_ECO_DIR)/views/$(2)/$(2)_FF.lib \
 		VIEW_LEF= RUN_SCRIPT=$$(B1_ECO_VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_fast run
 	$$($(1)_B1_FLOW) SDC_FILE=$(B1_ECO_SDC_DIR)/$(2).sdc VIEW_STAGE=6_final VIEW_CORNER=typical VIEW_LIB=$(B1_ECO_DIR)/views/$(2)/$(2)_TT.lib \
 		VIEW_LEF= RUN_SCRIPT=$$(B1_ECO_VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_typical run
 	cp $$($(1)_B1_RESULTS)/6_final.gds $(B1_ECO_DIR)/views/$(2)/$(2).gds
-	diff <(sed '/^  OBS/,/^  END$$$$/d' $$(B1_A0_VIEWS)/$(2)/$(2).lef) <(sed '/^  OBS/,/^  END$$$$/d' $(B1_ECO_DIR)/views/$(2)/$(2).lef)
-	diff $$(B1_A0_VIEWS)/$(2)/$(2).lef $(B1_ECO_DIR)/views/$(2)/$(2).lef || true
+	$(PYTHON_EXE) scripts/b1_abstract.py $$(B1_A0_VIEWS)/$(2)/$(2).lef $(B1_ECO_DIR)/views/$(2)/$(2).b1.lef \
+		$(B1_ECO_DIR)/views/$(2)/$(2).lef
 endef
 
 $(eval $(call b1_change,FRONTEND,acl_frontend,frontend,))
 $(eval $(call b1_change,SLICE,acl_slice,slice,$(B1_ECO_WORK)/acl_slice/lib/fakeram_256x64.lib $(B1_ECO_WORK)/acl_slice/lib/fakeram7_128x64.lib))
 
 b1-views: b1-frontend-views b1-slice-views
+
+b1-abstract-fault:
+	@mkdir -p $(B1_ECO_WORK)/abstract_fault
+	sed '/^  OBS/,/^  END$$/s/RECT  \(\S*\) \(\S*\) 30.305 /RECT  \1 \2 30.335 /' $(B1_A0_VIEWS)/acl_frontend/acl_frontend.lef \
+		> $(B1_ECO_WORK)/abstract_fault/acl_frontend.b1.lef
+	! $(PYTHON_EXE) scripts/b1_abstract.py $(B1_A0_VIEWS)/acl_frontend/acl_frontend.lef $(B1_ECO_WORK)/abstract_fault/acl_frontend.b1.lef \
+		$(B1_ECO_WORK)/abstract_fault/acl_frontend.lef > $(B1_ECO_WORK)/abstract_fault/check.log
+	grep '^FAIL b1-abstract: .* outside A0' $(B1_ECO_WORK)/abstract_fault/check.log
 
 # TOP
 # The A0 database goes in as this variant's fill stage, and the flow's final report and stream
