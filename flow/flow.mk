@@ -114,7 +114,8 @@ $(1)-eco:
 
 # A patch on the routed database (variant patch): slacks from one-corner sessions, a plan of
 # bounded edits (scripts/eco_plan.py), and a route of the touched nets only. Its final database,
-# parasitics and GDS then take the place of the level's own, as after the ECO round.
+# parasitics and GDS then take the place of the level's own, as after the ECO round. A second
+# round is run with PATCH_NO_MOVES set, since the level's own moves and retaps are made once.
 $(1)-patch:
 	rm -rf $$($(3))/../patch
 	mkdir -p $$($(3))/../patch
@@ -126,7 +127,7 @@ $(1)-patch:
 		ECO_SLACK_OUT=$(CURDIR)/$$($(3))/../patch/slacks_fast.txt $$(PATCH_SLACK_VARS) \
 		ECO_SETUP_FILE=$(CURDIR)/$$($(3))/../patch/slacks_slow.txt \
 		RUN_SCRIPT=flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
-	$(PYTHON_EXE) scripts/eco_plan.py $$(PATCH_PLAN_ARGS) $$(patsubst %,--moves %,$$(wildcard flow/$(5)/eco_moves.txt)) \
+	$(PYTHON_EXE) scripts/eco_plan.py $$(PATCH_PLAN_ARGS) $$(if $$(PATCH_NO_MOVES),,$$(patsubst %,--moves %,$$(wildcard flow/$(5)/eco_moves.txt))) \
 		--slow $$($(3))/../patch/slacks_slow.txt --fast $$($(3))/../patch/slacks_fast.txt \
 		--out $$($(3))/../patch/plan.txt
 	$$($(2)) FLOW_VARIANT=patch ECO_PLAN=$(CURDIR)/$$($(3))/../patch/plan.txt \
