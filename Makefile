@@ -95,13 +95,9 @@ partitions-final:
 	$(MAKE) --no-print-directory -j2 slice-all frontend-all
 	$(MAKE) --no-print-directory -j2 slice-rounds frontend-patch
 
-# The slice's first patch round makes its own moves and retaps, which cost R05 0.3 ps on a
-# priority path; a second round plans from the slacks alone and takes a BUFx2 or BUFx3 of over
-# 30 ps on a missed path one drive up.
 slice-rounds:
 	$(MAKE) --no-print-directory slice-eco
 	$(MAKE) --no-print-directory slice-patch
-	$(MAKE) --no-print-directory slice-patch PATCH_NO_MOVES=1 PATCH_WEAK_DELAY_PS=30
 
 # The detailed router repeats exactly only at a fixed thread count: the slice's flow to GDS runs
 # at 8 threads (as R04 did), its rounds and the front end at FLOW_CORES (4).

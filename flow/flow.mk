@@ -114,8 +114,8 @@ $(1)-eco:
 
 # A patch on the routed database (variant patch): slacks from one-corner sessions, a plan of
 # bounded edits (scripts/eco_plan.py), and a route of the touched nets only. Its final database,
-# parasitics and GDS then take the place of the level's own, as after the ECO round. A second
-# round is run with PATCH_NO_MOVES set, since the level's own moves and retaps are made once.
+# parasitics and GDS then take the place of the level's own, as after the ECO round. A further
+# round takes PATCH_NO_MOVES, since the level's own moves and retaps are made once.
 $(1)-patch:
 	rm -rf $$($(3))/../patch
 	mkdir -p $$($(3))/../patch
