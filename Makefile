@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/top.mk
 include eco/b1.mk
 include eco/b1_test.mk
+include flow/b1.mk
 include flow/pins.mk
 include flow/handoff.mk
 
