@@ -47,22 +47,22 @@
     ],
     "inc": [],
     "data": [
-      "build/b1/tree/tests/cases"
+      "build/b1/tree/tests/cases_b1"
     ],
     "instance": "dut.u_frontend",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=commit",
-      "+test=busy",
-      "+test=epoch",
-      "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=registers",
-      "+test=ring_slow",
-      "+test=swap_cancel"
+      "+test=workload +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=commit +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=busy +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=epoch +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=ring +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=core_reset +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=ring_reset +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5 +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=registers +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=ring_slow +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=swap_cancel +revision=b1 +cases=build/b1/tree/tests/cases_b1"
     ]
   },
   "spec": "doc/spec.rst",

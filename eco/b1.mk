@@ -2,7 +2,7 @@
 # The B1 tree is a copy of the working files, so that it holds uncommitted work and needs no git,
 # with every eco/b1_*.patch applied. The RTL patches (those that change rtl/) go first in name
 # order, then the model's, then the testbench's, then any other in name order.
-.PHONY: b1-tree b1-synth b1-cells b1-bench b1-tree-fault
+.PHONY: b1-tree b1-cases b1-synth b1-cells b1-bench b1-tree-fault
 
 B1_DIR      ?= build/b1
 B1_TREE      = $(B1_DIR)/tree
@@ -31,6 +31,17 @@ b1-tree:
 		grep -i 'offset' <<< "$$check" || true; \
 		(cd $(B1_TREE) && patch -p1 -F0 -N -s --no-backup-if-mismatch < $(CURDIR)/$$patch); \
 	done
+	$(MAKE) --no-print-directory b1-cases
+
+# B1 VECTORS
+# The B1 designs run the A0 testbench with +revision=b1 and +cases naming these vectors, which the
+# tree's model writes with B1's behaviour (designs/*_b1.json).
+B1_CASES = $(B1_TREE)/tests/cases_b1
+
+b1-cases:
+	@test -f $(B1_TREE)/model/gen_cases.py || { echo "b1-cases: no tree at $(B1_TREE); run make b1-tree"; exit 1; }
+	rm -rf $(B1_CASES)
+	cd $(B1_TREE) && $(PYTHON_EXE) model/gen_cases.py --revision b1 --out tests/cases_b1
 
 # SYNTHESIS
 # The flow's settings are A0's (DONT_USE_CELLS and the SRAM Liberty copies as in flow/flow.mk),
@@ -73,9 +84,9 @@ b1-cells:
 	done
 
 # FUNCTION
-# The top-level testbench on the B1 tree, design and bench checks only.
+# The top-level testbench on the B1 tree with the B1 vectors, design and bench checks only.
 b1-bench: b1-tree
-	cd $(B1_TREE) && nice -n 10 $(SIGNOFF) run signoff/acl_top.toml --only design,bench --out build/b1_bench
+	nice -n 10 $(SIGNOFF) run signoff/acl_top_b1.toml --only design,bench --out build/b1_bench
 
 # The tree must stop on a patch that no longer fits the RTL and on a patch given twice.
 b1-tree-fault:

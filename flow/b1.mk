@@ -162,12 +162,13 @@ signoff-b1-acl_frontend: B1_SIGNOFF_A0 = $(B1_FRONTEND_A0)
 signoff-b1-acl_slice: B1_SIGNOFF_A0 = $(B1_SLICE_A0)
 signoff-b1-acl_top: B1_SIGNOFF_A0 = $(B1_TOP_A0_DEF)
 
+# SIGNOFF_ARGS=--record renews the B1 rows of runs/signoff.csv, as for A0.
 B1_SIGNOFF_ONLY ?=
 
 signoff-b1-acl_frontend signoff-b1-acl_slice signoff-b1-acl_top: signoff-b1-%:
 	nice -n 10 $(SIGNOFF) run signoff/$*_b1.toml -D a0_start=$(B1_SIGNOFF_A0) \
 		$(if $(filter snapshot,$(B1_A0_INPUT)),-D constraints=$(B1_SNAPSHOT_CONTEXT)) \
-		$(if $(B1_SIGNOFF_ONLY),--only $(B1_SIGNOFF_ONLY)) --out build/b1_signoff_$*$(B1_SIGNOFF_SUFFIX)
+		$(if $(B1_SIGNOFF_ONLY),--only $(B1_SIGNOFF_ONLY)) --out build/b1_signoff_$*$(B1_SIGNOFF_SUFFIX) $(SIGNOFF_ARGS)
 
 # TIMING OF EACH CHANGE
 # B1 and its A0 start at the slow and the fast corner, one session each, in func mode with the SDC

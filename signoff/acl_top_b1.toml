@@ -1,5 +1,5 @@
 include = ["signoff/acl_top.limits.toml", "signoff/acl_top.bumps.toml"]
-design = "designs/acl_top.json"
+design = "designs/acl_top_b1.json"
 patience = 4
 
 # A0 START

@@ -1,0 +1,97 @@
+{
+  "top": "acl_top",
+  "files": [
+    "build/b1/tree/rtl/acl_sync.sv",
+    "build/b1/tree/rtl/acl_clock_gate.sv",
+    "build/b1/tree/rtl/acl_sram_256x64.sv",
+    "build/b1/tree/rtl/acl_sram_128x64.sv",
+    "build/b1/tree/rtl/acl_slice_select.sv",
+    "build/b1/tree/rtl/acl_slice_priority.sv",
+    "build/b1/tree/rtl/acl_slice_match.sv",
+    "build/b1/tree/rtl/acl_slice_address.sv",
+    "build/b1/tree/rtl/acl_slice_engine.sv",
+    "build/b1/tree/rtl/acl_slice_config.sv",
+    "build/b1/tree/rtl/acl_slice.sv",
+    "build/b1/tree/rtl/acl_frontend_count15.sv",
+    "build/b1/tree/rtl/acl_frontend_popcount.sv",
+    "build/b1/tree/rtl/acl_frontend_boundary_set.sv",
+    "build/b1/tree/rtl/acl_frontend.sv",
+    "build/b1/tree/rtl/acl_top_reset.sv",
+    "build/b1/tree/rtl/acl_top_key.sv",
+    "build/b1/tree/rtl/acl_top_result.sv",
+    "build/b1/tree/rtl/acl_top_pt_stage.sv",
+    "build/b1/tree/rtl/acl_top_registers.sv",
+    "build/b1/tree/rtl/acl_top_config.sv",
+    "build/b1/tree/rtl/acl_top_ring_stop.sv",
+    "build/b1/tree/rtl/acl_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "acl_tb",
+    "files": [
+      "build/b1/tree/tb/acl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/b1/tree/tests/cases_b1"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=commit +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=busy +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=epoch +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=ring +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=core_reset +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=ring_reset +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5 +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=registers +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=ring_slow +revision=b1 +cases=build/b1/tree/tests/cases_b1",
+      "+test=swap_cancel +revision=b1 +cases=build/b1/tree/tests/cases_b1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/b1/tree/model/acl_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "acl_slice",
+    "acl_frontend"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "build/b1/tree/flow/acl_top/config.mk",
+    "sdc": [
+      "build/b1/tree/constraints/acl_top.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
