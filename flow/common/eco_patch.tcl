@@ -6,7 +6,7 @@
 #   split NET           a buffer-driven net of four sinks or more gets a copy of its driver, beside
 #                       it, for its far half of sinks; any other net gets a repeater halfway to
 #                       its far sinks; a clock net is routed again
-#   retap PIN           a clock pin to the nearest other leaf buffer of its tree
+#   retap PIN [LEAF]    a clock pin to the nearest other leaf buffer of its tree, or to LEAF
 #   size INSTANCE MASTER  another master of the same function
 #   move INSTANCE X Y   to the legal site nearest (X, Y) in microns
 # Unchanged cells are locked while the new and moved ones are legalized. The result is this
@@ -248,11 +248,16 @@ foreach edit $edits {
             if {$driver eq "" || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$driver getName] - tree]} {
                 error "eco_patch: [lindex $words 1] is not on a leaf of the tree"
             }
+            # A leaf named after the pin is taken instead of the nearest.
             lassign [[$iterm getInst] getLocation] x y
+            set wanted [lindex $words 2]
             set best ""
             set best_distance 0
             foreach inst [$block getInsts] {
                 if {$inst eq $driver || ![string match "clkbuf_leaf_*_$tree" [$inst getName]]} {
+                    continue
+                }
+                if {$wanted ne "" && [$inst getName] ne $wanted} {
                     continue
                 }
                 lassign [$inst getLocation] lx ly
@@ -261,6 +266,9 @@ foreach edit $edits {
                     set best $inst
                     set best_distance $distance
                 }
+            }
+            if {$best eq ""} {
+                error "eco_patch: no leaf $wanted of the tree for [lindex $words 1]"
             }
             set new_net [[$best findITerm Y] getNet]
             $iterm disconnect
