@@ -332,12 +332,13 @@ class Spares:
 # A change is a set of gates on spare cells. A gate's input is an existing net or another gate.
 # A signal is a dict from sense to source: sense 1 carries the signal, sense 0 its complement.
 class Gate:
-    def __init__(self, kind, name, inputs, group=None, near_source=False):
+    def __init__(self, kind, name, inputs, group=None, near_source=False, midway=False):
         self.kind = kind
         self.name = name
         self.inputs = inputs
         self.group = group
         self.near_source = near_source
+        self.midway = midway
         self.inst = None
 
 
@@ -351,8 +352,8 @@ class Plan:
         self.sinks = []
         self.notes = []
 
-    def gate(self, kind, role, group=None, near_source=False, **inputs):
-        gate = Gate(kind, f"b1_{self.change}_{role}_{len(self.gates)}", inputs, group, near_source)
+    def gate(self, kind, role, group=None, near_source=False, midway=False, **inputs):
+        gate = Gate(kind, f"b1_{self.change}_{role}_{len(self.gates)}", inputs, group, near_source, midway)
         self.gates.append(gate)
         return gate
 
@@ -422,7 +423,8 @@ class Plan:
         return self.netlist.location(driver.getInst()) if driver is not None else None
 
     # Gates go on the nearest free spare to the mean of the pins that they join, those nearest the
-    # sinks first. An inverter of an existing net goes beside the net's driver instead.
+    # sinks first. An inverter of an existing net goes beside the net's driver instead, or halfway
+    # between that driver and the anchor of the change.
     def place(self, anchor):
         consumers = {id(gate): [] for gate in self.gates}
         for gate in self.gates:
@@ -450,6 +452,8 @@ class Plan:
             points = []
             if gate.near_source:
                 points = [self.point_of(source) for source in gate.inputs.values()]
+            elif gate.midway:
+                points = [self.point_of(source) for source in gate.inputs.values()] + [anchor]
             else:
                 for consumer in consumers[id(gate)]:
                     inst = consumer.inst if isinstance(consumer, Gate) else consumer
@@ -531,7 +535,9 @@ def frontend_change(netlist, spares):
     if 1 in signal:
         fragment_net = signal[1]
     else:
-        fragment_net = plan.gate("inv", "fragment", near_source=True, A=signal[0])
+        # The register sits about 90 um from the index group. An INVx1 beside it reached 321.6 ps of
+        # slew at SS on the OR2 inputs (limit 320 ps), so the inverter splits the wire instead.
+        fragment_net = plan.gate("inv", "fragment", midway=True, A=signal[0])
     for bit, inst in enumerate(index):
         data = inst.findITerm("D").getNet()
         if data is None or netlist.driver(data) is None:
