@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-TOP_WORK = $(CURDIR)/build/acl_top
+TOP_WORK ?= $(CURDIR)/build/acl_top
 TOP_CORES ?= 8
 TOP_PLAN = $(TOP_WORK)/plan
 TOP_RESULTS = $(TOP_WORK)/results/asap7/acl_top/base

@@ -55,7 +55,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
-    parser.add_argument("--moves", help="the level's own edits: lines 'move INSTANCE X Y' or 'retap PIN [LEAF]'")
+    parser.add_argument("--moves", help="the level's own edits: lines 'move INSTANCE X Y', 'retap PIN [LEAF]' "
+                        "or 'split NET'")
     parser.add_argument("--out", required=True)
     parser.add_argument("--window", type=float, required=True, help="the files' slack window, ps")
     parser.add_argument("--setup-keep", type=float, required=True, help="setup slack to keep, ps")
@@ -145,9 +146,11 @@ def main():
                     continue
                 if words[0] == "move" and len(words) == 4:
                     float(words[2]), float(words[3])
-                elif not (words[0] == "retap" and len(words) in (2, 3)):
+                elif not ((words[0] == "retap" and len(words) in (2, 3))
+                          or (words[0] == "split" and len(words) == 2)):
                     sys.exit(f"eco_plan: {args.moves}:{number}: cannot read '{line.strip()}'")
-                edits.append(" ".join(words))
+                if " ".join(words) not in edits:
+                    edits.append(" ".join(words))
 
     with open(args.out, "w") as handle:
         handle.write("".join(edit + "\n" for edit in edits))

@@ -5,7 +5,7 @@
 #   remove INSTANCE     a hold buffer whose output has one sink; the sink takes the buffer's input
 #   split NET           a buffer-driven net of four sinks or more gets a copy of its driver, beside
 #                       it, for its far half of sinks; any other net gets a repeater halfway to
-#                       its far sinks; a clock net is routed again
+#                       its far sinks; a clock net's copy goes to its far sinks' centre
 #   retap PIN [LEAF]    a clock pin to the nearest other leaf buffer of its tree, or to LEAF
 #   size INSTANCE MASTER  another master of the same function
 #   move INSTANCE X Y   to the legal site nearest (X, Y) in microns
@@ -122,16 +122,63 @@ foreach edit $edits {
         }
         split {
             # Names come from the timer.
-            set found [get_nets -quiet [lindex $words 1]]
-            set net [expr {[llength $found] == 1 ? [sta::sta_to_db_net $found] : "NULL"}]
+            # A net is named by itself or by one of its pins (INSTANCE/PIN).
+            if {[string first "/" [lindex $words 1]] >= 0} {
+                set net [[find_iterm [lindex $words 1]] getNet]
+            } else {
+                set found [get_nets -quiet [lindex $words 1]]
+                set net [expr {[llength $found] == 1 ? [sta::sta_to_db_net $found] : "NULL"}]
+            }
             if {$net eq "NULL"} {
                 error "eco_patch: no net [lindex $words 1]"
             }
-            # A slow clock net keeps its tree and is only routed again, on the clock layers that
-            # the flow's routing settings give.
+            # A clock net driven by a buffer gets a copy of that buffer at the centre of its far
+            # sinks, which then drives them over short wires: the long wire ahead of it carries one
+            # input instead of several leaf buffers. Any other clock net is only routed again.
             if {[$net getSigType] eq "CLOCK"} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [sinks $net]] < 4} {
+                    touch $net
+                    puts "eco_patch: clock net [lindex $words 1] routed again"
+                    continue
+                }
+                lassign [$driver getLocation] dx dy
+                set reach 0
+                foreach iterm [sinks $net] {
+                    lassign [[$iterm getInst] getLocation] x y
+                    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+                }
+                set far {}
+                foreach iterm [sinks $net] {
+                    lassign [[$iterm getInst] getLocation] x y
+                    if {abs($x - $dx) + abs($y - $dy) > $reach / 2} {
+                        lappend far [list $x $y $iterm]
+                    }
+                }
+                set cx [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / [llength $far]}]
+                set cy [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
+                set copy [odb::dbInst_create $block [$driver getMaster] eco_patch_clock_$added]
+                set output [new_net eco_patch_clock_net]
+                $output setSigType CLOCK
+                [$copy findITerm A] connect [[$driver findITerm A] getNet]
+                [$copy findITerm Y] connect $output
+                foreach point $far {
+                    set iterm [lindex $point 2]
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                touch [[$driver findITerm A] getNet]
                 touch $net
-                puts "eco_patch: clock net [lindex $words 1] routed again"
+                $copy setLocation $cx $cy
+                $copy setPlacementStatus PLACED
+                lappend placed_insts $copy
+                incr added
+                puts "eco_patch: clock net [lindex $words 1] splits, [llength $far] far sinks on a copy of [$driver getName]"
                 continue
             }
             set driver ""
