@@ -34,13 +34,17 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement by the flow's own scripts"
 
 # MACROS
+# The B1 stage's copies of the SRAM views, without the internal power that power.macro_mw
+# gives instead, as A0's sign-off reads them.
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib = { typical = "build/b1/eco/acl_slice/lib/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+lib = { typical = "build/b1/eco/acl_slice/lib/fakeram7_128x64.lib" }
 
 # PORT BUDGETS
 # The budgets of the SDC by interface, each the time the outside of the pin took in the top's

@@ -26,13 +26,17 @@ sdc = ["$constraints/acl_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # MACROS
+# The B1 stage's copies of the SRAM views, without the internal power that power.macro_mw
+# gives instead, as A0's sign-off reads them.
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib = { typical = "build/b1/eco/acl_slice/lib/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+lib = { typical = "build/b1/eco/acl_slice/lib/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "acl_slice"
