@@ -419,6 +419,86 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 0
      - 2,206.8
+   * - S06
+     - acl_top
+     - 056b9e9
+     - flat timing and port figures of E14 (no layout)
+     - -22.5 (flat)
+     - 
+     - +16.1 (flat, FF)
+     - 
+     - 
+     - 
+   * - F09
+     - acl_frontend
+     - 307bb89
+     - synthesis to GDS, patch round, sign-off PASS
+     - +11.2
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 1,970.0
+   * - R05
+     - acl_slice
+     - ba1ad34
+     - synthesis to GDS, ECO round, patch round (retaps), sign-off
+     - -0.09
+     - -0.09
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 1,829.0
+   * - A04
+     - acl_top
+     - 307bb89
+     - synthesis to GDS (flow report after routing)
+     - -144.4 (flow)
+     - -171.4 (flow)
+     - 
+     - 0
+     - 0
+     - 
+   * - E16
+     - acl_top
+     - 5382613
+     - patch round on A04, stopped on a clock net split
+     - 
+     - 
+     - 
+     - not read
+     - 
+     - 
+   * - E17
+     - acl_top
+     - b65418f
+     - patch round on A04, clock net routed again (flow report)
+     - -144.8 (flow)
+     - -174.1 (flow)
+     - 
+     - not read
+     - 0
+     - 
+   * - E18
+     - acl_top
+     - ba1ad34
+     - patch round on A04 with port buffer moves, stopped on an edited script
+     - 
+     - 
+     - 
+     - not read
+     - 
+     - 
+   * - E19
+     - acl_top
+     - ba1ad34
+     - patch round on A04 with port buffer moves, sign-off
+     - passes
+     - 0
+     - -0.03 (FF)
+     - not read
+     - 0
+     - 2,287.7
    * - B04
      - acl_top
      - 997d6f6 and the bench change
@@ -465,7 +545,9 @@ tool faults, and E04 read slacks in the wrong unit. All are described in
 ``runs/s03_closure.rst``.
 
 E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M01, E13 to E15 and
-B04 in ``runs/s05_clean_build.rst``. Their overflow is
+B04 in ``runs/s05_clean_build.rst``, S06 in ``runs/s06_budgets.rst``, F09, R05, A04 and E16 to E19 in
+``runs/s07_rebuild.rst``, B05 in ``runs/b05_bench.rst``, the B1 runs (D, K and L) in
+``runs/b1_bench.rst`` and ``runs/b1_eco.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
 with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's

@@ -13,32 +13,46 @@ acl_frontend,setup_slack_ns,0.011221
 acl_frontend,synth_cells,9833
 acl_frontend,timed_endpoints,10302
 acl_frontend,wire_length_um,106370
+acl_frontend_b1,bench_latency_cycles,9
+acl_frontend_b1,bench_lookup_mlps,1054.74
+acl_frontend_b1,cell_area_um2,1969.99
+acl_frontend_b1,core_area_um2,2612.74
+acl_frontend_b1,die_area_um2,2831.09
+acl_frontend_b1,excepted_endpoints,0
+acl_frontend_b1,exceptions,2
+acl_frontend_b1,hold_slack_ns,0.000563
+acl_frontend_b1,period_ns,0.8888
+acl_frontend_b1,power_mw,2.26109
+acl_frontend_b1,setup_slack_ns,0.008991
+acl_frontend_b1,synth_cells,9857
+acl_frontend_b1,timed_endpoints,10302
+acl_frontend_b1,wire_length_um,106491
 acl_slice,bench_latency_cycles,9
 acl_slice,bench_lookup_mlps,1054.74
-acl_slice,cell_area_um2,1856
+acl_slice,cell_area_um2,1828.99
 acl_slice,core_area_um2,17086.6
 acl_slice,die_area_um2,17665.7
 acl_slice,excepted_endpoints,0
 acl_slice,exceptions,2
-acl_slice,hold_slack_ns,0.001433
+acl_slice,hold_slack_ns,0.004772
 acl_slice,period_ns,0.8888
-acl_slice,power_mw,69.5893
-acl_slice,setup_slack_ns,0.002678
+acl_slice,power_mw,36.2881
+acl_slice,setup_slack_ns,-9.3e-05
 acl_slice,synth_cells,11946
 acl_slice,timed_endpoints,7510
-acl_slice,wire_length_um,187329
+acl_slice,wire_length_um,187906
 acl_top,bench_latency_cycles,9
 acl_top,bench_lookup_mlps,1054.74
-acl_top,cell_area_um2,2206.83
-acl_top,core_area_um2,118857
-acl_top,die_area_um2,119329
+acl_top,cell_area_um2,2287.72
+acl_top,core_area_um2,118979
+acl_top,die_area_um2,119451
 acl_top,excepted_endpoints,494
 acl_top,exceptions,12
-acl_top,hold_slack_ns,0.001645
+acl_top,hold_slack_ns,-2.5e-05
 acl_top,max_delays_ns,0.8888
 acl_top,period_ns,0.8888
-acl_top,power_mw,300.424
-acl_top,setup_slack_ns,-0.011287
+acl_top,power_mw,22.7058
+acl_top,setup_slack_ns,0.009302
 acl_top,synth_cells,5725
 acl_top,timed_endpoints,11617
-acl_top,wire_length_um,524724
+acl_top,wire_length_um,536120

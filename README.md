@@ -10,43 +10,48 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top of run E14 (see `runs/runs.rst`).
+The picture is the routed top of run E19 (see `runs/runs.rst`); the slice and the front end of R05 and F09 are in `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`.
 
 ## Status
 
-This is the first full pass: every level goes from the RTL to GDS through scan, clock trees,
-routing and fill, and every level has been through the whole sign-off. **The design is not
-signed off.** The slice is (SIGNOFF PASS, run E09); the front end is open on setup (F07), and the
-top on setup, on the front end's verdict (levels) and on its drop figure, a tool row (E14, the
-patch round on A03). `make signoff` has run
-from a clean checkout (M01) and the RTL is frozen (see below). Each miss stands
-in `signoff/pending` with its figure and in the run records of `runs/`. The specification is in `doc/` (start at `doc/index.rst`).
+Every level has been rebuilt from synthesis in this pass with port budgets, loads and input slews
+taken from the top's layout, and every level has been through the whole sign-off. **The design is
+not signed off.** The front end is (SIGNOFF PASS, run F09). The slice misses setup by 0.09 ps on one
+priority endpoint and the drop limit by 0.004 points at one leaf buffer (R05). The top's sign-off
+(A04 with its patch round E19) passes setup and the drop and is open on hold (0.03 ps on one scan
+path), on one partition pin's load, on the port skew of the pass-through's second stage and on the
+slice's verdict (levels); its coverage model was stopped by the machine's memory. Every miss stands
+in `signoff/pending` with its figure, and the run records are in `runs/` (`runs/runs.rst` lists
+them). The specification is in `doc/` (start at `doc/index.rst`).
+
+Every slack through an SRAM, and the slice's power and drop, rest on the typical-only SRAM views
+with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | slice +2.7 ps; front end -22.5 ps (21 endpoints: thermometer_count and key input registers); top -11.3 ps with the partitions as views (u_slice0 into u_result); flat crossings -19.4 ps (the same path) | E09 at ac87532, F07 at ac87532, E14 at bc2021a |
-| Hold at FF, 8 ps uncertainty | >= 0 | slice +1.4 ps; front end +3.6 ps; top +1.6 ps; flat crossings +8.5 ps | E09, F07, E14 |
-| Throughput | at least 1050 M lookups/s | 1054.7 | B01 e319cc3, E14 |
-| Lookup latency | at most 14 cycles | 9 | B01 e319cc3, E14 |
-| Port registers near the mean clock arrival | within 44.4 ps at every corner | top 41.6 ps at SS, 34.3 at TT, 33.1 at FF; slice and front end pass | E14, E09, F07 |
-| Partition and top clock balance | flat timing closes | the top was balanced to the final views; flat crossings miss setup by 19.4 ps on the path the top misses and pass hold (+8.5 ps) | E14 |
-| Starting utilization | slice 52%, front end 58% | slice 51.7%; front end 60.4% (open) | E09, F07 |
-| Channels between partitions | at most 12 um | 11.83 to 11.99 um | P06 |
-| Die aspect, long side east-west | near 3:2 | 422.9 x 282.1 um, 1.50 | E14 |
-| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.58% | E09, F07, E14 |
-| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.36%, 16.9 um; front end 3.08%, 5.2 um; top 7.07%, 22.1 um (straight-line distance) | E09, F07, E14 |
-| IR drop | slice and front end 0.5%, top 2.5% | slice 0.323%, front end 0.412%; top 2.230% with each partition's power on its straps (own check, partition drop included); sign-off's 13.0% is a tool row | E09, F07, E14 |
-| Slew | 320 ps on data pins, 60 ps on clock pins at TT | every level passes; top worst 312 ps on data pins at SS and 29.0 ps on clock pins at TT | E09, F07, E14 |
-| DRC, LVS, routing, antenna | clean | all three levels clean (the top's DRC on 250 of 1,247 windows); sign-off has no antenna rules for ASAP7 | E09, F07, E14 |
-| Scan shift through every chain | every chain passes | each partition's chains and the top with all 25 chains linked: pass on the routed netlists | E09, F07, E14 |
-| Coverage | 90% of lines and branches | slice 100% / 100%, front end 100% / 100%, top passes | E09, F07, E14 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | front end +11.2 ps; slice -0.09 ps (estimate, one endpoint); top with the partitions as views passes | F09 at 307bb89, R05 at ba1ad34, E19 at ba1ad34 |
+| Hold at FF, 8 ps uncertainty | >= 0 | front end +0.6 ps; slice +4.8 ps; top -0.03 ps (one scan path) | F09, R05, E19 |
+| Throughput | at least 1050 M lookups/s | 1054.7 | F09, R05, E19 |
+| Lookup latency | at most 14 cycles | 9 | F09, R05, E19 |
+| Port registers near the mean clock arrival | within 44.4 ps at every corner | front end 13.0 ps, slice 32.9 ps; top 56.5 ps at SS on 109 registers of the pass-through's second stage (open) | F09, R05, E19 |
+| Starting utilization | slice 52%, front end 58% | slice 51.7%, front end 58.0% | R05, F09 |
+| Outline (locked goal) | slice 17,900, front end 2,860, top 120,500 um2 | 17,666, 2,831 and 119,451 um2 | R05, F09, A04 |
+| Channels between partitions | at most 12 um | at most 12 um (the plan's channels) | A04 |
+| Die aspect, long side east-west | near 3:2 | 423.4 x 282.2 um, 1.50 | A04 |
+| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.62% | R05, F09, E19 |
+| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, 16.3 um; front end 3.07%, 5.0 um; top 6.82%, 22.3 um | R05, F09, E19 |
+| IR drop | slice and front end 0.5%, top 2.5% | front end 0.270%; slice 0.504% at one leaf buffer (open, estimate); top passes in sign-off | F09, R05, E19 |
+| Slew and load | Liberty limits; 60 ps on clock pins at TT; 160 ps and 30 fF at partition pins | front end and slice pass; top 60.4 ps on two spare flops' clock pins and 33.1 fF on one slice output (open) | F09, R05, E19 |
+| DRC, LVS, routing | clean | front end and slice clean; top LVS and routing clean | F09, R05, E19 |
 
 ### RTL freeze
 
 The RTL is frozen at 173ca5b, its last change, from the commit that records M01 on. From then on,
 an RTL change needs a reason from a report, a review finding or a failing test, recorded in
 `runs/`, and CI runs coverage with the function checks. Later changes to the testbench, the
-constraints and the flow are not bound by the freeze.
+constraints and the flow are not bound by the freeze. One RTL change has been made since: 307bb89
+gives every comparator of the front end its own epoch register, for F07's setup miss behind the
+group register's 240 multiplexer selects (`runs/s06_budgets.rst`).
 
 ### Planned sizes
 
@@ -94,6 +99,13 @@ top's static drop with each partition's power spread over its pins (`scripts/che
 its fault input). The top's detailed routing and the coverage model each need about 20 GB, so
 nothing else of that size should run beside it.
 
+Since the rebuild of this pass, `make signoff` has not run from a clean clone as one command.
+The levels were built by its own targets one by one (R05, F09, A04 and the patch rounds recorded in
+`runs/s07_rebuild.rst`), with three patch attempts on the slice and three on the top that the
+present targets do not repeat exactly: a clean run gives one round each with the present lists of
+edits. The B1 revision has its own targets (`flow/b1.mk`, `eco/b1.mk`, `eco/b1_test.mk`), as do the
+layout XOR and the hand-off views (`flow/handoff.mk`); `make signoff` does not run them yet.
+
 `make signoff` ran once from a clean clone of fabf48c (run M01, 192 minutes). It rebuilt every
 database byte for byte as the stages run one by one had left them (E09, F07, A03), gave SIGNOFF
 PASS on the slice and SIGNOFF OPEN on the front end and the top, and stopped in the own checks at
@@ -103,10 +115,15 @@ and every own check in the same tree at 36c598b. Its database equals E14's, its 
 same figures, and of the own checks only flat timing fails, on the top's setup miss. The present
 `make signoff` has therefore run from a clean clone in two pieces, never as one command.
 
-The sign-off command's drop analysis cannot judge the top: it puts each partition's power at one
-point per pin strap, so the figure is the drop of one 0.12 um M5 segment carrying a block's share
-(13.8% of VDD in A01). That item stays open in `signoff/pending` with a `tool:` reason, and
-`make check-ir-top` stands in for it (see the top-level static drop note in `doc/`).
+The sign-off command's drop analysis put each partition's power at one point per pin strap, so up
+to E14 its figure was the drop of one 0.12 um M5 segment carrying a block's share (13.8% of VDD in
+A01), and `make check-ir-top` stood in for it (see the top-level static drop note in `doc/`). On
+E19, with each SRAM's power counted once, sign-off's own drop check passes, so the `tool:` row is
+gone; `make check-ir-top` still runs.
+
+Sign-off judges slew at cell pins only. `make check-partition-pins` holds every data pin of the
+partitions in the top to the data slew limit, and the partitions' views carry the port contract
+(160 ps of input slew, 30 fF of output load) as pin limits, which sign-off's electrical check reads.
 
 The project writes no timing constraint on clock-path slew (`set_max_transition -clock_path`), so
 clock-pin slew is judged by the sign-off command's own limit (60 ps at typical) and no script of
