@@ -20,13 +20,13 @@ acl_frontend_b1,core_area_um2,2612.74
 acl_frontend_b1,die_area_um2,2831.09
 acl_frontend_b1,excepted_endpoints,0
 acl_frontend_b1,exceptions,2
-acl_frontend_b1,hold_slack_ns,0.000563
+acl_frontend_b1,hold_slack_ns,0.000606
 acl_frontend_b1,period_ns,0.8888
-acl_frontend_b1,power_mw,2.26109
-acl_frontend_b1,setup_slack_ns,0.008991
+acl_frontend_b1,power_mw,2.26089
+acl_frontend_b1,setup_slack_ns,0.005406
 acl_frontend_b1,synth_cells,9857
 acl_frontend_b1,timed_endpoints,10302
-acl_frontend_b1,wire_length_um,106491
+acl_frontend_b1,wire_length_um,106492
 acl_slice,bench_latency_cycles,9
 acl_slice,bench_lookup_mlps,1054.74
 acl_slice,cell_area_um2,1828.99
