@@ -129,3 +129,18 @@ Own checks
 On R05, F09 and E19: SLVT (0%, 0%, 2.62%), spare groups (2.39%, 3.07%, 6.82%; farthest row site
 16.3, 5.0 and 22.3 um), floorplan and layer targets, the scan shift through every chain of the
 three routed netlists and the four-state simulation all pass. Flat timing fails as above.
+
+Worst paths of the final runs
+-----------------------------
+
+From each sign-off's ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` (times in ns)::
+
+    acl_frontend (F09)  setup  compare_valid -> lookup_count[31]                            +0.0112
+                        hold   comparator_epoch[23] -> u_set0.g_boundary[23].value[11] (SI)  +0.0006
+    acl_slice (R05)     setup  u_priority.group_priority_q[47] -> u_priority.win_rule[0]     -0.0001
+                        hold   spare_27_sdfhx1_1 -> u_priority.group_priority_q[39] (SI)     +0.0048
+    acl_top (E19)       setup  u_pt_stage2.q[66] -> pt_out[66]                               +0.0093
+                        hold   u_pt_stage1.q[314] -> spare_4_sdfhx1_0 (SI)                   -0.0000
+
+The slice's slacks through its SRAMs are estimates (typical-only views with a 10% derate); its
+worst setup path does not touch an SRAM.

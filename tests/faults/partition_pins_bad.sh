@@ -96,11 +96,12 @@ fi
 
 # UNDRIVEN SLICE INPUT
 # A copy of the netlist leaves u_slice0/lu_epoch on a net of its own, which has no driver.
+# The net's name follows the top's repair (lu_epoch, or a buffer's output such as net5334).
 awk '/^ *acl_slice u_slice0 \(/ { inside = 1 }
-    inside && sub(/\.lu_epoch\(lu_epoch\)/, ".lu_epoch(partition_pins_open)") { inside = 0 }
+    inside && sub(/\.lu_epoch\([^()]*\)/, ".lu_epoch(partition_pins_open)") { inside = 0 }
     { print }' "$netlist" > "$work/open.v"
 if cmp -s "$netlist" "$work/open.v"; then
-    report "FAULT NOT MADE: no .lu_epoch(lu_epoch) on u_slice0 in $netlist"
+    report "FAULT NOT MADE: no .lu_epoch(...) on u_slice0 in $netlist"
 else
     session open PINS_NETLIST="$work/open.v"
     status=$?
