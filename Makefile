@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 LEVELS := acl_slice acl_frontend acl_top
 
-.PHONY: check-ir-top check-ir-top-fault
+.PHONY: check-ir-top check-ir-top-fault revision-b1
 .PHONY: test test-flow test-steps signoff signoff-% early-% function eco-plan-check handoff clean-ci levels-final partitions-final slice-all slice-rounds \
 	frontend-all own-checks scan-shift flat-timing flat-timing-fault fourstate ci-own-checks fourstate-fault
 
@@ -80,6 +80,18 @@ signoff: levels-final
 	$(MAKE) --no-print-directory signoff-acl_slice signoff-acl_frontend
 	$(MAKE) --no-print-directory signoff-acl_top
 	$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory -k revision-b1
+
+# B1: the patched tree and its synthesis, the metal-only change on each partition's routed A0
+# database, the top streamed again with the B1 views, the spare count, sign-off of every level,
+# the layout XOR against A0 and the hand-off views of both revisions.
+revision-b1:
+	$(MAKE) --no-print-directory b1-synth
+	$(MAKE) --no-print-directory b1-frontend-eco b1-slice-eco
+	$(MAKE) --no-print-directory b1-views b1-top b1-spares
+	$(MAKE) --no-print-directory signoff-b1-acl_frontend signoff-b1-acl_slice
+	$(MAKE) --no-print-directory signoff-b1-acl_top
+	$(MAKE) --no-print-directory -k xor-acl_frontend xor-acl_slice xor-acl_top xor-fault handoff
 
 levels-final: partitions-final
 	$(MAKE) --no-print-directory partitions-views

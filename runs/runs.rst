@@ -499,6 +499,46 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 0
      - 2,287.7
+   * - K07
+     - acl_frontend
+     - e74cf2d
+     - B1 change on F09, sign-off (slew miss at the fragment inverter)
+     - +9.0
+     - 0
+     - +0.56 (FF)
+     - not read
+     - 0
+     - 
+   * - K08
+     - acl_frontend
+     - f2ac372
+     - B1 change on F09, sign-off PASS
+     - +5.4
+     - 0
+     - +0.61 (FF)
+     - not read
+     - 0
+     - 
+   * - K09
+     - acl_slice
+     - c1c677e
+     - B1 change on R05, sign-off without coverage and mutants
+     - -0.12
+     - -0.12
+     - +4.8 (FF)
+     - not read
+     - 0
+     - 
+   * - K10
+     - acl_top
+     - c1c677e
+     - A04 streamed with the B1 views, sign-off without coverage and mutants
+     - +9.3
+     - 0
+     - -0.03 (FF)
+     - 
+     - 0
+     - 
    * - B04
      - acl_top
      - 997d6f6 and the bench change

@@ -44,6 +44,23 @@ with a 10% derate, so they are estimates.
 | Slew and load | Liberty limits; 60 ps on clock pins at TT; 160 ps and 30 fF at partition pins | front end and slice pass; top 60.4 ps on two spare flops' clock pins and 33.1 fF on one slice output (open) | F09, R05, E19 |
 | DRC, LVS, routing | clean | front end and slice clean; top LVS and routing clean | F09, R05, E19 |
 
+### Revision B1
+
+B1 adds the two metal-only changes of the respin: a non-first fragment takes interval 63, and the
+slice keeps a sticky flag for a commit dropped while busy (STATUS bit 3). Each is a scripted stage
+on the level's routed A0 database that reconnects spare cells only, and the top keeps A0's
+database and is streamed again with the B1 partitions (`runs/b1_eco.rst`, `runs/b1_final.rst`).
+
+| Level | B1 run | Spare gates | Setup, hold | Layout XOR against A0 | Verdict |
+|---|---|---|---|---|---|
+| front end | K08 | 7 (6 OR2, 1 INV) | +5.4 ps, +0.61 ps | 732 polygons, all on M1 to M5 and their vias | SIGNOFF PASS |
+| slice | K09 | 12 with the flag flop | -0.12 ps, +4.8 ps (estimates) | 1,868 polygons, all on M1 to M5 and vias | open as R05 (setup, drop); coverage and mutants not run |
+| top | K10 | none | +9.3 ps, -0.03 ps | 8,204 polygons, the partitions' | open as E19; drop, coverage and mutants not passed |
+
+No layer below M1 differs at any level. The directed B1 tests (`make b1-test`) pass on the B1 RTL
+and netlists and fail on A0 where B1 differs (`runs/b1_bench.rst`). `make revision-b1` runs the
+whole B1 sequence, and `make signoff` runs it after A0's own checks; it has not run as one command.
+
 ### RTL freeze
 
 The RTL is frozen at 173ca5b, its last change, from the commit that records M01 on. From then on,
@@ -94,9 +111,10 @@ again), writes their views (one session a corner), takes the top to GDS and thro
 round, runs `signoff run` on every level and then the project's own checks: SLVT share, spare
 groups, floorplan targets and layer use on the final databases, the scan shift simulation through
 every chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the hierarchy
-in `sta` (`scripts/flat_timing.sh`), the four-state simulation (`scripts/fourstate_sim.sh`) and the
+in `sta` (`scripts/flat_timing.sh`), the four-state simulation (`scripts/fourstate_sim.sh`), the
 top's static drop with each partition's power spread over its pins (`scripts/check_ir_top.py`, with
-its fault input). The top's detailed routing and the coverage model each need about 20 GB, so
+its fault input), and the slew at every partition pin in the top (`scripts/check_partition_pins.tcl`,
+with its fault inputs). The top's detailed routing and the coverage model each need about 20 GB, so
 nothing else of that size should run beside it.
 
 Since the rebuild of this pass, `make signoff` has not run from a clean clone as one command.
