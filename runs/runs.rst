@@ -499,6 +499,16 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 0
      - 2,287.7
+   * - E20
+     - acl_top
+     - c5a32a5
+     - patch round on A04 with the clock net copy, net split and retaps, sign-off (not adopted)
+     - passes
+     - 0
+     - -6.5 (FF)
+     - not read
+     - 0
+     - 
    * - K07
      - acl_frontend
      - e74cf2d
@@ -585,7 +595,7 @@ tool faults, and E04 read slacks in the wrong unit. All are described in
 ``runs/s03_closure.rst``.
 
 E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M01, E13 to E15 and
-B04 in ``runs/s05_clean_build.rst``, S06 in ``runs/s06_budgets.rst``, F09, R05, A04 and E16 to E19 in
+B04 in ``runs/s05_clean_build.rst``, S06 in ``runs/s06_budgets.rst``, F09, R05, A04 and E16 to E20 in
 ``runs/s07_rebuild.rst``, B05 in ``runs/b05_bench.rst``, the B1 runs (D, K and L) in
 ``runs/b1_bench.rst`` and ``runs/b1_eco.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose

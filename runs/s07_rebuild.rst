@@ -1,4 +1,4 @@
-Rebuild with derived budgets (R05, F09, A04, E16 to E19)
+Rebuild with derived budgets (R05, F09, A04, E16 to E20)
 ========================================================
 
 Every level was rebuilt from synthesis with the changes of S06 (port budgets and contract from the
@@ -97,8 +97,21 @@ at 33.1 fF against its view's 30 fF, and two spare flops at 60.4 ps of clock sle
 model's compile was killed for memory while the top's next patch round routed beside it, so
 coverage did not run. E20, the next patch round, carries a split of the clock net (a copy of its
 buffer at its far leaves), a split of that slice output's net and retaps of the two spare flops
-(c5a32a5). Its first two runs were stopped by the machine's memory beside other runs, and it had
-not run to the end when this record was written.
+(c5a32a5). Its first two runs were stopped by the machine's memory beside other runs; the third
+ran from A04's routed database in a work folder of its own (E20). Its sign-off, with its own output
+folder, gives::
+
+    FAIL  electrical   13 of 14 items passed    (only the pending row is left: the 33 fF pin is split)
+    OPEN  slack        hold -6.5 ps at FF, spare_75_sdfhx1_0/QN to spare_75_sdfhx1_1/SI, 3 endpoints
+    FAIL  clocks       16 of 17 items passed    (only the pending row is left: port skew and slew pass)
+    FAIL  ir           drop 6.78% of VDD at u_slice1, 3.73% of VSS at u_slice0
+
+E20 therefore closes the port skew, the clock slew and the pin load, and opens hold on three scan
+paths between spare flops by up to 6.5 ps, which a further round's hold buffers would take. Its
+drop reads 6.78% where E19 read 2.08%: the drop analysis puts each partition's power at one point
+per strap, as the ``tool:`` row of E14 said, so its top-level figure moves with the partitions'
+power as placed on those points. A0 stays at E19 in this record, since B1 (K10) was streamed from
+E19's database; E20 is the next round to take up.
 
 Flat timing of E19
 ------------------
