@@ -106,7 +106,9 @@ folder, gives::
     FAIL  clocks       16 of 17 items passed    (only the pending row is left: port skew and slew pass)
     FAIL  ir           drop 6.78% of VDD at u_slice1, 3.73% of VSS at u_slice0
 
-E20 therefore closes the port skew, the clock slew and the pin load, and opens hold on three scan
+Its coverage, of the same RTL and bench as E19's, passed (the model compiled with the machine to
+itself), so the coverage item that E19's sign-off lost to memory has no row. E20 therefore closes
+the port skew, the clock slew and the pin load, and opens hold on three scan
 paths between spare flops by up to 6.5 ps, which a further round's hold buffers would take. Its
 drop reads 6.78% where E19 read 2.08%: the drop analysis puts each partition's power at one point
 per strap, as the ``tool:`` row of E14 said, so its top-level figure moves with the partitions'
