@@ -20,7 +20,8 @@ not signed off.** The front end is (SIGNOFF PASS, run F09). The slice misses set
 priority endpoint and the drop limit by 0.004 points at one leaf buffer (R05). The top's sign-off
 (A04 with its patch round E19) passes setup and the drop and is open on hold (0.03 ps on one scan
 path), on one partition pin's load, on the port skew of the pass-through's second stage and on the
-slice's verdict (levels); its coverage model was stopped by the machine's memory. Every miss stands
+slice's verdict (levels). Its coverage model was stopped by the machine's memory in that run, and
+passed in the sign-off of the next patch round (E20), whose RTL and bench are the same. Every miss stands
 in `signoff/pending` with its figure, and the run records are in `runs/` (`runs/runs.rst` lists
 them). The specification is in `doc/` (start at `doc/index.rst`).
 
