@@ -1,16 +1,16 @@
 Bengaline-ACL Integration Notes
 ===============================
 
-Bengaline-ACL is delivered as one hard block of 422.928 x 282.150 um (119,329 um2, the routed
-layout of E14 at bc2021a) with its signal pins on all four edges and its power taken from an area
+Bengaline-ACL is delivered as one hard block of 423.360 x 282.150 um (119,451 um2, the routed
+layout of E19 at ba1ad34) with its signal pins on all four edges and its power taken from an area
 bump array. The DPU places four instances, for ingress and egress of two 400 GbE ports, and
 strings them on one configuration ring. These notes give what chip integration needs. The ports
 and registers are specified in Bengaline-ACL Interface and the design in Bengaline-ACL
 Specification.
 
-The A0 figures below are from the databases that were signed off as A0: the slice of E09, the
-front end of F07 (both at ac87532) and the top of E14 (bc2021a), whose sign-off E15 repeated with
-the same database.
+The A0 figures below are from the final A0 databases: the slice of R05, the front end of F09 and
+the top of E19 (at ba1ad34). A0 is not signed off: the front end is, and the slice and the top are
+open on the items that ``signoff/pending`` lists.
 
 Clocks
 ------
@@ -30,20 +30,21 @@ both (shift)   as above            10 ns         ``scan_en`` = ``scan_mode`` = 1
   ``ring_clk``.
 
 The insertion delay is the mean clock arrival at the top's own registers, from the clock pin,
-midway between early and late. The sign-off of E14 gives:
+midway between early and late. The sign-off of E19 gives:
 
 ==============  =========  =========  =========  ==========================================
 Clock           SS         TT         FF         Port registers within (SS, TT, FF)
 ==============  =========  =========  =========  ==========================================
-``clk``         396.0 ps   299.6 ps   245.7 ps   41.6, 34.3 and 33.1 ps of the mean (limit 44.4)
-``ring_clk``    99.5 ps    74.0 ps    59.6 ps    5.6, 4.3 and 4.5 ps of the mean (limit 200)
+``clk``         405.2 ps   306.9 ps   252.1 ps   56.5 ps at SS on 109 stage-2 registers (limit 44.4,
+                                                 open in E19; E20 passes)
+``ring_clk``    97.4 ps    72.4 ps    58.4 ps    within the limit of 200 ps
 ==============  =========  =========  =========  ==========================================
 
 The port budgets below count from a register at that mean. A chip register that launches into the
 block or captures from it must therefore be clocked about one insertion delay after the block's
 ``clk`` pin, and the chip's tree has to reach the pin that much earlier. The registers inside the
-partitions arrive later than the top's (449.5 ps in the front end and 477.9 to 481.7 ps in the
-slices at SS, flat timing of E14 at 056b9e9, run S06), but every functional port meets a register
+partitions arrive close to the top's (405.2 ps in the front end and 412.9 to 444.8 ps in the
+slices at SS, flat timing of E19, run S07), but every functional port meets a register
 of the top first. The block's Liberty carries the insertion in its arcs.
 
 Port budgets
@@ -172,29 +173,29 @@ budget.
 =====================  ==============================  ======================================
 Level                  Worst static drop               Run
 =====================  ==============================  ======================================
-top                    2.230% of VDD, at ``u_slice2``  own drop check of E14 (bc2021a)
-slice                  0.323% of VDD, 0.319% of VSS    sign-off of E09 (ac87532)
-front end              0.334% of VDD, 0.412% of VSS    sign-off of F07 (ac87532)
+top                    2.08%, 2.118% of VSS            sign-off and own drop check of E19 (ba1ad34)
+slice                  0.504% of VSS (open)            sign-off of R05 (ba1ad34), estimate
+front end              0.270%                          sign-off of F09 (307bb89)
 =====================  ==============================  ======================================
 
-The sign-off's own drop figure for the top (12.99% of VDD) puts each partition's current at one
-point per strap and stands as a tool row. The project's drop check spreads it over the straps as
-placed.
+The sign-off's drop analysis puts each partition's current at one point per strap, so its figure
+for the top moves with the partitions' power on those points (12.99% of VDD in E14, 2.08% in E19,
+6.78% in E20). The project's drop check spreads it over the straps as placed.
 
 ===========================  ==========  ===================================================
 Figure                       Value       Source
 ===========================  ==========  ===================================================
 SRAM macro power             128 mW      specified, 32 mW per slice
-Total per instance           300.4 mW    sign-off of E14, workload activity, TT, ``func``
-Four slices                  278.4 mW    69.59 mW each, sign-off of E09
-Front end                    2.05 mW     sign-off of F07
-Top's own cells              20.0 mW     E14, 3.99 mW of it in the clock tree, 0.02 mW
+Total per instance           167.9 mW    sum of the three rows below (estimate)
+Four slices                  145.2 mW    36.29 mW each, sign-off of R05 (33.4 mW of macros)
+Front end                    2.26 mW     sign-off of F09
+Top's own cells              20.4 mW     E19, 4.0 mW of it in the clock tree, 0.03 mW
                                          leakage
 ===========================  ==========  ===================================================
 
-- The slice's 69.59 mW holds 66.7 mW of macro power. That is the specified 32 mW plus the 34.7 mW
-  that the kit's SRAM Liberty charges of its own, which the specification counts out. Without it,
-  an instance draws about 161.6 mW (estimate).
+- Sign-off reads the SRAM views without their internal power since 5382613, so each slice counts
+  its macros at the specified 32 mW (33.4 mW with the macros' leakage and pins). Before, the kit's
+  view added 34.7 mW a slice (E09).
 - The activity comes from a simulation without cell delays, so glitch power is left out.
 - Leakage is from the TT corner only. SS and FF leakage were not run.
 
@@ -301,8 +302,8 @@ Constraints              ``<level>_<mode>_<corner>.sdc``     the level's SDC rea
   the kit's clock-gate Liberty without the condition on its clock arc, and the flow and the
   hand-off read it as the kit has it. The shift budgets are 3.0 ns of a 10 ns period.
 - The SDC comes from the constraints as they stand, or as they stood at ``A0_SDC_COMMIT`` or
-  ``B1_SDC_COMMIT``. A0 was signed off with the constraints of d0205ea. The partition budgets
-  changed after it (run S06), so A0 is handed off with ``A0_SDC_COMMIT=d0205ea``.
+  ``B1_SDC_COMMIT``. The final A0 databases were built and signed off with the constraints as
+  they stand (the budgets of run S06), which is the default.
 - ``sources.md5`` in each folder lists the commit, the constraints and the sums of the inputs, and
   ``views.md5`` the sums of the views.
 
