@@ -159,3 +159,19 @@ From each sign-off's ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`
 
 The slice's slacks through its SRAMs are estimates (typical-only views with a 10% derate); its
 worst setup path does not touch an SRAM.
+
+Not done, and weaknesses
+------------------------
+
+- The front end's port registers keep their leaves. With the key budget at 180 ps instead of
+  666.6 ps, the key input paths gained about 480 ps of setup, and a later leaf would only need more
+  hold buffers at those inputs.
+- The M6 overflow of P07 was not reproduced or diagnosed. The new outline keeps the front end's core
+  height, and A04's global route has no overflow on any layer.
+- Hold inside the front end is +0.6 ps at FF, and +1.4 ps in flat timing, less than the 4 to 6 ps
+  that flat timing was seen to take from paths inside a block. The slice keeps +4.8 ps.
+- The top's tree did not meet its aim exactly: slices 1 and 2 took one delay buffer more than
+  slices 0 and 3, and their registers arrive 31 ps later.
+- The patch rounds of R05 and of the top were run more than once, and ``make signoff`` gives one
+  round each with the present lists of edits, which now hold E20's. No clean ``make signoff`` has
+  run since the rebuild.
