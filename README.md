@@ -43,7 +43,9 @@ with a 10% derate, so they are estimates.
 | Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, 16.3 um; front end 3.07%, 5.0 um; top 6.82%, 22.3 um | R05, F09, E19 |
 | IR drop | slice and front end 0.5%, top 2.5% | front end 0.270%; slice 0.504% at one leaf buffer (open, estimate); top passes in sign-off | F09, R05, E19 |
 | Slew and load | Liberty limits; 60 ps on clock pins at TT; 160 ps and 30 fF at partition pins | front end and slice pass; top 60.4 ps on two spare flops' clock pins and 33.1 fF on one slice output (open) | F09, R05, E19 |
-| DRC, LVS, routing | clean | front end and slice clean; top LVS and routing clean | F09, R05, E19 |
+| DRC, LVS, routing | clean | all three levels clean (the top's deck on a sample of its windows) | F09, R05, E19 |
+| Flat timing across the hierarchy | closes | every partition crossing passes (setup +19.9 ps, hold +26.5 ps); fails on the slice's own -0.1 ps and the top's -0.03 ps hold | S07 flat run on F09, R05, E19 |
+| Partition-pin slew | 160 ps (the port contract), 320 ps (the cells' limit) | worst 158.1 ps at SS (601 ps in E14) | own check on E19 |
 
 ### Revision B1
 
