@@ -9,7 +9,7 @@
 B1_TREE ?= build/b1/tree
 B1_TEST_DIR := build/b1_test
 B1_SCRATCH_TREE := $(B1_TEST_DIR)/tree
-B1_A0_NETLISTS := /var/cache/bengaline/a0_snap/acl_frontend/6_final.v /var/cache/bengaline/a0_snap/acl_slice/6_final.v
+B1_A0_NETLISTS := build/acl_frontend/results/asap7/acl_frontend/base/6_final.v build/acl_slice/results/asap7/acl_slice/base/6_final.v
 NETLISTS ?=
 B1_BENCH := eco/tb/run_b1_bench.sh
 

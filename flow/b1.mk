@@ -27,7 +27,7 @@ B1_TOP_A0_DEF      ?= $(firstword $(wildcard $(B1_TOP_A0:.odb=.def)) build/acl_t
 # The frozen A0 snapshot, copied into each work folder's a0/ as its A0 input, with the SDCs and the
 # view script that its sign-off used (the partitions' from 1c02383, the top's from 808b922).
 # B1_A0_INPUT=snapshot points every target at those copies.
-B1_SNAPSHOT ?= /var/cache/bengaline/a0_snap
+B1_SNAPSHOT ?= build/a0_snapshot
 B1_SNAPSHOT_CONTEXT = $(B1_ECO_WORK)/snapshot
 ifeq ($(B1_A0_INPUT),snapshot)
 B1_FRONTEND_A0     = $(B1_ECO_WORK)/acl_frontend/a0/6_final.odb
