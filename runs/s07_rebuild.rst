@@ -55,6 +55,9 @@ retaps to leaves 13 and 14, no leaf move (final)       -0.09 ps (sign-off)    0.
 The retaps added load to the launch leaf of the priority paths, and the leaf move shifted the
 capture leaf. The final slice passes clock slew, hold, DRC, LVS and every other check, and misses
 setup by 0.09 ps on one endpoint and the drop by 0.004 points. Both stand in ``signoff/pending``.
+Its sign-off, run again with those rows in place on the same database (b042791)::
+
+    SIGNOFF OPEN acl_slice (not signed off): 26 passed; open: ir, slack
 
 Top (A04 and its patch rounds)
 ------------------------------

@@ -17,7 +17,7 @@ The picture is the routed top of run E19 (see `runs/runs.rst`); the slice and th
 Every level has been rebuilt from synthesis in this pass with port budgets, loads and input slews
 taken from the top's layout, and every level has been through the whole sign-off. **The design is
 not signed off.** The front end is (SIGNOFF PASS, run F09). The slice misses setup by 0.09 ps on one
-priority endpoint and the drop limit by 0.004 points at one leaf buffer (R05). The top's sign-off
+priority endpoint and the drop limit by 0.004 points at one leaf buffer (R05, SIGNOFF OPEN). The top's sign-off
 (A04 with its patch round E19) passes setup and the drop and is open on hold (0.03 ps on one scan
 path), on one partition pin's load, on the port skew of the pass-through's second stage and on the
 slice's verdict (levels). Its coverage model was stopped by the machine's memory in that run, and
