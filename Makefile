@@ -73,25 +73,137 @@ check-floorplan: ci-slice-gpl
 	openroad -no_init -exit -python scripts/check_floorplan.py build/acl_slice/3_3_place_gp.odb flow/acl_slice/config.mk
 
 # SIGN-OFF
-# From a clean checkout: both partitions to GDS, their routed views, the top to GDS, then the
-# sign-off command on every level and the project's own checks. Every own check runs even where
-# one fails (-k), and make then exits with an error.
-signoff: levels-final
-	$(MAKE) --no-print-directory signoff-acl_slice signoff-acl_frontend
-	$(MAKE) --no-print-directory signoff-acl_top
-	$(MAKE) --no-print-directory -k own-checks
-	$(MAKE) --no-print-directory -k revision-b1
+# From a clean checkout, as one command: both partitions to GDS with their rounds (and B1's
+# synthesis beside them), then three lines side by side: the top (views, floorplan, route, patch
+# round), A0's partition sign-offs, and B1's partition changes with their sign-offs. The top's
+# sign-off follows its partitions', since the levels and power checks read their runs; then the
+# own checks, B1's top, the layout XOR and the hand-off views. Every sign-off run is a release run
+# (SIGNOFF_RELEASE), so each level of each revision is run once, with the release bars.
+#
+# The top's detailed routing (23.5 GB at 8 threads) and the coverage model's compile inside each
+# sign-off run (about 20 GB) must never overlap on this 47 GB machine, as the memory killer showed:
+# each of them, and the own checks, take HEAVY_LOCK. Each step leaves a stamp under
+# build/stamps with its exit status, every step runs even where another fails, and make exits
+# with an error unless every sign-off says SIGNOFF PASS and every own check passes
+# (signoff-summary).
+STAMPS = build/stamps
+SIGNOFF_RELEASE ?= --release
+HEAVY_LOCK = flock $(CURDIR)/build/.heavy.lock
+SIGNOFF_STEPS = $(addprefix $(STAMPS)/,so-acl_slice so-acl_frontend so-acl_top own \
+	so-b1-acl_frontend so-b1-acl_slice so-b1-acl_top own-b1 xor handoff)
 
-# B1: the patched tree and its synthesis, the metal-only change on each partition's routed A0
-# database, the top streamed again with the B1 views, the spare count, sign-off of every level,
-# the layout XOR against A0 and the hand-off views of both revisions.
-revision-b1:
-	$(MAKE) --no-print-directory b1-synth
-	$(MAKE) --no-print-directory b1-frontend-eco b1-slice-eco
-	$(MAKE) --no-print-directory b1-views b1-top b1-spares
-	$(MAKE) --no-print-directory signoff-b1-acl_frontend signoff-b1-acl_slice
-	$(MAKE) --no-print-directory signoff-b1-acl_top
-	$(MAKE) --no-print-directory -k xor-acl_frontend xor-acl_slice xor-acl_top xor-fault handoff
+.PHONY: signoff-summary
+
+signoff:
+	@mkdir -p $(STAMPS)
+	-$(MAKE) --no-print-directory -k -j8 $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory signoff-summary
+
+# A stamp holds the step's exit status; a failed build step stops its line.
+$(STAMPS)/partitions:
+	@mkdir -p $(STAMPS)
+	$(MAKE) --no-print-directory -j2 partitions-final b1-synth
+	echo 0 > $@
+
+$(STAMPS)/top-routed: $(STAMPS)/partitions
+	$(MAKE) --no-print-directory partitions-views
+	$(MAKE) --no-print-directory -f flow/top.mk top-floorplan
+	$(MAKE) --no-print-directory -f flow/top.mk top-grt
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory -f flow/top.mk top-route
+	$(MAKE) --no-print-directory -f flow/top.mk top-final
+	$(MAKE) --no-print-directory -f flow/top.mk top-patch HEAVY_LOCK='$(HEAVY_LOCK)'
+	echo 0 > $@
+
+$(STAMPS)/b1-partitions: $(STAMPS)/partitions
+	$(MAKE) --no-print-directory -j2 b1-frontend-eco b1-slice-eco
+	$(MAKE) --no-print-directory b1-views
+	$(MAKE) --no-print-directory b1-spares
+	echo 0 > $@
+
+$(STAMPS)/b1-top: $(STAMPS)/top-routed $(STAMPS)/b1-partitions
+	$(MAKE) --no-print-directory b1-top
+	echo 0 > $@
+
+# Sign-off runs: the verdict is read from each report by signoff-summary.
+$(STAMPS)/so-acl_slice $(STAMPS)/so-acl_frontend: $(STAMPS)/so-%: $(STAMPS)/partitions
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-$* SIGNOFF_ARGS=$(SIGNOFF_RELEASE); echo $$? > $@
+
+$(STAMPS)/so-acl_top: $(STAMPS)/top-routed $(STAMPS)/so-acl_slice $(STAMPS)/so-acl_frontend
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-acl_top SIGNOFF_ARGS=$(SIGNOFF_RELEASE); echo $$? > $@
+
+$(STAMPS)/so-b1-acl_frontend $(STAMPS)/so-b1-acl_slice: $(STAMPS)/so-b1-%: $(STAMPS)/b1-partitions
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-b1-$* SIGNOFF_ARGS=$(SIGNOFF_RELEASE); echo $$? > $@
+
+$(STAMPS)/so-b1-acl_top: $(STAMPS)/b1-top $(STAMPS)/so-b1-acl_frontend $(STAMPS)/so-b1-acl_slice
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-b1-acl_top SIGNOFF_ARGS=$(SIGNOFF_RELEASE); echo $$? > $@
+
+$(STAMPS)/own: $(STAMPS)/so-acl_top
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory -k own-checks > $(STAMPS)/own.log 2>&1; echo $$? > $@
+
+$(STAMPS)/own-b1: $(STAMPS)/so-b1-acl_top
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory -k own-checks-b1 > $(STAMPS)/own-b1.log 2>&1; echo $$? > $@
+
+$(STAMPS)/xor: $(STAMPS)/b1-top
+	$(MAKE) --no-print-directory -k xor-acl_frontend xor-acl_slice xor-acl_top xor-fault b1-spares-fault \
+		> $(STAMPS)/xor.log 2>&1; echo $$? > $@
+
+$(STAMPS)/handoff: $(STAMPS)/b1-top
+	$(MAKE) --no-print-directory handoff > $(STAMPS)/handoff.log 2>&1; echo $$? > $@
+
+# Each sign-off's last line and each step's status; exit 1 unless all pass.
+SUMMARY_RUNS = acl_slice:build/signoff/acl_slice acl_frontend:build/signoff/acl_frontend acl_top:build/signoff/acl_top \
+	acl_frontend_b1:build/b1_signoff_acl_frontend acl_slice_b1:build/b1_signoff_acl_slice acl_top_b1:build/b1_signoff_acl_top
+
+signoff-summary:
+	@status=0; \
+	for run in $(SUMMARY_RUNS); do \
+		name=$${run%%:*}; dir=$${run#*:}; \
+		verdict=$$($(PYTHON) -c 'import json,sys; r=json.load(open(sys.argv[1])); print(r["verdict"], "release" if r.get("release") else "")' \
+			$$dir/report.json 2>/dev/null || echo MISSING); \
+		echo "signoff $$name: $$verdict"; \
+		case "$$verdict" in PASS*) ;; *) status=1 ;; esac; \
+	done; \
+	for step in $(notdir $(SIGNOFF_STEPS)); do \
+		result=$$(cat $(STAMPS)/$$step 2>/dev/null || echo missing); \
+		echo "step $$step: exit $$result"; \
+		[ "$$result" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# B1's own checks, as A0's on the B1 sign-off runs and databases (build/b1_levels links each
+# level's B1 run under its level's name, as the scripts read them).
+own-checks-b1: $(foreach level,$(LEVELS),check-slvt-b1-$(level) check-spares-b1-$(level) check-layout-b1-$(level)) \
+	scan-shift-b1 flat-timing-b1 check-ir-top-b1 check-partition-pins-b1
+
+build/b1_levels:
+	mkdir -p $@
+	for level in $(LEVELS); do ln -sfn ../b1_signoff_$$level $@/$$level; done
+
+check-slvt-b1-%:
+	$(OPENROAD_PY) scripts/check_slvt.py build/b1/$*/6_final.odb
+
+check-spares-b1-%:
+	$(OPENROAD_PY) scripts/check_spares.py build/b1/$*/6_final.odb
+
+check-layout-b1-%:
+	$(OPENROAD_PY) scripts/check_layout.py build/b1/$*/6_final.odb flow/$*/config.mk $(call FLOORPLAN_JSON,$*)
+
+scan-shift-b1: build/b1_levels
+	scripts/scan_shift_sim.py build/b1_levels/acl_slice/layout/final.v --work build/scan/b1_slice
+	scripts/scan_shift_sim.py build/b1_levels/acl_frontend/layout/final.v --work build/scan/b1_frontend
+	scripts/scan_shift_sim.py build/b1_levels/acl_top/layout/final.v \
+		build/b1_levels/acl_slice/layout/final.v build/b1_levels/acl_frontend/layout/final.v --work build/scan/b1_top
+
+flat-timing-b1: build/b1_levels
+	scripts/flat_timing.sh --levels build/b1_levels --out build/flat/b1
+
+check-ir-top-b1: build/b1_levels
+	$(OPENROAD_PY) scripts/check_ir_top.py --odb build/b1_levels/acl_top/layout/final.odb \
+		--power build/b1_levels/acl_top/power/instances.tsv --levels build/b1_levels --out build/ir_top_b1
+
+check-partition-pins-b1: build/b1_levels
+	$(MAKE) --no-print-directory check-partition-pins PINS_NETLIST=build/b1_levels/acl_top/layout/final.v \
+		PINS_PARASITICS=build/b1_levels/acl_top/parasitics PINS_VIEWS=build/b1/views PINS_OUT=build/pins/b1
 
 levels-final: partitions-final
 	$(MAKE) --no-print-directory partitions-views

@@ -82,6 +82,10 @@ top-eco:
 # A patch on the routed database, as for the partitions (flow/patch.mk).
 TOP_PATCH = $(TOP_WORK)/results/asap7/acl_top/patch
 
+# HEAVY_LOCK (set by make signoff) keeps the round's detailed routing apart from other steps of
+# over 20 GB.
+HEAVY_LOCK ?=
+
 # Weak buffers on missed setup paths go one drive up at the top (flow/patch.mk). A clock net that
 # the patch routes again goes on M4 and above: A04's tree had a 183 um net on the low layers with
 # 102 ps of wire delay and 310 ps of slew.
@@ -98,7 +102,7 @@ top-patch:
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
 	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --moves flow/acl_top/eco_moves.txt --slow $(TOP_PATCH)/slacks_slow.txt \
 		--fast $(TOP_PATCH)/slacks_fast.txt --out $(TOP_PATCH)/plan.txt
-	$(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 ECO_PAD_SITES=1 \
+	$(HEAVY_LOCK) $(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 ECO_PAD_SITES=1 \
 		ECO_REROUTE_PINS=$(CURDIR)/flow/acl_top/eco_reroute_pins.txt ECO_ROUTE_TRIES=3 MIN_CLK_ROUTING_LAYER=M4 \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=patch run
 	$(TOP_FLOW) FLOW_VARIANT=patch do-6_report do-gds

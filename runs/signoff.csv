@@ -43,16 +43,16 @@ acl_slice,timed_endpoints,7510
 acl_slice,wire_length_um,187906
 acl_top,bench_latency_cycles,9
 acl_top,bench_lookup_mlps,1054.74
-acl_top,cell_area_um2,2287.72
+acl_top,cell_area_um2,2288.36
 acl_top,core_area_um2,118979
 acl_top,die_area_um2,119451
 acl_top,excepted_endpoints,494
 acl_top,exceptions,12
-acl_top,hold_slack_ns,-2.5e-05
+acl_top,hold_slack_ns,0.002924
 acl_top,max_delays_ns,0.8888
 acl_top,period_ns,0.8888
-acl_top,power_mw,22.7058
-acl_top,setup_slack_ns,0.009302
+acl_top,power_mw,167.803
+acl_top,setup_slack_ns,0.013091
 acl_top,synth_cells,5725
 acl_top,timed_endpoints,11617
-acl_top,wire_length_um,536120
+acl_top,wire_length_um,536034

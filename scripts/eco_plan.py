@@ -55,8 +55,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
-    parser.add_argument("--moves", help="the level's own edits: lines 'move INSTANCE X Y', 'retap PIN [LEAF]' "
-                        "or 'split NET'")
+    parser.add_argument("--moves", help="the level's own edits: lines 'move INSTANCE X Y', 'retap PIN [LEAF]', "
+                        "'split NET' or 'insert PIN COUNT' (hold buffers ahead of PIN; with the planner's own "
+                        "insert at PIN, the larger count stands)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--window", type=float, required=True, help="the files' slack window, ps")
     parser.add_argument("--setup-keep", type=float, required=True, help="setup slack to keep, ps")
@@ -146,6 +147,14 @@ def main():
                     continue
                 if words[0] == "move" and len(words) == 4:
                     float(words[2]), float(words[3])
+                elif words[0] == "insert" and len(words) == 3:
+                    if not words[2].isdigit() or not 1 <= int(words[2]) <= 3:
+                        sys.exit(f"eco_plan: {args.moves}:{number}: insert takes 1 to 3 buffers: '{line.strip()}'")
+                    planned = [e for e in edits if e.split()[:2] == words[:2]]
+                    for edit in planned:
+                        edits.remove(edit)
+                    count = max([int(words[2])] + [int(e.split()[2]) for e in planned])
+                    words = ["insert", words[1], str(count)]
                 elif not ((words[0] == "retap" and len(words) in (2, 3))
                           or (words[0] == "split" and len(words) == 2)):
                     sys.exit(f"eco_plan: {args.moves}:{number}: cannot read '{line.strip()}'")

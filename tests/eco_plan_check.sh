@@ -14,6 +14,25 @@ if ! diff -u $cases/expected.txt "$out/plan.txt"; then
 fi
 echo "eco_plan_check: PASS, the plan is the expected one"
 
+# The same case with the level's own edits (moves.txt): they follow the planner's edits, and an
+# insert at a pin that the planner also buffers takes the larger count.
+python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast $cases/fast.txt --moves $cases/moves.txt \
+    --out "$out/plan_moves.txt"
+if ! diff -u $cases/expected_moves.txt "$out/plan_moves.txt"; then
+    echo "eco_plan_check: FAIL, the plan with the level's edits differs from the expected one"
+    exit 1
+fi
+echo "eco_plan_check: PASS, the plan with the level's edits is the expected one"
+
+# Fault input: an insert of no buffer in the level's edits, which must stop the planner.
+sed 's/^insert d\/SI 2$/insert d\/SI 0/' $cases/moves.txt > "$out/moves_bad.txt"
+if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast $cases/fast.txt --moves "$out/moves_bad.txt" \
+        --out "$out/plan_bad.txt" 2> "$out/moves_bad.log"; then
+    echo "eco_plan_check: FAIL, an insert of no buffer gave a plan"
+    exit 1
+fi
+echo "eco_plan_check: PASS, an insert of no buffer stops the planner ($(cat "$out/moves_bad.log"))"
+
 # Fault input: the fast file without its closing line.
 grep -v '^end$' $cases/fast.txt > "$out/fast_cut.txt"
 if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast "$out/fast_cut.txt" \
