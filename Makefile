@@ -73,9 +73,9 @@ check-floorplan: ci-slice-gpl
 	openroad -no_init -exit -python scripts/check_floorplan.py build/acl_slice/3_3_place_gp.odb flow/acl_slice/config.mk
 
 # SIGN-OFF
-# From a clean checkout, as one command: both partitions to GDS with their rounds (and B1's
-# synthesis beside them), then three lines side by side: the top (views, floorplan, route, patch
-# round), A0's partition sign-offs, and B1's partition changes with their sign-offs. The top's
+# From a clean checkout, as one command: both partitions to GDS with their rounds, then three
+# lines side by side: the top (views, floorplan, route, patch
+# round), A0's partition sign-offs, and B1's synthesis and partition changes with their sign-offs. The top's
 # sign-off follows its partitions', since the levels and power checks read their runs; then the
 # own checks, B1's top, the layout XOR and the hand-off views. Every sign-off run is a release run
 # (SIGNOFF_RELEASE), so each level of each revision is run once, with the release bars.
@@ -102,7 +102,7 @@ signoff:
 # A stamp holds the step's exit status; a failed build step stops its line.
 $(STAMPS)/partitions:
 	@mkdir -p $(STAMPS)
-	$(MAKE) --no-print-directory -j2 partitions-final b1-synth
+	$(MAKE) --no-print-directory partitions-final
 	echo 0 > $@
 
 $(STAMPS)/top-routed: $(STAMPS)/partitions
@@ -115,6 +115,7 @@ $(STAMPS)/top-routed: $(STAMPS)/partitions
 	echo 0 > $@
 
 $(STAMPS)/b1-partitions: $(STAMPS)/partitions
+	$(MAKE) --no-print-directory b1-synth
 	$(MAKE) --no-print-directory -j2 b1-frontend-eco b1-slice-eco
 	$(MAKE) --no-print-directory b1-views
 	$(MAKE) --no-print-directory b1-spares
