@@ -128,6 +128,7 @@ $(1)-patch:
 		ECO_SETUP_FILE=$(CURDIR)/$$($(3))/../patch/slacks_slow.txt \
 		RUN_SCRIPT=flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
 	$(PYTHON_EXE) scripts/eco_plan.py $$(PATCH_PLAN_ARGS) $$(if $$(PATCH_NO_MOVES),,$$(patsubst %,--moves %,$$(wildcard flow/$(5)/eco_moves.txt))) \
+		--database $$($(3))/../patch/6_eco_in.odb \
 		--slow $$($(3))/../patch/slacks_slow.txt --fast $$($(3))/../patch/slacks_fast.txt \
 		--out $$($(3))/../patch/plan.txt
 	$$($(2)) FLOW_VARIANT=patch ECO_PLAN=$(CURDIR)/$$($(3))/../patch/plan.txt \

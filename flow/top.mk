@@ -100,7 +100,8 @@ top-patch:
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=fast \
 		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
-	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --moves flow/acl_top/eco_moves.txt --slow $(TOP_PATCH)/slacks_slow.txt \
+	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --moves flow/acl_top/eco_moves.txt --database $(TOP_PATCH)/6_eco_in.odb \
+		--slow $(TOP_PATCH)/slacks_slow.txt \
 		--fast $(TOP_PATCH)/slacks_fast.txt --out $(TOP_PATCH)/plan.txt
 	$(HEAVY_LOCK) $(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 ECO_PAD_SITES=1 \
 		ECO_REROUTE_PINS=$(CURDIR)/flow/acl_top/eco_reroute_pins.txt ECO_ROUTE_TRIES=3 MIN_CLK_ROUTING_LAYER=M4 \

@@ -18,6 +18,7 @@ window of slack. A file without its closing 'end' line, or with a line that does
 the plan.
 """
 import argparse
+import hashlib
 import math
 import sys
 
@@ -58,6 +59,8 @@ def main():
     parser.add_argument("--moves", help="the level's own edits: lines 'move INSTANCE X Y', 'retap PIN [LEAF]', "
                         "'split NET' or 'insert PIN COUNT' (hold buffers ahead of PIN; with the planner's own "
                         "insert at PIN, the larger count stands)")
+    parser.add_argument("--database", help="the routed database that the round patches; a moves file that names "
+                        "its database ('database MD5') must be given it, and stops the plan if its md5 differs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--window", type=float, required=True, help="the files' slack window, ps")
     parser.add_argument("--setup-keep", type=float, required=True, help="setup slack to keep, ps")
@@ -140,10 +143,16 @@ def main():
         notes.append(f"slew {net} {slew:.1f} ps from {driver}: split")
 
     if args.moves:
+        # The level's own edits name instances, nets and leaves of one routed database. On another
+        # one (a placement that did not repeat) the same names mean other cells, so the plan stops.
+        database_md5 = None
         with open(args.moves) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split("#")[0].split()
                 if not words:
+                    continue
+                if words[0] == "database" and len(words) == 2:
+                    database_md5 = words[1]
                     continue
                 if words[0] == "move" and len(words) == 4:
                     float(words[2]), float(words[3])
@@ -160,6 +169,15 @@ def main():
                     sys.exit(f"eco_plan: {args.moves}:{number}: cannot read '{line.strip()}'")
                 if " ".join(words) not in edits:
                     edits.append(" ".join(words))
+
+        if database_md5 is not None:
+            if not args.database:
+                sys.exit(f"eco_plan: {args.moves} names database {database_md5}, and no --database was given")
+            with open(args.database, "rb") as handle:
+                found = hashlib.md5(handle.read()).hexdigest()
+            if found != database_md5:
+                sys.exit(f"eco_plan: {args.moves} was written for database {database_md5}, and "
+                         f"{args.database} is {found}: its names would mean other cells")
 
     with open(args.out, "w") as handle:
         handle.write("".join(edit + "\n" for edit in edits))

@@ -33,6 +33,25 @@ if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast $cases/fast.t
 fi
 echo "eco_plan_check: PASS, an insert of no buffer stops the planner ($(cat "$out/moves_bad.log"))"
 
+# A moves file that names its database: the plan goes on with that database, and stops with
+# another one or with none.
+{ echo "database $(md5sum < $cases/slow.txt | cut -d' ' -f1)"; cat $cases/moves.txt; } > "$out/moves_db.txt"
+python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast $cases/fast.txt --moves "$out/moves_db.txt" \
+    --database $cases/slow.txt --out "$out/plan_db.txt"
+if ! diff -u $cases/expected_moves.txt "$out/plan_db.txt"; then
+    echo "eco_plan_check: FAIL, the plan on the named database differs from the expected one"
+    exit 1
+fi
+echo "eco_plan_check: PASS, the plan on the named database is the expected one"
+for other in "--database $cases/fast.txt" ""; do
+    if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast $cases/fast.txt --moves "$out/moves_db.txt" \
+            $other --out "$out/plan_db_bad.txt" 2> "$out/moves_db_bad.log"; then
+        echo "eco_plan_check: FAIL, a moves file for another database gave a plan (${other:-no database})"
+        exit 1
+    fi
+    echo "eco_plan_check: PASS, ${other:-no database} stops the planner ($(cat "$out/moves_db_bad.log"))"
+done
+
 # Fault input: the fast file without its closing line.
 grep -v '^end$' $cases/fast.txt > "$out/fast_cut.txt"
 if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast "$out/fast_cut.txt" \
