@@ -127,16 +127,16 @@ $(STAMPS)/b1-top: $(STAMPS)/top-routed $(STAMPS)/b1-partitions
 
 # Sign-off runs: the verdict is read from each report by signoff-summary.
 $(STAMPS)/so-acl_slice $(STAMPS)/so-acl_frontend: $(STAMPS)/so-%: $(STAMPS)/partitions
-	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-$* SIGNOFF_ARGS=$(SIGNOFF_RELEASE); echo $$? > $@
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-$* SIGNOFF_ARGS='$(SIGNOFF_RELEASE)'; echo $$? > $@
 
 $(STAMPS)/so-acl_top: $(STAMPS)/top-routed $(STAMPS)/so-acl_slice $(STAMPS)/so-acl_frontend
-	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-acl_top SIGNOFF_ARGS=$(SIGNOFF_RELEASE); echo $$? > $@
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-acl_top SIGNOFF_ARGS='$(SIGNOFF_RELEASE)'; echo $$? > $@
 
 $(STAMPS)/so-b1-acl_frontend $(STAMPS)/so-b1-acl_slice: $(STAMPS)/so-b1-%: $(STAMPS)/b1-partitions
-	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-b1-$* SIGNOFF_ARGS=$(SIGNOFF_RELEASE); echo $$? > $@
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-b1-$* SIGNOFF_ARGS='$(SIGNOFF_RELEASE)'; echo $$? > $@
 
 $(STAMPS)/so-b1-acl_top: $(STAMPS)/b1-top $(STAMPS)/so-b1-acl_frontend $(STAMPS)/so-b1-acl_slice
-	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-b1-acl_top SIGNOFF_ARGS=$(SIGNOFF_RELEASE); echo $$? > $@
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-b1-acl_top SIGNOFF_ARGS='$(SIGNOFF_RELEASE)'; echo $$? > $@
 
 $(STAMPS)/own: $(STAMPS)/so-acl_top
 	$(HEAVY_LOCK) $(MAKE) --no-print-directory -k own-checks > $(STAMPS)/own.log 2>&1; echo $$? > $@

@@ -4,7 +4,7 @@ Bengaline-ACL Design Review
 Each row is a fault that was shown on the architecture with a concrete case before design work
 began, together with its severity, the change made to the design and the testbench run or flow
 check that covers it. DR-17 to DR-22 were found on the architecture after the first sixteen fixes
-had been made, and DR-23 to DR-29 on the first full pass. The rules that resulted are stated in
+had been made, DR-23 to DR-29 on the first full pass, and DR-30 and DR-31 on its closure. The rules that resulted are stated in
 Bengaline-ACL Specification and Bengaline-ACL Interface.
 
 .. list-table::
@@ -222,6 +222,24 @@ Bengaline-ACL Specification and Bengaline-ACL Interface.
      - Each level's final run has its layout picture and short excerpts of its worst paths in
        ``runs/``.
      - S07
+   * - DR-30
+     - The top's drop of 2.08% in E19's sign-off counted the slices at no power, since the slice's
+       run was not under the build folder when it ran. E20 and E21, with each slice at its own
+       run's 36.29 mW, read 6.78% at one point per slice strap, the tool's model that the
+       ``tool:`` row had described.
+     - major
+     - The ``tool:`` row stands again with E21's figure, ``make check-ir-top`` stands in, and
+       ``make signoff`` runs the top's sign-off only after both partitions' runs.
+     - S08
+   * - DR-31
+     - Leaf 87 of the top's tree, behind a branch of eight delay buffers, clocked ten stage-2 port
+       registers about 30 ps after leaf 88 beside them. After E20's clock-net split the latest of
+       them read 44.45 ps of port skew against 44.44 ps (E21), and scan paths from leaves 88 and 94
+       into leaf 87 missed hold by up to 6.5 ps (E20).
+     - major
+     - The patch round gives the three short scan inputs hold buffers (E21) and retaps the ten
+       registers to leaf 88 (``flow/acl_top/eco_moves.txt``).
+     - S08
 
 Reset coverage
 --------------

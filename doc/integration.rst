@@ -2,15 +2,15 @@ Bengaline-ACL Integration Notes
 ===============================
 
 Bengaline-ACL is delivered as one hard block of 423.360 x 282.150 um (119,451 um2, the routed
-layout of E19 at ba1ad34) with its signal pins on all four edges and its power taken from an area
+layout of E23 at 30a23dc, release 1.0) with its signal pins on all four edges and its power taken from an area
 bump array. The DPU places four instances, for ingress and egress of two 400 GbE ports, and
 strings them on one configuration ring. These notes give what chip integration needs. The ports
 and registers are specified in Bengaline-ACL Interface and the design in Bengaline-ACL
 Specification.
 
 The A0 figures below are from the final A0 databases: the slice of R05, the front end of F09 and
-the top of E19 (at ba1ad34). A0 is not signed off: the front end is, and the slice and the top are
-open on the items that ``signoff/pending`` lists.
+the top of E23 (at 30a23dc), as run M02 signed them off. A0 is not signed off: the front end is,
+and the slice and the top are open on the items that ``signoff/pending`` lists.
 
 Clocks
 ------
@@ -30,21 +30,20 @@ both (shift)   as above            10 ns         ``scan_en`` = ``scan_mode`` = 1
   ``ring_clk``.
 
 The insertion delay is the mean clock arrival at the top's own registers, from the clock pin,
-midway between early and late. The sign-off of E19 gives:
+midway between early and late. The sign-off of E23 (run M02) gives:
 
 ==============  =========  =========  =========  ==========================================
 Clock           SS         TT         FF         Port registers within (SS, TT, FF)
 ==============  =========  =========  =========  ==========================================
-``clk``         405.2 ps   306.9 ps   252.1 ps   56.5 ps at SS on 109 stage-2 registers (limit 44.4,
-                                                 open in E19; E20 passes)
-``ring_clk``    97.4 ps    72.4 ps    58.4 ps    within the limit of 200 ps
+``clk``         403.3 ps   304.4 ps   249.1 ps   29.1, 22.8 and 19.7 ps (limit 44.4)
+``ring_clk``    97.3 ps    72.4 ps    58.4 ps    5.9, 4.9 and 4.5 ps (limit 200)
 ==============  =========  =========  =========  ==========================================
 
 The port budgets below count from a register at that mean. A chip register that launches into the
 block or captures from it must therefore be clocked about one insertion delay after the block's
 ``clk`` pin, and the chip's tree has to reach the pin that much earlier. The registers inside the
 partitions arrive close to the top's (405.2 ps in the front end and 412.9 to 444.8 ps in the
-slices at SS, flat timing of E19, run S07), but every functional port meets a register
+slices at SS, flat timing of E23 in run M02), but every functional port meets a register
 of the top first. The block's Liberty carries the insertion in its arcs.
 
 Port budgets
@@ -173,23 +172,24 @@ budget.
 =====================  ==============================  ======================================
 Level                  Worst static drop               Run
 =====================  ==============================  ======================================
-top                    2.08%, 2.118% of VSS            sign-off and own drop check of E19 (ba1ad34)
+top                    1.906% of VDD                   own drop check of E23 (M02); sign-off's
+                                                       model reads 6.78% (``tool:`` row)
 slice                  0.504% of VSS (open)            sign-off of R05 (ba1ad34), estimate
 front end              0.270%                          sign-off of F09 (307bb89)
 =====================  ==============================  ======================================
 
 The sign-off's drop analysis puts each partition's current at one point per strap, so its figure
-for the top moves with the partitions' power on those points (12.99% of VDD in E14, 2.08% in E19,
-6.78% in E20). The project's drop check spreads it over the straps as placed.
+for the top is the drop of one strap segment carrying a partition's share (12.99% of VDD in E14,
+6.78% in E20 to E23; E19's 2.08% counted the slices at no power). The project's drop check spreads it over the straps as placed.
 
 ===========================  ==========  ===================================================
 Figure                       Value       Source
 ===========================  ==========  ===================================================
 SRAM macro power             128 mW      specified, 32 mW per slice
-Total per instance           167.9 mW    sum of the three rows below (estimate)
+Total per instance           167.8 mW    sign-off of E23, the three rows below (estimate)
 Four slices                  145.2 mW    36.29 mW each, sign-off of R05 (33.4 mW of macros)
 Front end                    2.26 mW     sign-off of F09
-Top's own cells              20.4 mW     E19, 4.0 mW of it in the clock tree, 0.03 mW
+Top's own cells              20.4 mW     E23, 3.9 mW of it in the clock tree, 0.03 mW
                                          leakage
 ===========================  ==========  ===================================================
 

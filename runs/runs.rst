@@ -509,6 +509,46 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 0
      - 
+   * - E21
+     - acl_top
+     - a676197 without its leaf-87 retaps
+     - patch round on A04 with E20's edits and hold buffers on four scan inputs, sign-off
+     - +13.1
+     - 0
+     - +2.9 (FF)
+     - not read
+     - 0
+     - 2,288.4
+   * - A05
+     - acl_top
+     - 3c02ecc
+     - M02's top to route, flow's final report (placement departs from A04's; round stopped)
+     - -29.6
+     - 
+     - -12.5 (FF)
+     - 
+     - 
+     - 
+   * - E22
+     - acl_top
+     - 3c02ecc
+     - patch round on A04 with the leaf-87 retaps, flow's final report (sign-off stopped)
+     - -5.1
+     - 
+     - -10.1 (FF)
+     - not read
+     - 
+     - 
+   * - E23
+     - acl_top
+     - 30a23dc
+     - patch round on A04 with two hold buffers at spare_80, release sign-off in M02's folder
+     - +13.3
+     - 0
+     - +1.2 (FF)
+     - not read
+     - 0
+     - 2,288.5
    * - K07
      - acl_frontend
      - e74cf2d
@@ -597,7 +637,7 @@ tool faults, and E04 read slacks in the wrong unit. All are described in
 E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M01, E13 to E15 and
 B04 in ``runs/s05_clean_build.rst``, S06 in ``runs/s06_budgets.rst``, F09, R05, A04 and E16 to E20 in
 ``runs/s07_rebuild.rst``, B05 in ``runs/b05_bench.rst``, the B1 runs (D, K and L) in
-``runs/b1_bench.rst`` and ``runs/b1_eco.rst``. Their overflow is
+``runs/b1_bench.rst`` and ``runs/b1_eco.rst``, and E21 to E23, A05 and M02 in ``runs/s08_release.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
 with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's
