@@ -181,6 +181,77 @@ A0's own checks on R05, F09 and E23 (``build/stamps/own.log``):
 - Partition-pin slew passes at every corner (worst 157.8 ps at SS on ``u_slice0/lu_chunk[57]``),
   and its fault inputs fail.
 
+B1 in M02
+---------
+
+B1's partitions equal K08's and K09's databases (md5 ``67c3877b...`` and ``adde003f...``); the
+changes use 7 spare gates in the front end and 12 in the slice (at most 30), and the spare-count
+fault input (a moved cell) fails. The release runs::
+
+    SIGNOFF PASS acl_frontend_b1: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL acl_slice_b1 (not signed off): 26 passed; failed: ir, slack, record; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL acl_top_b1 (not signed off): 28 passed; failed: ir, levels; not applicable: lock, antenna, rebuilt, faults
+
+The B1 slice fails its two pending rows (setup -0.12 ps on the same priority endpoint, 0.504% of
+VSS at the same leaf buffer) and ``record``: ``runs/signoff.csv`` had no ``acl_slice_b1`` row, and
+a release run cannot record. The first B1 top run stopped on that ("CI and releases compare
+figures with the record; write it in a run of your own"), so both B1 rows were written by runs of
+their own with ``--only design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
+--record`` on M02's B1 databases (6 minutes, committed in 416dcf6), and the B1 top's release run
+then passed ``record``. The B1 top (E23 streamed again with the B1 views) fails only its two
+pending rows: the drop in sign-off's model (6.78%, ``tool:`` row) and levels (the B1 slice). Its
+``frozen`` check, against E23's DEF, passes, as do setup (+13.3 ps), hold (+1.2 ps), clocks,
+electrical, DRC and LVS.
+
+B1's own checks (``own-checks-b1``) pass, except flat timing, which reads as A0's (setup -0.1 ps on
+the slice's own path in its four instances, crossings +19.8 and +22.7 ps, hold +1.2 ps). The
+top's drop check reads 1.906%, the partition pins 157.8 ps at SS.
+
+The layout XOR of B1 against A0 finds nothing below M1 at any level: the front end 732, the slice
+1,868 and the top 8,204 differing polygons, all on M1 to M5 and their vias. Its fault input (a cell
+moved by one site) fails with 76 polygons below M1. ``make handoff`` built the views of both
+revisions (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode at each corner).
+
+Summary and durations
+---------------------
+
+``make signoff-summary`` on M02's folder::
+
+    signoff acl_slice: FAIL release
+    signoff acl_frontend: PASS release
+    signoff acl_top: FAIL release
+    signoff acl_frontend_b1: PASS release
+    signoff acl_slice_b1: FAIL release
+    signoff acl_top_b1: FAIL release
+    step xor: exit 0
+    step handoff: exit 0
+    step own: exit 2
+    step own-b1: exit 2
+
+=============================================  ===========  ==========
+Step                                           Finished     Minutes
+=============================================  ===========  ==========
+Partitions to GDS with their rounds            06:08        49
+A0 front-end release sign-off                  06:29        21
+A0 slice release sign-off                      06:50        21
+B1 synthesis, changes, views and spare count   06:27        19
+A05 to route (routing 06:50 to 07:20)          07:21        73
+B1 front-end release sign-off                  07:42        22
+B1 slice release sign-off                      08:02        20
+make signoff's first part ends                 08:03        163
+E22's round (working tree, under M02's lock)   08:36        70
+E23's round (working tree)                     09:11        34
+A0 top release sign-off (E23)                  09:33        22
+A0 own checks                                  09:48        14
+B1 top streamed, XOR and hand-off views        09:35        24
+B1 record runs                                 09:57        6
+B1 top release sign-off                        10:20        22
+B1 own checks                                  10:30        10
+=============================================  ===========  ==========
+
+From the clean clone to the last check took 5 hours 11 minutes, of which 35 minutes went to E22,
+whose sign-off was stopped, and 6 minutes to the B1 record runs.
+
 Not done, and weaknesses
 ------------------------
 

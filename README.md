@@ -10,59 +10,73 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top of run E19 (see `runs/runs.rst`); the slice and the front end of R05 and F09 are in `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`.
+The picture is the routed top of release 1.0 (E23, see `runs/runs.rst`); the slice and the front
+end (R05 and F09) are in `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`.
 
-## Status
+## Release 1.0
 
-Every level has been rebuilt from synthesis in this pass with port budgets, loads and input slews
-taken from the top's layout, and every level has been through the whole sign-off. **The design is
-not signed off.** The front end is (SIGNOFF PASS, run F09). The slice misses setup by 0.09 ps on one
-priority endpoint and the drop limit by 0.004 points at one leaf buffer (R05, SIGNOFF OPEN). The top's sign-off
-(A04 with its patch round E19) passes setup and the drop and is open on hold (0.03 ps on one scan
-path), on one partition pin's load, on the port skew of the pass-through's second stage and on the
-slice's verdict (levels). Its coverage model was stopped by the machine's memory in that run, and
-passed in the sign-off of the next patch round (E20), whose RTL and bench are the same. Every miss stands
-in `signoff/pending` with its figure, and the run records are in `runs/` (`runs/runs.rst` lists
-them). The specification is in `doc/` (start at `doc/index.rst`).
+Release 1.0 is commit @REL@. Its figures come from run M02 (`runs/s08_release.rst`): `make
+signoff` from a clean clone of 3c02ecc, in which every sign-off ran as a release run
+(`signoff run --release`), with the top's database E23 put into M02's build folder (below).
+
+**The design is not signed off.** Every level and revision was run through the whole sign-off:
+
+| Level | A0 run | A0 release verdict | B1 run | B1 release verdict |
+|---|---|---|---|---|
+| front end | F09 | SIGNOFF PASS, 27 checks | M02 (B1 of F09) | SIGNOFF PASS, 28 checks |
+| slice | R05 | FAIL on its two pending rows: setup -0.09 ps, drop 0.504% (a plain run gives SIGNOFF OPEN) | M02 (B1 of R05) | FAIL on the same two rows, and on `record` (no B1 slice row in `runs/signoff.csv` at 3c02ecc) |
+| top | E23 | FAIL on its two pending rows: the drop (a `tool:` row) and levels (the slice) | M02 (E23 with the B1 views) | FAIL on its two pending rows: the drop (`tool:` row, 6.78%) and levels (the B1 slice) |
+
+A release run counts an item under a pending row as failed, so no level but the front end can
+be released. The open items, each in `signoff/pending` with its figure:
+
+- `acl_slice:slack`, setup -0.09 ps at SS on one 64-rule priority endpoint, and `acl_slice:ir`,
+  0.504% of VSS against 0.5% at one leaf buffer beside an SRAM column (R05, the same in B1).
+- `acl_top:ir` (a `tool:` row): sign-off's drop analysis feeds each partition's power in at one
+  point per strap and reads 6.78% there; `make check-ir-top` stands in (1.906%).
+- `acl_top:levels`: the slice's verdict.
+- The own checks pass on both revisions (SLVT, spares, floorplan and layers, scan shift, four-state,
+  the top's drop, partition-pin slew), except flat timing, which fails on the slice's own -0.09 ps
+  in its four instances, and the flat-timing fault input, which no longer fails on E23's layout (a
+  listed miss in `runs/s08_release.rst`).
+- `make signoff` from a clean clone did not run to the end as one command: M02's top placement did
+  not repeat A04's, on which the top's patch edits are written, so the top's round was stopped and
+  E23 (A04's round, built in the working tree) took its place in M02's build folder.
 
 Every slack through an SRAM, and the slice's power and drop, rest on the typical-only SRAM views
 with a 10% derate, so they are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | A0 (F09, R05, E23) | B1 (M02) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | front end +11.2 ps; slice -0.09 ps (estimate, one endpoint); top with the partitions as views passes | F09 at 307bb89, R05 at ba1ad34, E19 at ba1ad34 |
-| Hold at FF, 8 ps uncertainty | >= 0 | front end +0.6 ps; slice +4.8 ps; top -0.03 ps (one scan path) | F09, R05, E19 |
-| Throughput | at least 1050 M lookups/s | 1054.7 | F09, R05, E19 |
-| Lookup latency | at most 14 cycles | 9 | F09, R05, E19 |
-| Port registers near the mean clock arrival | within 44.4 ps at every corner | front end 13.0 ps, slice 32.9 ps; top 56.5 ps at SS on 109 registers of the pass-through's second stage (open) | F09, R05, E19 |
-| Starting utilization | slice 52%, front end 58% | slice 51.7%, front end 58.0% | R05, F09 |
-| Outline (locked goal) | slice 17,900, front end 2,860, top 120,500 um2 | 17,666, 2,831 and 119,451 um2 | R05, F09, A04 |
-| Channels between partitions | at most 12 um | at most 12 um (the plan's channels) | A04 |
-| Die aspect, long side east-west | near 3:2 | 423.4 x 282.2 um, 1.50 | A04 |
-| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.62% | R05, F09, E19 |
-| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, 16.3 um; front end 3.07%, 5.0 um; top 6.82%, 22.3 um | R05, F09, E19 |
-| IR drop | slice and front end 0.5%, top 2.5% | front end 0.270%; slice 0.504% at one leaf buffer (open, estimate); top passes in sign-off | F09, R05, E19 |
-| Slew and load | Liberty limits; 60 ps on clock pins at TT; 160 ps and 30 fF at partition pins | front end and slice pass; top 60.4 ps on two spare flops' clock pins and 33.1 fF on one slice output (open) | F09, R05, E19 |
-| DRC, LVS, routing | clean | all three levels clean (the top's deck on a sample of its windows) | F09, R05, E19 |
-| Flat timing across the hierarchy | closes | every partition crossing passes (setup +19.9 ps, hold +26.5 ps); fails on the slice's own -0.1 ps and the top's -0.03 ps hold | S07 flat run on F09, R05, E19 |
-| Partition-pin slew | 160 ps (the port contract), 320 ps (the cells' limit) | worst 158.1 ps at SS (601 ps in E14) | own check on E19 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | front end +11.2 ps; slice -0.09 ps (estimate, one endpoint); top +13.3 ps | front end +5.4 ps; slice -0.12 ps (estimate); top +13.3 ps |
+| Hold at FF, 8 ps uncertainty | >= 0 | front end +0.6 ps; slice +4.8 ps; top +1.2 ps | front end +0.6 ps; slice +4.8 ps; top +1.2 ps |
+| Throughput | at least 1050 M lookups/s | 1054.7 | 1054.7 |
+| Lookup latency | at most 14 cycles | 9 | 9 |
+| Port registers near the mean clock arrival | within 44.4 ps at every corner | front end 13.0 ps, slice 32.9 ps, top 29.1 ps | as A0 (B1 keeps every clock tree) |
+| Starting utilization | slice 52%, front end 58% | slice 51.7%, front end 58.0% | as A0 |
+| Outline (locked goal) | slice 17,900, front end 2,860, top 120,500 um2 | 17,666, 2,831 and 119,451 um2 | as A0 |
+| Channels between partitions | at most 12 um | 11.7 to 11.8 um | as A0 |
+| Die aspect, long side east-west | near 3:2 | 423.4 x 282.2 um, 1.50 | as A0 |
+| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.62% | as A0 |
+| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, 16.3 um; front end 3.07%, 5.0 um; top 6.82%, 22.3 um | as A0 |
+| Spare gates used by a B1 change | at most 30 | | front end 7, slice 12 |
+| IR drop | slice and front end 0.5%, top 2.5% | front end 0.270%; slice 0.504% (open, estimate); top 6.78% in sign-off's model (`tool:` row), 1.906% in `make check-ir-top` | front end 0.270%; slice 0.504%; top 6.78% in sign-off's model (`tool:` row) |
+| Slew and load | Liberty limits; 60 ps on clock pins at TT; 160 ps and 30 fF at partition pins | all three levels pass; clock pins at most 35.4 ps at the top; partition pins at most 29.8 fF | all three levels pass; the top's figures as A0's |
+| DRC, LVS, routing | clean | all three levels clean (the top's deck on a sample of its windows) | all three levels clean; every B1 level keeps A0's placement, base layers, clock tree, pins and outline (`frozen` passes) |
+| Flat timing across the hierarchy | closes | every partition crossing passes (setup +19.8 ps, hold +22.7 ps); fails only on the slice's own -0.1 ps; hold +1.2 ps. Its fault input (the stock port reference) no longer fails on this layout: listed miss | as A0: every crossing passes (setup +19.8 ps, hold +22.7 ps); fails only on the B1 slice's own -0.1 ps |
+| Partition-pin slew | 160 ps (the port contract), 320 ps (the cells' limit) | worst 157.8 ps at SS | worst 157.8 ps at SS |
+| Layout XOR of B1 against A0 | nothing below M1 | | front end 732, slice 1,868, top 8,204 differing polygons, all on M1 to M5 and their vias |
 
 ### Revision B1
 
 B1 adds the two metal-only changes of the respin: a non-first fragment takes interval 63, and the
 slice keeps a sticky flag for a commit dropped while busy (STATUS bit 3). Each is a scripted stage
-on the level's routed A0 database that reconnects spare cells only, and the top keeps A0's
-database and is streamed again with the B1 partitions (`runs/b1_eco.rst`, `runs/b1_final.rst`).
-
-| Level | B1 run | Spare gates | Setup, hold | Layout XOR against A0 | Verdict |
-|---|---|---|---|---|---|
-| front end | K08 | 7 (6 OR2, 1 INV) | +5.4 ps, +0.61 ps | 732 polygons, all on M1 to M5 and their vias | SIGNOFF PASS |
-| slice | K09 | 12 with the flag flop | -0.12 ps, +4.8 ps (estimates) | 1,868 polygons, all on M1 to M5 and vias | open as R05 (setup, drop); coverage and mutants not run |
-| top | K10 | none | +9.3 ps, -0.03 ps | 8,204 polygons, the partitions' | open as E19; drop, coverage and mutants not passed |
-
-No layer below M1 differs at any level. The directed B1 tests (`make b1-test`) pass on the B1 RTL
-and netlists and fail on A0 where B1 differs (`runs/b1_bench.rst`). `make revision-b1` runs the
-whole B1 sequence, and `make signoff` runs it after A0's own checks; it has not run as one command.
+on the level's routed A0 database that reconnects spare cells only (7 gates in the front end, 12
+in the slice), and the top keeps A0's database and is streamed again with the B1 partitions
+(`runs/b1_eco.rst`, `runs/b1_final.rst`, `runs/s08_release.rst`). No layer below M1 differs at
+any level. The directed B1 tests (`make b1-test`) pass on the B1 RTL and netlists and fail on A0
+where B1 differs (`runs/b1_bench.rst`). `make signoff` runs the B1 line beside A0's, and
+`make handoff` builds the hand-off views of both revisions (built in M02).
 
 ### RTL freeze
 
@@ -110,37 +124,35 @@ make signoff
 This rebuilds both partitions to GDS side by side, the slice with one ECO round on its routed
 database (`flow/common/eco.tcl`), then each partition with a patch round (`flow/patch.mk`: slacks
 read one corner a session, a bounded plan by `scripts/eco_plan.py`, only the touched nets routed
-again), writes their views (one session a corner), takes the top to GDS and through its own patch
-round, runs `signoff run` on every level and then the project's own checks: SLVT share, spare
-groups, floorplan targets and layer use on the final databases, the scan shift simulation through
-every chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the hierarchy
-in `sta` (`scripts/flat_timing.sh`), the four-state simulation (`scripts/fourstate_sim.sh`), the
-top's static drop with each partition's power spread over its pins (`scripts/check_ir_top.py`, with
-its fault input), and the slew at every partition pin in the top (`scripts/check_partition_pins.tcl`,
-with its fault inputs). The top's detailed routing and the coverage model each need about 20 GB, so
-nothing else of that size should run beside it.
+again). Three lines then run side by side: the top (views written one session a corner, floorplan,
+route and its own patch round), A0's partition sign-offs, and B1 (synthesis of the patched tree,
+the two metal-only changes, their views, the spare count and their sign-offs). The top's sign-off
+follows both partitions' runs, then come the project's own checks on each revision: SLVT share,
+spare groups, floorplan targets and layer use on the final databases, the scan shift simulation
+through every chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the
+hierarchy in `sta` (`scripts/flat_timing.sh`), the four-state simulation
+(`scripts/fourstate_sim.sh`), the top's static drop with each partition's power spread over its
+pins (`scripts/check_ir_top.py`), and the slew at every partition pin in the top
+(`scripts/check_partition_pins.tcl`), each with its fault inputs; then the layout XOR of B1 against
+A0 and the hand-off views of both revisions. Every sign-off run is a release run (`--release`).
+The top's detailed routing and each sign-off's coverage compile need over 20 GB, so they and the
+own checks take one lock (`build/.heavy.lock`) and never overlap. `make signoff-summary` lists
+each verdict and step, and fails unless all pass.
 
-Since the rebuild of this pass, `make signoff` has not run from a clean clone as one command.
-The levels were built by its own targets one by one (R05, F09, A04 and the patch rounds recorded in
-`runs/s07_rebuild.rst`), with three patch attempts on the slice and three on the top that the
-present targets do not repeat exactly: a clean run gives one round each with the present lists of
-edits. The B1 revision has its own targets (`flow/b1.mk`, `eco/b1.mk`, `eco/b1_test.mk`), as do the
-layout XOR and the hand-off views (`flow/handoff.mk`); `make signoff` does not run them yet.
+The top's own patch edits (`flow/acl_top/eco_moves.txt`) name cells, nets and clock leaves of A04's
+routed database, and the planner stops on any other database. The top's global placement did not
+repeat A04's in the clean run M02 (it departs at the tenth iteration at 8 threads), so
+`make signoff` from a clean clone stops at the top's patch round unless the placement repeats.
+That is open: the release's top (E22) is A04's round built in the working tree, and the rest of
+M02's steps ran on it in M02's build folder (`runs/s08_release.rst`).
 
-`make signoff` ran once from a clean clone of fabf48c (run M01, 192 minutes). It rebuilt every
-database byte for byte as the stages run one by one had left them (E09, F07, A03), gave SIGNOFF
-PASS on the slice and SIGNOFF OPEN on the front end and the top, and stopped in the own checks at
-flat timing, which fails on the top's known misses. The two checks after it were run by hand in the
-same tree and pass. That commit had no patch round for the top. E15 then ran the top's patch round, its sign-off
-and every own check in the same tree at 36c598b. Its database equals E14's, its sign-off gives the
-same figures, and of the own checks only flat timing fails, on the top's setup miss. The present
-`make signoff` has therefore run from a clean clone in two pieces, never as one command.
-
-The sign-off command's drop analysis put each partition's power at one point per pin strap, so up
-to E14 its figure was the drop of one 0.12 um M5 segment carrying a block's share (13.8% of VDD in
-A01), and `make check-ir-top` stood in for it (see the top-level static drop note in `doc/`). On
-E19, with each SRAM's power counted once, sign-off's own drop check passes, so the `tool:` row is
-gone; `make check-ir-top` still runs.
+The sign-off command's drop analysis puts each partition's power at one point per pin strap, so
+its figure for the top is the drop of one 0.12 um M5 segment carrying a block's share: 13.8% of
+VDD in A01 and 6.78% in E20 to E22, with each slice at its own run's 36.29 mW. That item stays
+open in the `tool:` row `acl_top:ir` (and `acl_top_b1:ir`), and `make check-ir-top` stands in,
+with each partition's power spread over its straps as placed (see the top-level static drop note
+in `doc/`). E19's sign-off passed the drop at 2.08% only because the slices' runs were not there
+and counted at no power; `make signoff` now runs the top's sign-off after them.
 
 Sign-off judges slew at cell pins only. `make check-partition-pins` holds every data pin of the
 partitions in the top to the data slew limit, and the partitions' views carry the port contract
