@@ -621,6 +621,9 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 
      - 
 
+Release 1.0 is commit f678253, with the figures of M02 and E23 (``runs/s08_release.rst``): every
+level of both revisions through its release sign-off, the front end passing in A0 and B1.
+
 B03 (commit c76acb0, bench and coverage) has no layout figures either: coverage reached 99.6% of
 lines and 99.7% of branches at the top with the failing ``swap_cancel`` run left out, and that run
 found a race in the slice engine (``runs/b03_bench_coverage.rst``).

@@ -1,6 +1,9 @@
 Closure of the top and the release run (E21, M02)
 =================================================
 
+Release 1.0 is commit f678253: its README, records and pending rows give the figures of this run
+(M02, from a clean clone of 3c02ecc, with E23 of 30a23dc as the top).
+
 This pass took up E20, the top's patch round that had closed port skew, clock-pin slew and the
 33 fF partition pin but opened hold on three scan paths, and then ran ``make signoff`` once from a
 clean clone as one command, with every sign-off run as a release run. Figures are sign-off's

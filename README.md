@@ -15,7 +15,7 @@ end (R05 and F09) are in `runs/acl_slice_final.png` and `runs/acl_frontend_final
 
 ## Release 1.0
 
-Release 1.0 is commit @REL@. Its figures come from run M02 (`runs/s08_release.rst`): `make
+Release 1.0 is commit f678253. Its figures come from run M02 (`runs/s08_release.rst`): `make
 signoff` from a clean clone of 3c02ecc, in which every sign-off ran as a release run
 (`signoff run --release`), with the top's database E23 put into M02's build folder (below).
 
