@@ -282,9 +282,12 @@ scan-shift:
 flat-timing:
 	scripts/flat_timing.sh --levels build/signoff --out build/flat/run
 
-# The top SDC without its flat reference, which must fail on a port reference inside a partition.
+# The top SDC without its flat reference: the stock mean over every register of the flat netlist,
+# which must fail on its offset from the top's own mean. And with the reference forced onto a
+# partition's register, which must fail whatever the layout.
 flat-timing-fault:
 	tests/faults/flat_timing_reference.sh --levels build/signoff
+	tests/faults/flat_timing_partition_reference.sh --levels build/signoff
 
 fourstate:
 	scripts/fourstate_sim.sh --out build/fourstate

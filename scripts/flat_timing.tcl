@@ -263,6 +263,41 @@ if {$clocks eq "propagated"} {
     }
 }
 
+# PORT REFERENCE OFFSET
+# The top's port budgets hold only if each reference register is clocked at the top's own mean:
+# the flat reference picks the top's register nearest it, within a fraction of a ps. A reference
+# further than FLAT_REFERENCE_TOLERANCE_PS from that mean (the stock mean over every register of
+# the flat netlist, or a partition's register) moves every port budget by the offset.
+set reference_tolerance [setting FLAT_REFERENCE_TOLERANCE_PS 2.0]
+set reference_rows {}
+set reference_misses {}
+if {$clocks eq "propagated" && [array exists ::clock_arrival::chosen]} {
+    set latencies [::clock_arrival::latencies {}]
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        set clock [lindex [split $key ,] 0]
+        set label [join [lrange [split $key ,] 1 end] ,]
+        set pin $::clock_arrival::chosen($key)
+        if {![dict exists $groups [list $clock $top]]} {
+            stop "no register of $top on $clock, against which to judge the reference $label"
+        }
+        set values [dict get $groups [list $clock $top]]
+        set own_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {![dict exists $latencies $clock $pin]} {
+            stop "the reference pin $label has no arrival of $clock"
+        }
+        set times {}
+        dict for {corner time} [dict get $latencies $clock $pin] {
+            lappend times [sta::time_sta_ui $time]
+        }
+        set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set offset [expr {$arrival - $own_mean}]
+        lappend reference_rows [list $clock $label $arrival $own_mean $offset]
+        if {abs($offset) > $reference_tolerance} {
+            lappend reference_misses [format "%s at %s %+.1f ps" $clock $label $offset]
+        }
+    }
+}
+
 # REGISTER CLOCKS
 # A register clock pin that a clock reaches with one transition only has lost an edge on the way
 # (a disabled arc in a clock gate, for instance), and its checks are gone without a message.
@@ -381,6 +416,9 @@ if {$one_edge > 0} {
 if {[llength $foreign_references]} {
     lappend reasons "port budgets referenced to a partition register ([join $foreign_references {, }])"
 }
+if {[llength $reference_misses]} {
+    lappend reasons "port reference off the top's mean arrival by more than $reference_tolerance ps ([join $reference_misses {, }])"
+}
 if {$estimated} {
     lappend reasons "estimated parasitics"
 }
@@ -405,6 +443,12 @@ puts $report "register clock pins: $unclocked unclocked, $one_edge reached by on
 puts $report "clocks: $clocks, reference pins [expr {[llength $references] ? [join $references {; }] : "none"}]"
 puts $report "ICG arcs mended: $mended, SRAM views derated: [llength $sram_cells],\
     physical-only cells: $physical"
+puts $report ""
+puts $report "Port reference against the mean arrival of $top's own registers (ps, tolerance $reference_tolerance)"
+puts $report [format "  %-10s %-44s %9s %9s %8s" clock "reference pin" arrival mean offset]
+foreach row $reference_rows {
+    puts $report [format "  %-10s %-44s %9.1f %9.1f %+8.1f" {*}$row]
+}
 puts $report ""
 puts $report "Clock arrival at the registers of each level (ps)"
 puts $report [format "  %-10s %-12s %7s %9s %9s %9s" clock level registers mean earliest latest]

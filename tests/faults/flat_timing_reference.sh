@@ -3,7 +3,9 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # The top SDC with its flat reference taken out, so that the port budgets follow the mean of every
-# register in the flat netlist. Options go to scripts/flat_timing.sh, for instance --levels DIR.
+# register in the flat netlist: the check must fail on the reference's offset from the top's own
+# mean (or on a reference inside a partition). Options go to scripts/flat_timing.sh, for instance
+# --levels DIR.
 work=build/flat/faults/reference
 mkdir -p "$work"
 sed 's/\[info commands ::flat_port_reference\] ne ""/0/' constraints/acl_top.sdc > "$work/acl_top.sdc"
@@ -16,7 +18,7 @@ scripts/flat_timing.sh --out "$work/fault" --corners slow --modes func --sdc "$w
     > "$work/fault.log" 2>&1
 status=$?
 grep '^FLAT ' "$work/fault.log"
-if [ "$status" -ne 0 ] && grep -q '^FLAT slow/func .*port budgets referenced to a partition register' "$work/fault.log"; then
+if [ "$status" -ne 0 ] && grep -qE '^FLAT slow/func .*(port budgets referenced to a partition register|port reference off the top.s mean arrival)' "$work/fault.log"; then
     echo "FAULT CAUGHT: exit $status"
     exit 0
 fi
