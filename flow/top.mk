@@ -89,18 +89,27 @@ HEAVY_LOCK ?=
 # Weak buffers on missed setup paths go one drive up at the top (flow/patch.mk). A clock net that
 # the patch routes again goes on M4 and above: A04's tree had a 183 um net on the low layers with
 # 102 ps of wire delay and 310 ps of slew.
+# An output port that misses its setup target gets its driving cell and output inverter beside it
+# when they stand over TOP_PORT_REACH_UM away (scripts/eco_plan.py --port-reach). Global placement
+# leaves some pt_out drivers in the channel west of u_slice2, about 190 um from their ports on the
+# east edge (A04's pt_out[100], A05's pt_out[123], [115] and [213]); within 50 um a port's wire
+# takes a few ps.
+TOP_PORT_REACH_UM ?= 50
+# The partitions' views limit each output to the load that their SDCs give (::acl_output_load,
+# 30 fF); the round splits a top net near it (ECO_CAP_LIMIT_FF).
+TOP_VIEW_CAP_LIMIT_FF ?= 30
 top-patch: PATCH_WEAK_DELAY_PS = 80
 top-patch:
 	rm -rf $(TOP_PATCH)
 	mkdir -p $(TOP_PATCH)
 	for file in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_PATCH)/6_eco_in.$$file; done
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=slow \
-		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) \
+		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) ECO_CAP_LIMIT_FF=$(TOP_VIEW_CAP_LIMIT_FF) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_slow run
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=fast \
 		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
-	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --moves flow/acl_top/eco_moves.txt --database $(TOP_PATCH)/6_eco_in.odb \
+	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --port-reach $(TOP_PORT_REACH_UM) --moves flow/acl_top/eco_moves.txt --database $(TOP_PATCH)/6_eco_in.odb \
 		--slow $(TOP_PATCH)/slacks_slow.txt \
 		--fast $(TOP_PATCH)/slacks_fast.txt --out $(TOP_PATCH)/plan.txt
 	$(HEAVY_LOCK) $(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 ECO_PAD_SITES=1 \

@@ -6,9 +6,12 @@ writes one edit a line:
 
     insert PIN COUNT      COUNT buffers ahead of a data pin whose fast-corner hold is short
     remove INSTANCE       a hold buffer on a path whose slow-corner setup is short
-    split NET             a net whose slew at a sink nears the limit gets a second driver
+    split NET             a net whose slew at a sink nears the limit, or whose load on a partition's
+                          output nears the view's limit, gets a second driver
     size INSTANCE MASTER  a weak buffer on a missed setup path, one drive up
-    move INSTANCE X Y     from the level's own list (microns)
+    move INSTANCE X Y     an output port's driving cell (and the one-load cell ahead of it) to
+                          the port, where the port misses its setup target and the cell stands
+                          more than --port-reach from it; or from the level's own list (microns)
     retap PIN             from the level's own list: a clock pin to the nearest other leaf
 
 Each edit is bounded by the other corner: a buffer goes in only where the slow corner's setup
@@ -27,7 +30,7 @@ UPSIZE = {"BUFx2": "BUFx4", "BUFx3": "BUFx6f"}
 
 
 def read_slacks(path, kind):
-    slacks, buffers, slews, delays, weak = {}, {}, [], {}, []
+    slacks, buffers, slews, delays, weak, ports, loads = {}, {}, [], {}, [], [], []
     complete = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -45,11 +48,15 @@ def read_slacks(path, kind):
                 weak.append((words[1], words[2]))
             elif words[0] == "slew" and len(words) == 4:
                 slews.append((words[1], words[2], float(words[3])))
+            elif words[0] == "load" and len(words) == 4:
+                loads.append((words[1], words[2], float(words[3])))
+            elif words[0] == "port" and len(words) in (6, 7):
+                ports.append((words[1], float(words[2]), float(words[3]), float(words[4]), words[5:]))
             else:
                 sys.exit(f"eco_plan: {path}:{number}: cannot read '{line.strip()}'")
     if not complete:
         sys.exit(f"eco_plan: {path} has no closing 'end' line")
-    return slacks, buffers, slews, delays, weak
+    return slacks, buffers, slews, delays, weak, ports, loads
 
 
 def main():
@@ -81,10 +88,14 @@ def main():
                         help="a removed buffer's fast-corner delay is counted this many times, "
                              "since the driver ahead of it then sees the pin's wire and load")
     parser.add_argument("--max-insert", type=int, default=4)
+    parser.add_argument("--port-reach", type=float,
+                        help="an output port that misses the setup target and whose driving cell stands "
+                             "further than this from it (um) gets that cell, and the one-load cell ahead "
+                             "of it, moved beside it; without it, no port edit")
     args = parser.parse_args()
 
-    setup, path_buffers, slews, _, weak = read_slacks(args.slow, "setup")
-    hold, starts, _, delays, _ = read_slacks(args.fast, "hold")
+    setup, path_buffers, slews, _, weak, ports, loads = read_slacks(args.slow, "setup")
+    hold, starts, _, delays, _, _, _ = read_slacks(args.fast, "hold")
 
     def keep_for(start):
         """Hold to keep: a path from an input port crosses from the top, where flat timing reads
@@ -142,6 +153,26 @@ def main():
         edits.append(f"split {net}")
         notes.append(f"slew {net} {slew:.1f} ps from {driver}: split")
 
+    for net, driver, cap in loads:
+        if f"split {net}" not in edits:
+            edits.append(f"split {net}")
+        notes.append(f"load {net} {cap:.1f} fF on {driver}: split")
+
+    # An output port's driver far from the port: the port's wire, at the port's load, takes most of
+    # the path (A04: 186 um and 210 ps on pt_out[100]). Its driving cell and the output inverter
+    # ahead of it go beside the port, so that the long wire is driven into one small input.
+    if args.port_reach is not None:
+        for port, distance, x, y, cells in ports:
+            slack = setup.get(port)
+            if slack is None:
+                sys.exit(f"eco_plan: {args.slow}: port line for {port}, which has no setup line")
+            if slack >= args.setup_keep or distance <= args.port_reach:
+                continue
+            for cell in cells:
+                edits.append(f"move {cell} {x:.3f} {y:.3f}")
+            notes.append(f"port {port} {slack:.1f} ps, driver {distance:.1f} um away: "
+                         f"{' and '.join(cells)} to ({x:.3f}, {y:.3f})")
+
     if args.moves:
         # The level's own edits name instances, nets and leaves of one routed database. On another
         # one (a placement that did not repeat) the same names mean other cells, so the plan stops.
@@ -167,6 +198,8 @@ def main():
                 elif not ((words[0] == "retap" and len(words) in (2, 3))
                           or (words[0] == "split" and len(words) == 2)):
                     sys.exit(f"eco_plan: {args.moves}:{number}: cannot read '{line.strip()}'")
+                if words[0] == "move" and any(e.split()[:2] == words[:2] for e in edits):
+                    sys.exit(f"eco_plan: {args.moves}:{number}: {words[1]} is moved by the port rule too")
                 if " ".join(words) not in edits:
                     edits.append(" ".join(words))
 

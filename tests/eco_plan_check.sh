@@ -60,3 +60,36 @@ if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast "$out/fast_cu
     exit 1
 fi
 echo "eco_plan_check: PASS, a cut file stops the planner ($(cat "$out/cut.log"))"
+
+# Output ports and partition loads: a port that misses its target with its driver beyond the reach
+# gets the driver and its output inverter moved beside it; one within reach or meeting its target
+# does not; a load near the views' limit is split. Without --port-reach no port edit is made.
+ports=tests/cases/eco_plan_ports
+python3 scripts/eco_plan.py $args --port-reach 50 --slow $ports/slow.txt --fast $ports/fast.txt --out "$out/plan_ports.txt"
+if ! diff -u $ports/expected.txt "$out/plan_ports.txt"; then
+    echo "eco_plan_check: FAIL, the plan for ports and loads differs from the expected one"
+    exit 1
+fi
+echo "eco_plan_check: PASS, the plan for ports and loads is the expected one"
+python3 scripts/eco_plan.py $args --slow $ports/slow.txt --fast $ports/fast.txt --out "$out/plan_ports_off.txt"
+if ! diff -u $ports/expected_off.txt "$out/plan_ports_off.txt"; then
+    echo "eco_plan_check: FAIL, without --port-reach the plan differs from the expected one"
+    exit 1
+fi
+echo "eco_plan_check: PASS, without --port-reach no port edit is made"
+
+# Fault inputs: a port line for a port with no setup line, and a level's own move of a cell that
+# the port rule moves; each must stop the planner.
+sed 's/^setup p_far -20.00$//' $ports/slow.txt | grep -v '^$' > "$out/slow_noport.txt"
+if python3 scripts/eco_plan.py $args --port-reach 50 --slow "$out/slow_noport.txt" --fast $ports/fast.txt \
+        --out "$out/plan_noport.txt" 2> "$out/noport.log"; then
+    echo "eco_plan_check: FAIL, a port line without its setup line gave a plan"
+    exit 1
+fi
+echo "eco_plan_check: PASS, a port line without its setup line stops the planner ($(cat "$out/noport.log"))"
+if python3 scripts/eco_plan.py $args --port-reach 50 --slow $ports/slow.txt --fast $ports/fast.txt \
+        --moves $ports/moves_clash.txt --out "$out/plan_clash.txt" 2> "$out/clash.log"; then
+    echo "eco_plan_check: FAIL, a level's move of a cell that the port rule moves gave a plan"
+    exit 1
+fi
+echo "eco_plan_check: PASS, a clashing move stops the planner ($(cat "$out/clash.log"))"

@@ -10,6 +10,14 @@
 #   weak INSTANCE MASTER           slow: a BUFx2 or BUFx3 on a missed path that takes more than
 #                                  ECO_WEAK_DELAY_PS
 #   slew NET DRIVER SLEW_PS        slow: nets whose slew at a sink is over ECO_SLEW_FRACTION of ECO_SLEW_LIMIT_PS
+#   load NET DRIVER CAP_FF         slow: nets driven by a partition's output whose capacitance is
+#                                  over ECO_SLEW_FRACTION of ECO_CAP_LIMIT_FF (the views' limit;
+#                                  unset, none)
+#   port PORT DIST_UM X Y DRIVER [INPUT]
+#                                  slow: an output port within the window, the distance from its
+#                                  driving cell to the port, the point ECO_PORT_INSET_UM inside the
+#                                  core beside the port, and the cell that drives DRIVER's input
+#                                  where DRIVER is its only load (an output inverter)
 #   end                            the file is complete
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -131,6 +139,97 @@ if {$corner eq "slow"} {
 }
 dict for {inst master} $weak {
     puts $out "weak $inst $master"
+}
+
+# PARTITION OUTPUTS
+# The partitions' views limit each output's load (max_capacitance), and sign-off holds the top's
+# nets to it. A net near the limit is listed, and the planner splits it.
+if {$corner eq "slow" && [info exists ::env(ECO_CAP_LIMIT_FF)]} {
+    set scene [sta::cmd_scene]
+    set cap_limit [expr {$::env(ECO_SLEW_FRACTION) * $::env(ECO_CAP_LIMIT_FF) * 1e-15}]
+    set blocks 0
+    foreach inst [get_cells *] {
+        if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            continue
+        }
+        incr blocks
+        foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            set cap [$net capacitance $scene max]
+            if {$cap > $cap_limit} {
+                puts $out "load [get_full_name $net] [get_full_name $pin] [format %.2f [expr {$cap * 1e15}]]"
+            }
+        }
+    }
+    if {$blocks == 0} {
+        error "eco_slacks: ECO_CAP_LIMIT_FF is set, and the design has no partition"
+    }
+}
+
+# OUTPUT PORTS
+# Each output port within the window: how far its driving cell stands from it, and where beside
+# the port that cell and the one-load cell ahead of it would go. The planner moves them there when
+# the port misses its setup target.
+if {$corner eq "slow"} {
+    set inset [expr {[info exists ::env(ECO_PORT_INSET_UM)] ? $::env(ECO_PORT_INSET_UM) : 4.0}]
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    foreach end $ends {
+        set pin [lindex $end 0]
+        if {![$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+            continue
+        }
+        set bterm [$block findBTerm [get_full_name $pin]]
+        if {$bterm eq "NULL"} {
+            error "eco_slacks: no block terminal for [get_full_name $pin]"
+        }
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "eco_slacks: no cell drives [get_full_name $pin]"
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set dbox [$driver getBBox]
+        set distance [expr {abs([$dbox xMin] - $px) + abs([$dbox yMin] - $py)}]
+        set width [expr {[$dbox xMax] - [$dbox xMin]}]
+        set height [expr {[$dbox yMax] - [$dbox yMin]}]
+        set margin [expr {round($inset * $dbu)}]
+        set x [expr {min(max($px, [$core xMin] + $margin), [$core xMax] - $margin - $width)}]
+        set y [expr {min(max($py, [$core yMin] + $margin), [$core yMax] - $margin - $height)}]
+        set ahead ""
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set loads 0
+            set source ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set source [$other getInst]
+                } elseif {[$other isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 1 && $source ne "" && [llength [[$iterm getNet] getBTerms]] == 0
+                && ![[$source getMaster] isBlock] && [[$source getMaster] getType] eq "CORE"
+                && [regexp {^(INV|BUF)} [[$source getMaster] getName]]} {
+                set ahead [$source getName]
+            }
+        }
+        puts $out [string trimright [format "port %s %.2f %.3f %.3f %s %s" [get_full_name $pin] \
+            [expr {double($distance) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [$driver getName] $ahead]]
+    }
 }
 
 if {$corner eq "slow"} {
