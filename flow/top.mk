@@ -96,15 +96,18 @@ HEAVY_LOCK ?=
 # takes a few ps.
 TOP_PORT_REACH_UM ?= 50
 # The partitions' views limit each output to the load that their SDCs give (::acl_output_load,
-# 30 fF); the round splits a top net near it (ECO_CAP_LIMIT_FF).
+# 30 fF) and each data input to their input slew (::acl_input_slew, 160 ps); the round splits a
+# top net near either (ECO_CAP_LIMIT_FF, ECO_PIN_SLEW_LIMIT_PS). A05's u_slice3/lu_chunk[51]
+# read 160.6 ps at SS.
 TOP_VIEW_CAP_LIMIT_FF ?= 30
+TOP_VIEW_SLEW_LIMIT_PS ?= 160
 top-patch: PATCH_WEAK_DELAY_PS = 80
 top-patch:
 	rm -rf $(TOP_PATCH)
 	mkdir -p $(TOP_PATCH)
 	for file in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_PATCH)/6_eco_in.$$file; done
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=slow \
-		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) ECO_CAP_LIMIT_FF=$(TOP_VIEW_CAP_LIMIT_FF) \
+		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) ECO_CAP_LIMIT_FF=$(TOP_VIEW_CAP_LIMIT_FF) ECO_PIN_SLEW_LIMIT_PS=$(TOP_VIEW_SLEW_LIMIT_PS) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_slow run
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=fast \
 		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \

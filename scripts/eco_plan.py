@@ -8,7 +8,7 @@ writes one edit a line:
     remove INSTANCE       a hold buffer on a path whose slow-corner setup is short
     split NET             a net whose slew at a sink nears the limit, or whose load on a partition's
                           output nears the view's limit, gets a second driver
-    size INSTANCE MASTER  a weak buffer on a missed setup path, one drive up
+    size INSTANCE MASTER  a weak buffer on a missed setup path, one drive up; or from the level's list
     move INSTANCE X Y     an output port's driving cell (and the one-load cell ahead of it) to
                           the port, where the port misses its setup target and the cell stands
                           more than --port-reach from it; or from the level's own list (microns)
@@ -64,8 +64,8 @@ def main():
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
     parser.add_argument("--moves", help="the level's own edits: lines 'move INSTANCE X Y', 'retap PIN [LEAF]', "
-                        "'split NET' or 'insert PIN COUNT' (hold buffers ahead of PIN; with the planner's own "
-                        "insert at PIN, the larger count stands)")
+                        "'split NET', 'size INSTANCE MASTER' or 'insert PIN COUNT' (1 to 6 hold buffers ahead "
+                        "of PIN; with the planner's own insert at PIN, the larger count stands)")
     parser.add_argument("--database", help="the routed database that the round patches; a moves file that names "
                         "its database ('database MD5') must be given it, and stops the plan if its md5 differs")
     parser.add_argument("--out", required=True)
@@ -187,9 +187,12 @@ def main():
                     continue
                 if words[0] == "move" and len(words) == 4:
                     float(words[2]), float(words[3])
+                elif words[0] == "size" and len(words) == 3:
+                    if any(e.split()[:2] == words[:2] for e in edits):
+                        sys.exit(f"eco_plan: {args.moves}:{number}: {words[1]} is sized by the planner too")
                 elif words[0] == "insert" and len(words) == 3:
-                    if not words[2].isdigit() or not 1 <= int(words[2]) <= 3:
-                        sys.exit(f"eco_plan: {args.moves}:{number}: insert takes 1 to 3 buffers: '{line.strip()}'")
+                    if not words[2].isdigit() or not 1 <= int(words[2]) <= 6:
+                        sys.exit(f"eco_plan: {args.moves}:{number}: insert takes 1 to 6 buffers: '{line.strip()}'")
                     planned = [e for e in edits if e.split()[:2] == words[:2]]
                     for edit in planned:
                         edits.remove(edit)

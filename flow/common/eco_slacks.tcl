@@ -12,7 +12,8 @@
 #   slew NET DRIVER SLEW_PS        slow: nets whose slew at a sink is over ECO_SLEW_FRACTION of ECO_SLEW_LIMIT_PS
 #   load NET DRIVER CAP_FF         slow: nets driven by a partition's output whose capacitance is
 #                                  over ECO_SLEW_FRACTION of ECO_CAP_LIMIT_FF (the views' limit;
-#                                  unset, none)
+#                                  unset, none), and as 'slew' lines the nets whose slew at a
+#                                  partition's input is over ECO_SLEW_FRACTION of ECO_PIN_SLEW_LIMIT_PS
 #   port PORT DIST_UM X Y DRIVER [INPUT]
 #                                  slow: an output port within the window, the distance from its
 #                                  driving cell to the port, the point ECO_PORT_INSET_UM inside the
@@ -147,6 +148,8 @@ dict for {inst master} $weak {
 if {$corner eq "slow" && [info exists ::env(ECO_CAP_LIMIT_FF)]} {
     set scene [sta::cmd_scene]
     set cap_limit [expr {$::env(ECO_SLEW_FRACTION) * $::env(ECO_CAP_LIMIT_FF) * 1e-15}]
+    set pin_slew_limit [expr {$::env(ECO_SLEW_FRACTION) * $::env(ECO_PIN_SLEW_LIMIT_PS)}]
+    set seen_pins {}
     set blocks 0
     foreach inst [get_cells *] {
         if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
@@ -162,6 +165,23 @@ if {$corner eq "slow" && [info exists ::env(ECO_CAP_LIMIT_FF)]} {
             if {$cap > $cap_limit} {
                 puts $out "load [get_full_name $net] [get_full_name $pin] [format %.2f [expr {$cap * 1e15}]]"
             }
+        }
+        # The views' max_transition on each data input, which sign-off holds the top's nets to.
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew <= $pin_slew_limit} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [dict exists $seen_pins [get_full_name $net]]} {
+                continue
+            }
+            dict set seen_pins [get_full_name $net] 1
+            set driver ""
+            foreach candidate [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set driver [get_full_name [get_cells -of_objects $candidate]]
+            }
+            puts $out "slew [get_full_name $net] $driver [format %.1f $slew]"
         }
     }
     if {$blocks == 0} {
