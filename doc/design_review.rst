@@ -4,7 +4,8 @@ Bengaline-ACL Design Review
 Each row is a fault that was shown on the architecture with a concrete case before design work
 began, together with its severity, the change made to the design and the testbench run or flow
 check that covers it. DR-17 to DR-22 were found on the architecture after the first sixteen fixes
-had been made, DR-23 to DR-29 on the first full pass, and DR-30 and DR-31 on its closure. The rules that resulted are stated in
+had been made, DR-23 to DR-29 on the first full pass, DR-30 and DR-31 on its closure, and DR-32 on
+the clean build that followed. The rules that resulted are stated in
 Bengaline-ACL Specification and Bengaline-ACL Interface.
 
 .. list-table::
@@ -240,6 +241,18 @@ Bengaline-ACL Specification and Bengaline-ACL Interface.
      - The patch round gives the three short scan inputs hold buffers (E21) and retaps the ten
        registers to leaf 88 (``flow/acl_top/eco_moves.txt``).
      - S08
+   * - DR-32
+     - The top's patch edits named the cells of A04, whose global placement was written with the
+       slice's views from before R05's patch round. A clean clone builds A05 instead (the placer,
+       the tree builder and the global router repeat A05 byte for byte at 1, 4 and 8 threads), so
+       ``make signoff`` could not apply the round (M02), and A04's leaf-87 retaps of DR-31 name
+       cells that A05 does not have.
+     - major
+     - The round's edits are planned on A05. Three classes that were named by hand are rules of
+       the planner: an output port's far driver and output inverter go beside the port, and a
+       net near a partition view's 30 fF output load or 160 ps input slew is split. The rest of
+       the moves file names A05's cells and its md5.
+     - S09
 
 Reset coverage
 --------------

@@ -93,3 +93,27 @@ if python3 scripts/eco_plan.py $args --port-reach 50 --slow $ports/slow.txt --fa
     exit 1
 fi
 echo "eco_plan_check: PASS, a clashing move stops the planner ($(cat "$out/clash.log"))"
+
+# The level's own 'size' and an insert of five buffers follow the planner's edits; a 'size' of a
+# cell that the planner sizes too, and an insert of seven buffers, stop it.
+python3 scripts/eco_plan.py $args --port-reach 50 --slow $ports/slow.txt --fast $ports/fast.txt \
+    --moves $ports/moves_size.txt --out "$out/plan_size.txt"
+if ! diff -u $ports/expected_size.txt "$out/plan_size.txt"; then
+    echo "eco_plan_check: FAIL, the plan with the level's size and insert differs from the expected one"
+    exit 1
+fi
+echo "eco_plan_check: PASS, the level's size and five-buffer insert are planned"
+printf 'size x1 BUFx6f_ASAP7_75t_L\n' > "$out/moves_size_clash.txt"
+if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast $cases/fast.txt \
+        --moves "$out/moves_size_clash.txt" --out "$out/plan_size_clash.txt" 2> "$out/size_clash.log"; then
+    echo "eco_plan_check: FAIL, a level's size of a cell that the planner sizes gave a plan"
+    exit 1
+fi
+echo "eco_plan_check: PASS, a clashing size stops the planner ($(cat "$out/size_clash.log"))"
+printf 'insert q/SI 7\n' > "$out/moves_seven.txt"
+if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast $cases/fast.txt \
+        --moves "$out/moves_seven.txt" --out "$out/plan_seven.txt" 2> "$out/seven.log"; then
+    echo "eco_plan_check: FAIL, an insert of seven buffers gave a plan"
+    exit 1
+fi
+echo "eco_plan_check: PASS, an insert of seven buffers stops the planner ($(cat "$out/seven.log"))"
