@@ -2,14 +2,14 @@ Bengaline-ACL Integration Notes
 ===============================
 
 Bengaline-ACL is delivered as one hard block of 423.360 x 282.150 um (119,451 um2, the routed
-layout of E23 at 30a23dc, release 1.0) with its signal pins on all four edges and its power taken from an area
+layout of E25 at b21fd85, release 1.1) with its signal pins on all four edges and its power taken from an area
 bump array. The DPU places four instances, for ingress and egress of two 400 GbE ports, and
 strings them on one configuration ring. These notes give what chip integration needs. The ports
 and registers are specified in Bengaline-ACL Interface and the design in Bengaline-ACL
 Specification.
 
 The A0 figures below are from the final A0 databases: the slice of R05, the front end of F09 and
-the top of E23 (at 30a23dc), as run M02 signed them off. A0 is not signed off: the front end is,
+the top of E25 (at b21fd85), as run M03 signed them off. A0 is not signed off: the front end is,
 and the slice and the top are open on the items that ``signoff/pending`` lists.
 
 Clocks
@@ -30,20 +30,20 @@ both (shift)   as above            10 ns         ``scan_en`` = ``scan_mode`` = 1
   ``ring_clk``.
 
 The insertion delay is the mean clock arrival at the top's own registers, from the clock pin,
-midway between early and late. The sign-off of E23 (run M02) gives:
+midway between early and late. The sign-off of E25 (run M03) gives:
 
 ==============  =========  =========  =========  ==========================================
 Clock           SS         TT         FF         Port registers within (SS, TT, FF)
 ==============  =========  =========  =========  ==========================================
-``clk``         403.3 ps   304.4 ps   249.1 ps   29.1, 22.8 and 19.7 ps (limit 44.4)
-``ring_clk``    97.3 ps    72.4 ps    58.4 ps    5.9, 4.9 and 4.5 ps (limit 200)
+``clk``         398.8 ps   300.3 ps   245.1 ps   39.9, 30.9 and 29.3 ps (limit 44.4)
+``ring_clk``    98.4 ps    73.1 ps    58.9 ps    4.7, 4.1 and 4.1 ps (limit 200)
 ==============  =========  =========  =========  ==========================================
 
 The port budgets below count from a register at that mean. A chip register that launches into the
 block or captures from it must therefore be clocked about one insertion delay after the block's
 ``clk`` pin, and the chip's tree has to reach the pin that much earlier. The registers inside the
-partitions arrive close to the top's (405.2 ps in the front end and 412.9 to 444.8 ps in the
-slices at SS, flat timing of E23 in run M02), but every functional port meets a register
+partitions arrive close to the top's (406.2 ps in the front end and 416.0 to 442.5 ps in the
+slices at SS, flat timing of E25 in run M03), but every functional port meets a register
 of the top first. The block's Liberty carries the insertion in its arcs.
 
 Port budgets
@@ -172,7 +172,7 @@ budget.
 =====================  ==============================  ======================================
 Level                  Worst static drop               Run
 =====================  ==============================  ======================================
-top                    1.906% of VDD                   own drop check of E23 (M02); sign-off's
+top                    1.953% of VDD                   own drop check of E25 (M03); sign-off's
                                                        model reads 6.78% (``tool:`` row)
 slice                  0.504% of VSS (open)            sign-off of R05 (ba1ad34), estimate
 front end              0.270%                          sign-off of F09 (307bb89)
@@ -180,17 +180,16 @@ front end              0.270%                          sign-off of F09 (307bb89)
 
 The sign-off's drop analysis puts each partition's current at one point per strap, so its figure
 for the top is the drop of one strap segment carrying a partition's share (12.99% of VDD in E14,
-6.78% in E20 to E23; E19's 2.08% counted the slices at no power). The project's drop check spreads it over the straps as placed.
+6.78% in E20 to E25; E19's 2.08% counted the slices at no power). The project's drop check spreads it over the straps as placed.
 
 ===========================  ==========  ===================================================
 Figure                       Value       Source
 ===========================  ==========  ===================================================
 SRAM macro power             128 mW      specified, 32 mW per slice
-Total per instance           167.8 mW    sign-off of E23, the three rows below (estimate)
+Total per instance           167.8 mW    sign-off of E25, the three rows below (estimate)
 Four slices                  145.2 mW    36.29 mW each, sign-off of R05 (33.4 mW of macros)
 Front end                    2.26 mW     sign-off of F09
-Top's own cells              20.4 mW     E23, 3.9 mW of it in the clock tree, 0.03 mW
-                                         leakage
+Top's own cells              20.3 mW     E25 (the total less the rows above)
 ===========================  ==========  ===================================================
 
 - Sign-off reads the SRAM views without their internal power since 5382613, so each slice counts

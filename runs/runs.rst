@@ -549,6 +549,36 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 0
      - 2,288.5
+   * - E24
+     - acl_top
+     - 5ecb0c7
+     - patch round on A05 by the planner's rules alone, sign-off of timing, clocks and electrical
+     - -2.7
+     - -2.8
+     - -38.2 (FF)
+     - not read
+     - 0
+     - 
+   * - E25
+     - acl_top
+     - b21fd85
+     - patch round on A05 with the rules and E24's named misses, sign-off (OPEN on ir and levels)
+     - +8.6
+     - 0
+     - +3.1 (FF)
+     - not read
+     - 0
+     - 2,281.0
+   * - M03
+     - acl_top
+     - b21fd85
+     - make signoff from a clean clone as one command (top equal to E25), release sign-off
+     - +8.6
+     - 0
+     - +3.1 (FF)
+     - not read
+     - 0
+     - 2,281.0
    * - K07
      - acl_frontend
      - e74cf2d
@@ -640,7 +670,8 @@ tool faults, and E04 read slacks in the wrong unit. All are described in
 E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M01, E13 to E15 and
 B04 in ``runs/s05_clean_build.rst``, S06 in ``runs/s06_budgets.rst``, F09, R05, A04 and E16 to E20 in
 ``runs/s07_rebuild.rst``, B05 in ``runs/b05_bench.rst``, the B1 runs (D, K and L) in
-``runs/b1_bench.rst`` and ``runs/b1_eco.rst``, and E21 to E23, A05 and M02 in ``runs/s08_release.rst``. Their overflow is
+``runs/b1_bench.rst`` and ``runs/b1_eco.rst``, E21 to E23, A05 and M02 in ``runs/s08_release.rst``,
+and E24, E25 and M03 in ``runs/s09_repeat.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
 with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's

@@ -10,22 +10,24 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top of release 1.0 (E23, see `runs/runs.rst`); the slice and the front
+The picture is the routed top of release 1.1 (E25, see `runs/runs.rst`); the slice and the front
 end (R05 and F09) are in `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f678253. Its figures come from run M02 (`runs/s08_release.rst`): `make
-signoff` from a clean clone of 3c02ecc, in which every sign-off ran as a release run
-(`signoff run --release`), with the top's database E23 put into M02's build folder (below).
+Release 1.1 is the design of commit b21fd85. Its figures come from run M03
+(`runs/s09_repeat.rst`): `make signoff` from a clean clone of b21fd85, as one command, in which
+every sign-off ran as a release run (`signoff run --release`). It rebuilt both partitions (equal
+to R05 and F09 byte for byte), the top (A05, then its patch round E25), B1 of every level, the
+own checks, the layout XOR and the hand-off views. It ran from 11:56 to 16:45 (4 hours 49 minutes) and ended with every step run; `make signoff-summary` fails on the verdicts below and on the own checks' flat timing.
 
-**The design is not signed off.** Every level and revision was run through the whole sign-off:
+**The design is not signed off.** Every level and revision went through the whole sign-off:
 
-| Level | A0 run | A0 release verdict | B1 run | B1 release verdict |
-|---|---|---|---|---|
-| front end | F09 | SIGNOFF PASS, 27 checks | M02 (B1 of F09) | SIGNOFF PASS, 28 checks |
-| slice | R05 | FAIL on its two pending rows: setup -0.09 ps, drop 0.504% (a plain run gives SIGNOFF OPEN) | M02 (B1 of R05) | FAIL on the same two rows, and on `record` (no B1 slice row in `runs/signoff.csv` at 3c02ecc) |
-| top | E23 | FAIL on its two pending rows: the drop (a `tool:` row) and levels (the slice) | M02 (E23 with the B1 views) | FAIL on its two pending rows: the drop (`tool:` row, 6.78%) and levels (the B1 slice) |
+| Level | A0 run | A0 release verdict | B1 release verdict |
+|---|---|---|---|
+| front end | F09 | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| slice | R05 | FAIL on its two pending rows: setup -0.09 ps, drop 0.504% (a plain run gives SIGNOFF OPEN) | FAIL on the same two rows (27 passed) |
+| top | E25 | FAIL on its two pending rows: the drop (a `tool:` row) and levels (the slice); 27 passed | FAIL on its two pending rows: the drop (`tool:` row, 6.78%) and levels (the B1 slice); 28 passed, `frozen` among them |
 
 A release run counts an item under a pending row as failed, so no level but the front end can
 be released. The open items, each in `signoff/pending` with its figure:
@@ -33,38 +35,37 @@ be released. The open items, each in `signoff/pending` with its figure:
 - `acl_slice:slack`, setup -0.09 ps at SS on one 64-rule priority endpoint, and `acl_slice:ir`,
   0.504% of VSS against 0.5% at one leaf buffer beside an SRAM column (R05, the same in B1).
 - `acl_top:ir` (a `tool:` row): sign-off's drop analysis feeds each partition's power in at one
-  point per strap and reads 6.78% there; `make check-ir-top` stands in (1.906%).
+  point per strap and reads 6.78% there, as again on E25; `make check-ir-top` stands in
+  (1.953%).
 - `acl_top:levels`: the slice's verdict.
-- The own checks pass on both revisions (SLVT, spares, floorplan and layers, scan shift, four-state,
-  the top's drop, partition-pin slew), except flat timing, which fails on the slice's own -0.09 ps
-  in its four instances, and the flat-timing fault input, which no longer fails on E23's layout (a
-  listed miss in `runs/s08_release.rst`).
-- `make signoff` from a clean clone did not run to the end as one command: M02's top placement did
-  not repeat A04's, on which the top's patch edits are written, so the top's round was stopped and
-  E23 (A04's round, built in the working tree) took its place in M02's build folder.
+- The own checks pass on both revisions (SLVT, spares, floorplan and layers, scan shift, four-state, the top's drop at 1.953%, partition-pin slew, each with its fault inputs) except flat timing, which fails only on the slice's own -0.09 ps in its four instances; every partition crossing passes.
 
 Every slack through an SRAM, and the slice's power and drop, rest on the typical-only SRAM views
 with a 10% derate, so they are estimates.
 
-| Target | Limit | A0 (F09, R05, E23) | B1 (M02) |
+Release 1.0 (commit f678253, run M02, `runs/s08_release.rst`) had the same verdicts with the top
+E23, a patch on A04 built in the working tree, since M02's clean build gave A05 and the top's
+edits named A04's cells.
+
+| Target | Limit | A0 (F09, R05, E25) | B1 (M03) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | front end +11.2 ps; slice -0.09 ps (estimate, one endpoint); top +13.3 ps | front end +5.4 ps; slice -0.12 ps (estimate); top +13.3 ps |
-| Hold at FF, 8 ps uncertainty | >= 0 | front end +0.6 ps; slice +4.8 ps; top +1.2 ps | front end +0.6 ps; slice +4.8 ps; top +1.2 ps |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup >= 0 at sign-off | front end +11.2 ps; slice -0.09 ps (estimate, one endpoint); top +8.6 ps | front end +5.4 ps; slice -0.12 ps (estimate); top +8.6 ps |
+| Hold at FF, 8 ps uncertainty | >= 0 | front end +0.6 ps; slice +4.8 ps; top +3.1 ps | front end +0.6 ps; slice +4.8 ps; top +3.1 ps |
 | Throughput | at least 1050 M lookups/s | 1054.7 | 1054.7 |
 | Lookup latency | at most 14 cycles | 9 | 9 |
-| Port registers near the mean clock arrival | within 44.4 ps at every corner | front end 13.0 ps, slice 32.9 ps, top 29.1 ps | as A0 (B1 keeps every clock tree) |
+| Port registers near the mean clock arrival | within 44.4 ps at every corner | front end 13.0 ps, slice 32.9 ps, top 39.9 ps | as A0 (B1 keeps every clock tree) |
 | Starting utilization | slice 52%, front end 58% | slice 51.7%, front end 58.0% | as A0 |
 | Outline (locked goal) | slice 17,900, front end 2,860, top 120,500 um2 | 17,666, 2,831 and 119,451 um2 | as A0 |
 | Channels between partitions | at most 12 um | 11.7 to 11.8 um | as A0 |
 | Die aspect, long side east-west | near 3:2 | 423.4 x 282.2 um, 1.50 | as A0 |
-| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.62% | as A0 |
-| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, 16.3 um; front end 3.07%, 5.0 um; top 6.82%, 22.3 um | as A0 |
+| SLVT share | at most 28% of cells | slice 0%, front end 0%, top 2.68% | as A0 |
+| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, 16.3 um; front end 3.07%, 5.0 um; top 6.84%, 22.2 um | as A0 |
 | Spare gates used by a B1 change | at most 30 | | front end 7, slice 12 |
-| IR drop | slice and front end 0.5%, top 2.5% | front end 0.270%; slice 0.504% (open, estimate); top 6.78% in sign-off's model (`tool:` row), 1.906% in `make check-ir-top` | front end 0.270%; slice 0.504%; top 6.78% in sign-off's model (`tool:` row) |
-| Slew and load | Liberty limits; 60 ps on clock pins at TT; 160 ps and 30 fF at partition pins | all three levels pass; clock pins at most 35.4 ps at the top; partition pins at most 29.8 fF | all three levels pass; the top's figures as A0's |
+| IR drop | slice and front end 0.5%, top 2.5% | front end 0.270%; slice 0.504% (open, estimate); top 6.78% in sign-off's model (`tool:` row), 1.953% in `make check-ir-top` | front end 0.270%; slice 0.504%; top 6.78% in sign-off's model (`tool:` row), 1.953% in `make check-ir-top-b1` |
+| Slew and load | Liberty limits; 60 ps on clock pins at TT; 160 ps and 30 fF at partition pins | all three levels pass; clock pins at most 32.1 ps at the top; partition pins at most 28.5 fF | all three levels pass; the top's figures as A0's (32.1 ps, 28.5 fF) |
 | DRC, LVS, routing | clean | all three levels clean (the top's deck on a sample of its windows) | all three levels clean; every B1 level keeps A0's placement, base layers, clock tree, pins and outline (`frozen` passes) |
-| Flat timing across the hierarchy | closes | every partition crossing passes (setup +19.8 ps, hold +22.7 ps); fails only on the slice's own -0.1 ps; hold +1.2 ps. Its fault input (the stock port reference) no longer fails on this layout: listed miss | as A0: every crossing passes (setup +19.8 ps, hold +22.7 ps); fails only on the B1 slice's own -0.1 ps |
-| Partition-pin slew | 160 ps (the port contract), 320 ps (the cells' limit) | worst 157.8 ps at SS | worst 157.8 ps at SS |
+| Flat timing across the hierarchy | closes | every partition crossing passes (setup +35.4 ps, hold +23.1 ps); fails only on the slice's own -0.1 ps in its four instances; hold +1.4 ps at FF. Both fault inputs (the stock port reference, a partition register as the reference) fail it | as A0: every crossing passes (setup +30.2 ps, hold +23.1 ps); fails only on the B1 slice's own -0.1 ps |
+| Partition-pin slew | 160 ps (the port contract), 320 ps (the cells' limit) | worst 152.9 ps at SS | worst 152.9 ps at SS |
 | Layout XOR of B1 against A0 | nothing below M1 | | front end 732, slice 1,868, top 8,204 differing polygons, all on M1 to M5 and their vias |
 
 ### Revision B1
@@ -76,7 +77,7 @@ in the slice), and the top keeps A0's database and is streamed again with the B1
 (`runs/b1_eco.rst`, `runs/b1_final.rst`, `runs/s08_release.rst`). No layer below M1 differs at
 any level. The directed B1 tests (`make b1-test`) pass on the B1 RTL and netlists and fail on A0
 where B1 differs (`runs/b1_bench.rst`). `make signoff` runs the B1 line beside A0's, and
-`make handoff` builds the hand-off views of both revisions (built in M02).
+`make handoff` builds the hand-off views of both revisions (built in M03).
 
 ### RTL freeze
 
@@ -113,7 +114,8 @@ through global placement with its constraint, macro and supply checks, the parti
 top's synthesis, `signoff run --early` on every level, the floorplan and scan check, the SLVT and
 spare checks and the scan shift simulation on the slice's placement, each with its fault input, and
 the four-state simulation of the RTL in Icarus with its fault input, and the patch planner
-(`scripts/eco_plan.py`) on a case with a known plan and on a cut input, which must stop it. `.ci/run` installs what is
+(`scripts/eco_plan.py`) on cases with known plans (hold and setup, output ports and partition
+pins, the level's own edits) and on fault inputs, each of which must stop it. `.ci/run` installs what is
 missing and calls it. From a clean clone with an empty home folder it took 20 minutes at ecbd602;
 the coverage model needs about 20 GB while it compiles.
 
@@ -139,12 +141,14 @@ The top's detailed routing and each sign-off's coverage compile need over 20 GB,
 own checks take one lock (`build/.heavy.lock`) and never overlap. `make signoff-summary` lists
 each verdict and step, and fails unless all pass.
 
-The top's own patch edits (`flow/acl_top/eco_moves.txt`) name cells, nets and clock leaves of A04's
-routed database, and the planner stops on any other database. The top's global placement did not
-repeat A04's in the clean run M02 (it departs at the tenth iteration at 8 threads), so
-`make signoff` from a clean clone stops at the top's patch round unless the placement repeats.
-That is open: the release's top (E22) is A04's round built in the working tree, and the rest of
-M02's steps ran on it in M02's build folder (`runs/s08_release.rst`).
+The top's patch round plans most of its edits by rule from the routed database it is given:
+hold buffers, splits of nets whose slew nears a cell's limit or whose load or slew nears a
+partition view's pin limit, and the move of an output port's far driver and output inverter
+beside the port. The rest (`flow/acl_top/eco_moves.txt`) names cells of A05, the top that the
+committed flow builds: global placement, the clock tree and global routing repeat A05 byte for
+byte at 1, 4 and 8 threads, and the planner stops on any other database. A04, on which release
+1.0's top was patched, had been placed with older slice views and cannot be built again
+(`runs/s09_repeat.rst`).
 
 The sign-off command's drop analysis puts each partition's power at one point per pin strap, so
 its figure for the top is the drop of one 0.12 um M5 segment carrying a block's share: 13.8% of
