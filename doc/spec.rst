@@ -552,8 +552,12 @@ Placed cell counts leave out the well taps.
   area and the swap to scan flops adds 11%, which with the spare groups and repair buffers takes
   it to 71.5% at placement.
 - The top's own cells include 2,153 flops, 1,152 of them in the pass-through.
-- The partitions are LVT only. The top also allows SLVT, which is 337 of its own cells at
-  synthesis (0.5% of all cells, against the limit of 28%).
+- The front end is LVT only. The slice gives SLVT to one cone only, the fan-in of its winner
+  register (the stage-2 priority select, 473 cells), which is found by query from the winner
+  register at each stage that may resize it. In LVT that select met setup at SS only through
+  patch edits, by tenths of a picosecond. SLVT is dont_use for the slice's synthesis and repair
+  everywhere else. The top also allows SLVT, which is 337 of its own cells at synthesis (0.5% of
+  all cells, against the limit of 28%).
 
 The plan estimated 23,000 cells a slice, 19,000 for the front end and 12,000 for the top's own
 cells, about 123,000 in all. The design has 4 x 11,892 + 9,757 + 5,725 = 63,050 synthesized

@@ -9,16 +9,17 @@ FLOW_CORES ?= 4
 # DFFHQx4 has no scan twin. The scan flops stay usable, so that repair can size them.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS='$(PARTITION_DONT_USE)'
+ORFS_RUN = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES)
+ORFS = $(ORFS_RUN) DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
 SLICE_WORK    ?= build/acl_slice
 FRONTEND_WORK ?= build/acl_frontend
 SLICE_RESULTS    = $(SLICE_WORK)/results/asap7/acl_slice/base
 FRONTEND_RESULTS = $(FRONTEND_WORK)/results/asap7/acl_frontend/base
 
-SLICE    = $(ORFS) DESIGN_CONFIG=flow/acl_slice/config.mk WORK_HOME=$(SLICE_WORK)
+SLICE    = $(ORFS_RUN) DONT_USE_CELLS='$(PARTITION_DONT_USE) *_ASAP7_75t_SL' \
+	DESIGN_CONFIG=flow/acl_slice/config.mk WORK_HOME=$(SLICE_WORK)
 FRONTEND = $(ORFS) DESIGN_CONFIG=flow/acl_frontend/config.mk WORK_HOME=$(FRONTEND_WORK)
 
 SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -187,3 +188,13 @@ ci-slice-gpl: slice-gpl
 	$(SLICE) GPL_CHECK_MODE=flow RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check_flow run
 	$(SLICE) GPL_CHECK_MODE=func RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check_func run
 	$(SLICE) GPL_CHECK_MODE=shift RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check_shift run
+
+# PATH BREAKDOWN
+# REPORT_ODB, REPORT_SPEF, REPORT_FROM and REPORT_TO name the database and the path's cells.
+REPORT_FROM ?= u_priority.group_*
+REPORT_TO ?= u_priority.win_*
+REPORT_LVT ?= 0
+slice-path:
+	$(SLICE) REPORT_CORNER=slow REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_SPEF=$(abspath $(REPORT_SPEF)) \
+		REPORT_FROM='$(REPORT_FROM)' REPORT_TO='$(REPORT_TO)' REPORT_OUT=$(abspath $(REPORT_OUT)) REPORT_LVT=$(REPORT_LVT) \
+		RUN_SCRIPT=flow/common/report_path.tcl RUN_LOG_NAME_STEM=path run

@@ -112,7 +112,7 @@ top-patch:
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=fast \
 		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
-	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --port-reach $(TOP_PORT_REACH_UM) --moves flow/acl_top/eco_moves.txt --database $(TOP_PATCH)/6_eco_in.odb \
+	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --port-reach $(TOP_PORT_REACH_UM) $(patsubst %,--moves %,$(wildcard flow/acl_top/eco_moves.txt)) --database $(TOP_PATCH)/6_eco_in.odb \
 		--slow $(TOP_PATCH)/slacks_slow.txt \
 		--fast $(TOP_PATCH)/slacks_fast.txt --out $(TOP_PATCH)/plan.txt
 	$(HEAVY_LOCK) $(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 ECO_PAD_SITES=1 \

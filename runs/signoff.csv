@@ -34,10 +34,10 @@ acl_slice,core_area_um2,17086.6
 acl_slice,die_area_um2,17665.7
 acl_slice,excepted_endpoints,0
 acl_slice,exceptions,2
-acl_slice,hold_slack_ns,0.004772
+acl_slice,hold_slack_ns,0.007185
 acl_slice,period_ns,0.8888
 acl_slice,power_mw,36.2881
-acl_slice,setup_slack_ns,-9.3e-05
+acl_slice,setup_slack_ns,0.019027
 acl_slice,synth_cells,11946
 acl_slice,timed_endpoints,7510
 acl_slice,wire_length_um,187906

@@ -14,8 +14,11 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/acl_slice*.sv)) \
 export SDC_FILE      = constraints/acl_slice.sdc
 
 # LIBRARIES
-# The first threshold named gives the flops and clock buffers.
-export ASAP7_USE_VT ?= LVT
+# The first threshold named gives the flops and clock buffers. SLVT is dont_use for synthesis and
+# repair (flow.mk) and is given only to the stage-2 priority select, whose fan-in cone is swapped
+# by query at each stage that may resize it.
+export ASAP7_USE_VT ?= LVT SLVT
+export SLVT_CONE_TO  = u_priority.win_*
 export CORNER        = WC
 export CORNERS       = slow fast
 
@@ -41,7 +44,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.8
 -include $(LEVEL_DIR)/outline.mk
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/post_floorplan.tcl
 export MACRO_PLACE_HALO    = 1.5 1.5
 export MACRO_ROWS_HALO_X   = 1.5
 export MACRO_ROWS_HALO_Y   = 1.5
@@ -78,6 +81,7 @@ export TNS_END_PERCENT    = 100
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/slvt_cone.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4

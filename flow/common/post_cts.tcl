@@ -9,6 +9,7 @@ read_sdc $::env(PARTITION_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+source $::env(COMMON_DIR)/slvt_cone.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
