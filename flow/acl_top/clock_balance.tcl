@@ -134,6 +134,56 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 
+# TREE BUFFERS AT THEIR LOADS
+# The tree builder puts branch buffers over the partitions, and legalization moves them into the
+# nearest channel, which may lie across a slice from the leaves they drive (A05: clknet_4_8_0 ran
+# 183 um from the channel west of u_slice2 to the stage-2 port registers east of it, at 364 ps
+# of slew). A tree buffer whose loads' centroid lies over CLOCK_RECENTRE_UM away goes to that
+# centroid, leaves first, and is legalized next to its loads before any arrival is read.
+set recentre [expr {$::env(CLOCK_RECENTRE_UM) * $dbu}]
+set recentred 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set pass_moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $loads]}]
+        set centre_y [expr {$sum_y / [llength $loads]}]
+        lassign [$inst getLocation] x y
+        if {abs($centre_x - $x) + abs($centre_y - $y) > $recentre} {
+            $inst setLocation $centre_x $centre_y
+            incr pass_moved
+        }
+    }
+    if {$pass_moved == 0} {
+        break
+    }
+    # The stage has no DETAIL_PLACEMENT_ARGS, so the placement stage's reach is repeated here.
+    detailed_placement -max_displacement {200 100}
+    incr recentred $pass_moved
+}
+puts "clock_balance: $recentred tree buffers moved to their loads"
+update_arrivals
+
 # FREE TREE AND GATED BRANCHES
 # The tree builder balances a clock gate's CLK pin with the registers, so the registers behind the
 # gate arrive late by the gate and its own subtree (about 90 ps at SS). Each gate is moved to a tap
@@ -172,7 +222,9 @@ set window [expr {$::env(CLOCK_TRIM_WINDOW_PS) * 1e-12}]
 set tolerance [expr {$::env(CLOCK_BALANCE_TOLERANCE_PS) * 1e-12}]
 set hop_delay 18e-12
 set wire_delay 0.15e-12
-set distance_cost 0.3e-12
+# A far tap's chain of hop buffers reads differently once routed, while delay buffers beside the
+# gate do not, so each micron weighs as much as a picosecond of lead.
+set distance_cost 1.0e-12
 set trimmed 0
 set gate_delays 0
 set gate_index 0
@@ -352,21 +404,69 @@ for {set pass 0} {$pass < 2} {incr pass} {
 set root_net [clock_buffer partition_clock_root BUFx12f_ASAP7_75t_L $port_net $root_x $root_y]
 
 # BRANCHES
-# Along the south strip at the lane's height, then up to the pin.
-foreach name $::partition_clock_pins {
-    set iterm [[$block findInst $name] findITerm clk]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [$box yMin]
-    set distance [expr {abs($pin_x - $root_x)}]
-    set stages [expr {max(1, int(ceil(double($distance) / $segment)))}]
-    set net $root_net
+# Along the south strip at the lane's height, then up to the pin. The partitions of one master hang
+# from one shared buffer, in pairs of neighbours: a chain to the pair's midpoint, then a chain to
+# each pin, every chain of a master with the same number of stages. The four slices so get equal
+# wires, which keep them equal once routed, where delay buffers of their own did not (31 ps apart
+# in E19). Their balance buffers go ahead of the shared buffer.
+proc clock_chain {prefix net from_x to_x stages lane_y end_y} {
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set x [expr {$root_x + ($pin_x - $root_x) * $stage / $stages}]
-        set y [expr {$stage == $stages ? $pin_y - $lane : $root_y}]
-        set net [clock_buffer partition_clock_[string map {. _} $name]_$stage BUFx12f_ASAP7_75t_L $net $x $y]
+        set x [expr {$from_x + ($to_x - $from_x) * $stage / $stages}]
+        set y [expr {$stage == $stages ? $end_y : $lane_y}]
+        set net [clock_buffer ${prefix}_$stage BUFx12f_ASAP7_75t_L $net $x $y]
     }
-    $iterm connect $net
+    return $net
+}
+
+proc pin_x_of {name} {
+    set box [[[ord::get_db_block] findInst $name] findITerm clk]
+    set box [$box getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+set masters [dict create]
+foreach name $::partition_clock_pins {
+    dict lappend masters [[[$block findInst $name] getMaster] getName] $name
+}
+set ::shared_clock_buffers [dict create]
+dict for {master names} $masters {
+    set shared_net [clock_buffer partition_clock_$master BUFx12f_ASAP7_75t_L $root_net $root_x $root_y]
+    dict set ::shared_clock_buffers $master [$block findInst partition_clock_$master]
+    set names [lsort -command {apply {{a b} {expr {[pin_x_of $a] - [pin_x_of $b]}}}} $names]
+    set pairs {}
+    if {[llength $names] % 2 == 0} {
+        foreach {first second} $names {
+            lappend pairs [list $first $second]
+        }
+    } else {
+        foreach name $names {
+            lappend pairs [list $name]
+        }
+    }
+    set pair_stages 1
+    set pin_stages 1
+    foreach pair $pairs {
+        set middle [expr {[tcl::mathop::+ {*}[lmap name $pair {pin_x_of $name}]] / [llength $pair]}]
+        set pair_stages [expr {max($pair_stages, int(ceil(abs($middle - $root_x) / double($segment))))}]
+        foreach name $pair {
+            set pin_stages [expr {max($pin_stages, int(ceil(abs([pin_x_of $name] - $middle) / double($segment))))}]
+        }
+    }
+    set pair_index 0
+    foreach pair $pairs {
+        set middle [expr {[tcl::mathop::+ {*}[lmap name $pair {pin_x_of $name}]] / [llength $pair]}]
+        set pair_net [clock_chain partition_clock_${master}_pair$pair_index $shared_net \
+            $root_x $middle $pair_stages $root_y $root_y]
+        foreach name $pair {
+            set iterm [[$block findInst $name] findITerm clk]
+            set pin_y [[$iterm getBBox] yMin]
+            set net [clock_chain partition_clock_[string map {. _} $name] $pair_net \
+                $middle [pin_x_of $name] $pin_stages $root_y [expr {$pin_y - $lane}]]
+            $iterm connect $net
+        }
+        incr pair_index
+    }
+    puts "clock_balance: $master, [llength $names] pins in [llength $pairs] branches, $pair_stages + $pin_stages stages each"
 }
 set_propagated_clock [all_clocks]
 update_arrivals
@@ -430,15 +530,15 @@ while {$target + $offset - $registers > $tolerance && $register_stages < 20} {
 set target [expr {max($target, $registers - $offset)}]
 
 set added 0
-foreach name $::partition_clock_pins {
-    set iterm [[$block findInst $name] findITerm clk]
-    set box [$iterm getBBox]
+dict for {master names} $masters {
+    set shared [dict get $::shared_clock_buffers $master]
     set count 0
-    while {$target - [partition_arrival $name] > $tolerance && $count < 20} {
-        set net [$iterm getNet]
-        $iterm disconnect
-        set delayed [clock_buffer clock_balance_$added BUFx4_ASAP7_75t_L $net [$box xMin] [expr {[$box yMin] - $lane}]]
-        $iterm connect $delayed
+    while {$count < 20} {
+        set latest [tcl::mathfunc::max {*}[lmap name $names {partition_arrival $name}]]
+        if {$target - $latest <= $tolerance} {
+            break
+        }
+        buffer_ahead clock_balance_$added BUFx4_ASAP7_75t_L [$shared findITerm A]
         incr added
         incr count
         update_arrivals

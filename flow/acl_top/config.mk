@@ -76,6 +76,7 @@ export CLOCK_TOP_OFFSET_PS = 34
 export CLOCK_TRIM_WINDOW_PS = 50
 export CLOCK_SEGMENT_UM = 60
 export CLOCK_LANE_UM = 4
+export CLOCK_RECENTRE_UM = 30
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ACL_ROOT)/flow/common/pre_global_route.tcl
