@@ -63,8 +63,9 @@ $(B1_ECO_WORK)/acl_slice/lib/%.lib: $(SRAM_VIEWS)/%.lib flow/common/sram_lib.py
 
 # CHANGES
 # The planner reads the kit's typical Liberty for the cells' functions. A net that a change loads
-# keeps 40 ps of setup slack at SS, which is about what a spare gate's wire adds to it.
-B1_ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_*.lib*
+# keeps 40 ps of setup slack at SS, which is about what a spare gate's wire adds to it. The slice's
+# select is SLVT, so both flavours are read.
+B1_ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*LVT_TT_*.lib*
 B1_ECO_SLACK_MIN_PS ?= 40
 
 define b1_change

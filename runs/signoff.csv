@@ -48,10 +48,10 @@ acl_slice_b1,core_area_um2,17086.6
 acl_slice_b1,die_area_um2,17665.7
 acl_slice_b1,excepted_endpoints,0
 acl_slice_b1,exceptions,2
-acl_slice_b1,hold_slack_ns,0.004763
+acl_slice_b1,hold_slack_ns,0.007178
 acl_slice_b1,period_ns,0.8888
 acl_slice_b1,power_mw,36.2888
-acl_slice_b1,setup_slack_ns,-0.000117
+acl_slice_b1,setup_slack_ns,0.018978
 acl_slice_b1,synth_cells,11880
 acl_slice_b1,timed_endpoints,7512
 acl_slice_b1,wire_length_um,188389

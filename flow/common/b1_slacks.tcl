@@ -15,6 +15,10 @@ read_sdc $::env(B1_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction alone leaves the timer without wires, and every slack was then read without them (the
+# rst_sync tree read 188 ps where sign-off reads 32 ps, K11), so the parasitics go through a SPEF.
+write_spef $::env(B1_SLACK_OUT).spef
+read_spef $::env(B1_SLACK_OUT).spef
 set_propagated_clock [all_clocks]
 
 set out [open $::env(B1_SLACK_OUT).tmp w]
