@@ -7,7 +7,8 @@ LEVELS := acl_slice acl_frontend acl_top
 
 .PHONY: check-ir-top check-ir-top-fault revision-b1
 .PHONY: test test-flow test-steps signoff signoff-% early-% function eco-plan-check handoff clean-ci levels-final partitions-final slice-all slice-rounds \
-	frontend-all own-checks scan-shift flat-timing flat-timing-fault fourstate ci-own-checks fourstate-fault
+	frontend-all own-checks scan-shift flat-timing flat-timing-fault fourstate ci-own-checks fourstate-fault \
+	race-test race-design race-fault
 
 # FLOW TARGETS
 include flow/flow.mk
@@ -29,7 +30,7 @@ test-flow:
 	$(MAKE) --no-print-directory -j1 test-steps
 
 test-steps: ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan \
-	check-floorplan-fault ci-own-checks fourstate fourstate-fault eco-plan-check
+	check-floorplan-fault ci-own-checks fourstate fourstate-fault race-test eco-plan-check
 
 # The sign-off configurations name the flow's run-time copies of the SRAM views.
 function: $(SLICE_SRAM_LIBS)
@@ -308,6 +309,22 @@ ci-own-checks: ci-slice-gpl
 
 fourstate-fault:
 	tests/faults/fourstate_bad.sh build/fourstate_bad
+
+# RACE RUNS
+# The core_reset, ring_reset and resets runs with a synchronizer model that takes two or three
+# cycles at random for each change (tb/acl_sync_jitter.sv), on the RTL and on a copy whose
+# handshake toggles clear at once, which must fail. The sign-off bench compiles rtl/acl_sync.sv
+# and cannot take the model, so these runs are built here with Verilator.
+RACE_SEEDS ?= 1 2 3 4 5 6 7 8
+
+race-test:
+	$(MAKE) --no-print-directory -k -j2 race-design race-fault
+
+race-design:
+	scripts/race_sim.sh --out build/race/design --seeds '$(RACE_SEEDS)'
+
+race-fault:
+	tests/faults/race_bad.sh build/race/fault '$(RACE_SEEDS)'
 
 # The floorplan check must fail on a slice with a macro turned away from the spine and a cut chain.
 check-floorplan-fault: ci-slice-gpl

@@ -177,6 +177,17 @@ module acl_tb;
     $finish;
   end
 
+  // SYNCHRONIZER JITTER
+  // The race runs compile a synchronizer model that may resolve each change one edge late, as the
+  // interface allows in silicon. The reset figures then get one edge of slack here.
+  int sync_jitter = 0;
+  int sync_slack = 0;
+
+  initial begin
+    void'($value$plusargs("sync_jitter=%d", sync_jitter));
+    sync_slack = (sync_jitter != 0) ? 1 : 0;
+  end
+
   // RANDOM
   int unsigned seed = 1;
 
@@ -817,12 +828,13 @@ module acl_tb;
       if (rst_high_samples == 0 && rst_low_samples >= 4)
         judge_keys = 1;
       rst_high_samples++;
-      if (rst_high_samples > 3)
+      if (rst_high_samples > 3 + sync_slack)
         rst_low_samples = 0;
     end
 
     // key_ready low while in reset, with the synchronizer's timing
-    if (judge_keys && !scan_mode && key_ready === 1'b1 && (rst_low_samples >= 4 && (rst_n == 0 || rst_high_samples <= 3)))
+    if (judge_keys && !scan_mode && key_ready === 1'b1 &&
+        (rst_low_samples >= 4 + sync_slack && (rst_n == 0 || rst_high_samples <= 3)))
       fail($sformatf("key_ready is 1 while the core is in reset (low %0d, high %0d samples)",
                      rst_low_samples, rst_high_samples));
 
@@ -881,8 +893,8 @@ module acl_tb;
         bit must_drop;
         record = key_records[key_head % KEYS_MAX];
         key_head++;
-        droppable = rst_fall_sample >= record.accepted - 2 && cycle >= rst_fall_sample + 4;
-        must_drop = droppable && (cycle >= rst_fall_sample + 6 || last_dropped);
+        droppable = rst_fall_sample >= record.accepted - 2 - sync_slack && cycle >= rst_fall_sample + 4;
+        must_drop = droppable && (cycle >= rst_fall_sample + 6 + sync_slack || last_dropped);
         if (must_drop) begin
           if (result_valid !== 1'b0)
             fail($sformatf("result returned for a key accepted before a core reset (tag %h)",
@@ -1028,7 +1040,7 @@ module acl_tb;
     if (n < 0)
       return;
     entry = ring_history[n % HISTORY];
-    in_zone = ring_low_samples >= 4 && (!ring_rst_n || ring_high_samples <= 1);
+    in_zone = ring_low_samples >= 4 + sync_slack && (!ring_rst_n || ring_high_samples <= 1);
     if (in_zone && ring_out_valid !== 1'b0)
       fail("ring_out_valid is 1 while the ring domain is in reset");
     if (entry.packet < 0) begin
@@ -1116,7 +1128,7 @@ module acl_tb;
     end else begin
       if (ring_high_samples == 0 && ring_low_samples > 0) begin
         ring_rise_sample = ring_cycle;
-        affected_to = ring_cycle + 2;
+        affected_to = ring_cycle + 2 + sync_slack;
         if (ring_low_samples >= 4)
           judge_ring = 1;
       end
@@ -1135,7 +1147,7 @@ module acl_tb;
         if (ring_rise_sample >= 0 && ring_cycle >= ring_rise_sample && ring_rst_n) begin
           if (ring_zero_sample < ring_rise_sample)
             pk_mode[p] = DROP;
-          else if (ring_zero_sample < ring_rise_sample + 3)
+          else if (ring_zero_sample < ring_rise_sample + 3 + sync_slack)
             pk_mode[p] = ALL_OR_NONE;
         end
       end
@@ -1457,6 +1469,14 @@ module acl_tb;
   } request_t;
 
   request_t requests [$];
+
+  // A round trip with both toggles one edge late takes over four ring cycles, so packets at full
+  // rate would pile up and end NO_TIME. With jitter on, the server leaves two idle cycles after
+  // each of its packets.
+  function automatic void request_gap();
+    if (sync_jitter != 0)
+      ring_gap(2);
+  endfunction
   event request_event;
   event served_event;
   int unsigned tickets_issued = 0;
@@ -1479,6 +1499,7 @@ module acl_tb;
           if (request.hop == 0)
             sb_write(request.block, request.register, request.data);
           packet_queue(p);
+          request_gap();
         end
         REQUEST_READ: begin
           bit [31:0] value;
@@ -1489,6 +1510,7 @@ module acl_tb;
           pk_expect[p] = value;
           pk_expect_mask[p] = mask;
           packet_queue(p);
+          request_gap();
         end
         REQUEST_FINISH_SLICE:
           finish_slice(request.block);

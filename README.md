@@ -113,7 +113,10 @@ whose testbench covers the RTL of every level), the slice
 through global placement with its constraint, macro and supply checks, the partition views, the
 top's synthesis, `signoff run --early` on every level, the floorplan and scan check, the SLVT and
 spare checks and the scan shift simulation on the slice's placement, each with its fault input, and
-the four-state simulation of the RTL in Icarus with its fault input, and the patch planner
+the four-state simulation of the RTL in Icarus with its fault input, the race runs of the three
+reset tests with synchronizers that resolve one edge late at random (`make race-test`, about 3.5
+minutes), on the RTL and on a copy that clears the handshake toggles at once, which must fail, and
+the patch planner
 (`scripts/eco_plan.py`) on cases with known plans (hold and setup, output ports and partition
 pins, the level's own edits) and on fault inputs, each of which must stop it. `.ci/run` installs what is
 missing and calls it. From a clean clone with an empty home folder it took 20 minutes at ecbd602;
