@@ -4,9 +4,9 @@ Bengaline-ACL Design Review
 Each row is a fault that was shown on the architecture with a concrete case before design work
 began, together with its severity, the change made to the design and the testbench run or flow
 check that covers it. DR-17 to DR-22 were found on the architecture after the first sixteen fixes
-had been made, DR-23 to DR-29 on the first full pass, DR-30 and DR-31 on its closure, and DR-32 on
-the clean build that followed. The rules that resulted are stated in
-Bengaline-ACL Specification and Bengaline-ACL Interface.
+had been made, DR-23 to DR-29 on the first full pass, DR-30 and DR-31 on its closure, DR-32 on
+the clean build that followed, and DR-33 to DR-35 on the misses of release 1.1. The rules that
+resulted are stated in Bengaline-ACL Specification and Bengaline-ACL Interface.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +130,11 @@ Bengaline-ACL Specification and Bengaline-ACL Interface.
        once the other side is seen in reset.
      - core_reset, ring_reset, resets. Each reset edge and its release are swept in 0.47 ns
        steps across a ring transfer, and no command is replayed and no read is answered OK with
-       reset data (run B05). The bench is a zero-delay simulation, so a reset copy and a toggle
-       launched on one edge always leave their synchronizers on the same edge. A copy of the RTL
-       that clears each side's own toggle at once passes these runs too (B05), and the race itself
-       is not shown by any test yet.
+       reset data (run B05). In B05's zero-delay runs a copy of the RTL that clears each side's
+       own toggle at once passes too. The race runs (B06) repeat the three tests with a
+       synchronizer model that resolves each change in two or three cycles at random, over eight
+       seeds. The RTL passes all 24 runs, and that copy fails core_reset in six seeds and resets
+       in one, each time on a read answered OK with reset data.
    * - DR-18
      - A ring reset that ends between words of a packet misframes the stop, which takes data words
        as a header and can write a wrong register. Downstream, a cut packet is completed with
@@ -253,6 +254,44 @@ Bengaline-ACL Specification and Bengaline-ACL Interface.
        net near a partition view's 30 fF output load or 160 ps input slew is split. The rest of
        the moves file names A05's cells and its md5.
      - S09
+   * - DR-33
+     - The slice's rows that end at the west SRAM column hang from the first core strap, 4.5 um
+       east of the row edge, through their 18 nm M1 and M2 followpins alone. Every cell there
+       draws through that cantilever, and the leaf buffer that stood there dropped VSS by 0.504%
+       against 0.5% (R05). Moving the buffer (R04) only traded the drop for setup.
+     - major
+     - The grid script reads the row edges that face a macro column and puts an M5 strap pair just
+       inside each one that no core strap covers within 1.5 um, clear of every M5 signal pin and
+       0.5 um from the core straps. The slice takes one pair, at the west column.
+     - sign-off drop on R06: 0.328% of VDD and 0.274% of VSS, at the east column's SRAM clock
+       trunk
+   * - DR-34
+     - The slice met setup at SS only through patch edits. The flow read -16.0 ps on the stage-2
+       priority select at the end of routing (R05), the rounds reached +1.6 ps, and every later
+       edit, and B1's wires, moved it by tenths of a picosecond. Of the select's data path, cells
+       take 648 ps and wires 120 ps at SS, and its capture leaf runs 44 ps ahead of its launch
+       leaf (R06 at the end of routing).
+     - major
+     - The fan-in cone of the winner register goes to SLVT (473 cells), found by query from the
+       register's data pins at the floorplan and again after each repair. SLVT stays dont_use for
+       synthesis and repair elsewhere in the slice. The cells are the larger part, so the
+       threshold is changed there, and the tree and placement are left alone.
+     - sign-off timing of R06's routed database before any round: setup +15.4 ps, on a stage-1
+       path; the select's own path +39.4 ps in the flow's report, and -95.0 ps with the same
+       wires timed in LVT
+   * - DR-35
+     - The top's patch round named six cells of A05, and A05 left routing at -29.6 ps of setup
+       and -12.5 ps of hold. Global placement left ``pt_out`` drivers over ``u_slice2``, up to
+       190 um from their ports after legalization, a tree buffer legalized across a slice drove
+       its leaves through 183 um of wire, and the four slices' clock pins differed by 31 ps.
+     - major
+     - Every port's buffer goes beside its port and each port register's output inverter beside
+       the register after global placement. Tree buffers go to their loads' centroid before the
+       balance reads any arrival. The slices hang in pairs from one shared buffer with equal
+       chains. The round's moves file is gone, so no edit names a cell.
+     - A06 and E26: port drivers within 3.1 um of their ports, slice pins within 0.4 ps at the
+       tree, no named edit. Open: E26 fails port skew (70.3 ps against 44.4) and setup (-43.0 ps
+       on ``pt_in[359]``), since the moved branch buffers lengthened a level-1 tree net (141 ps)
 
 Reset coverage
 --------------

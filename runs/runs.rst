@@ -579,6 +579,36 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 0
      - 2,281.0
+   * - R06
+     - acl_slice
+     - 9368a7f
+     - routed, before its rounds: sign-off timing and drop (hold at the SRAM address pins open)
+     - +15.4
+     - 0
+     - -12.8 (FF)
+     - 0
+     - 0
+     - 
+   * - R06
+     - acl_slice
+     - 9368a7f
+     - after its ECO and patch rounds, sign-off (fails only on record, since renewed)
+     - +19.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 1,832.7
+   * - A06
+     - acl_top
+     - d3c266d
+     - global route, the flow's own report (propagated clocks)
+     - +1.4
+     - 0
+     - +14.0
+     - 0
+     - not run
+     - 
    * - K07
      - acl_frontend
      - e74cf2d
@@ -650,6 +680,47 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 
      - 
      - 
+   * - A06
+     - acl_top
+     - d3c266d
+     - routed, the flow's final report (0 routing violations, 503,489 um of wire)
+     - -9.6
+     - -16.2
+     - -6.8
+     - 0
+     - 0
+     - 
+   * - E26
+     - acl_top
+     - d3c266d
+     - patch round on A06 (13 splits, no named edit), sign-off of slack, clocks and electrical
+     - -43.0
+     - -295.4
+     - +1.6 (FF)
+     - not read
+     - 0
+     - 
+   * - K11
+     - acl_slice
+     - 1647bea
+     - B1 change on R06 with slacks read with wires, sign-off without coverage and mutants
+     - +19.0
+     - 0
+     - +7.2 (FF)
+     - not read
+     - 0
+     - 
+   * - B06
+     - acl_top
+     - 135f3ef and the bench change
+     - race runs: core_reset, ring_reset and resets with jittered synchronizers, on the RTL and on
+       a copy with the DR-17 fault, 8 seeds each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Release 1.0 is commit f678253, with the figures of M02 and E23 (``runs/s08_release.rst``): every
 level of both revisions through its release sign-off, the front end passing in A0 and B1.
@@ -669,9 +740,10 @@ tool faults, and E04 read slacks in the wrong unit. All are described in
 
 E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M01, E13 to E15 and
 B04 in ``runs/s05_clean_build.rst``, S06 in ``runs/s06_budgets.rst``, F09, R05, A04 and E16 to E20 in
-``runs/s07_rebuild.rst``, B05 in ``runs/b05_bench.rst``, the B1 runs (D, K and L) in
+``runs/s07_rebuild.rst``, B05 in ``runs/b05_bench.rst``, B06 in ``runs/b06_race.rst``, the B1 runs (D, K and L) in
 ``runs/b1_bench.rst`` and ``runs/b1_eco.rst``, E21 to E23, A05 and M02 in ``runs/s08_release.rst``,
-and E24, E25 and M03 in ``runs/s09_repeat.rst``. Their overflow is
+E24, E25 and M03 in ``runs/s09_repeat.rst``, and R06, A06, E26 and K11 in
+``runs/s10_causes.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
 with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's

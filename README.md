@@ -10,8 +10,45 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top of release 1.1 (E25, see `runs/runs.rst`); the slice and the front
-end (R05 and F09) are in `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`.
+The picture is the routed top of the pass after release 1.1 (E26, see `runs/runs.rst`), with every
+port's buffer beside its port; the slice and the front end (R06 and F09) are in
+`runs/acl_slice_final.png` and `runs/acl_frontend_final.png`.
+
+## After release 1.1
+
+The pass after release 1.1 changed the causes of its misses instead of patching them
+(`runs/s10_causes.rst`, `runs/b06_race.rst`, review findings DR-17 and DR-33 to DR-35). Every level
+was rebuilt from synthesis in a work tree. No release was named, because the top is not closed,
+and `make signoff` was not run from a clean clone in this pass.
+
+- The slice closes at its causes. An M5 strap pair inside each row edge at a macro column, found
+  from the rows, feeds the followpins beside the west SRAM column from both sides, and the fan-in
+  cone of the winner register (the stage-2 priority select, 473 cells) is SLVT. R06's sign-off
+  passes every check (28; `record` was renewed after the first run): setup +19.0 ps, hold
+  +7.2 ps, drop 0.328% of VDD.
+- The front end is F09 again, byte for byte, and its B1 passes (27 checks; coverage and mutants
+  not run in this pass).
+- B1 of the slice passes on R06 (27 checks; coverage and mutants not run), once the B1 planner
+  read its slacks with wires (K11).
+- The top's patch round names no cell. Port buffers stand beside their ports, tree buffers beside
+  their loads, and the four slices' clock pins are balanced by construction (A06). Its first
+  attempt fails sign-off on setup (-43.0 ps on `pt_in[359]`) and port skew (70.3 ps against
+  44.4), because moving branch buffers lengthened a level-1 tree net. Both stand in
+  `signoff/pending` with their cause, with the two `tool:` drop rows.
+- The race of DR-17 is shown by the race runs (`make race-test`, B06): the RTL passes 24 runs
+  and a copy that clears the handshake toggles at once fails 7.
+
+| Target | Limit | This pass |
+|---|---|---|
+| Slice setup at SS | >= 0 | +19.0 ps (R06), B1 +19.0 ps (K11) |
+| Slice hold at FF | >= 0 | +7.2 ps (R06), B1 +7.2 ps (K11) |
+| Slice drop | 0.5% | 0.328% of VDD, 0.274% of VSS (R06) |
+| SLVT share | at most 28% of cells | slice 3.33% (475 of 14,285, R06) |
+| Slice port skew | 44.4 ps | 18.1 ps (R06) |
+| Top setup at SS | >= 0 | -43.0 ps (E26, open) |
+| Top hold at FF | >= 0 | +1.6 ps (E26) |
+| Top port skew | 44.4 ps | 70.3 ps at SS (E26, open) |
+| Top wire length | | 503,489 um (A06) |
 
 ## Release 1.1
 
@@ -144,14 +181,11 @@ The top's detailed routing and each sign-off's coverage compile need over 20 GB,
 own checks take one lock (`build/.heavy.lock`) and never overlap. `make signoff-summary` lists
 each verdict and step, and fails unless all pass.
 
-The top's patch round plans most of its edits by rule from the routed database it is given:
-hold buffers, splits of nets whose slew nears a cell's limit or whose load or slew nears a
-partition view's pin limit, and the move of an output port's far driver and output inverter
-beside the port. The rest (`flow/acl_top/eco_moves.txt`) names cells of A05, the top that the
-committed flow builds: global placement, the clock tree and global routing repeat A05 byte for
-byte at 1, 4 and 8 threads, and the planner stops on any other database. A04, on which release
-1.0's top was patched, had been placed with older slice views and cannot be built again
-(`runs/s09_repeat.rst`).
+The top's patch round plans every edit by rule from the routed database it is given: hold
+buffers, splits of nets whose slew nears a cell's limit or whose load or slew nears a partition
+view's pin limit, and the move of an output port's far driver and output inverter beside the
+port. No level keeps a moves file that names cells, so a rebuilt partition, which changes the
+top's placement, needs no edit by hand.
 
 The sign-off command's drop analysis puts each partition's power at one point per pin strap, so
 its figure for the top is the drop of one 0.12 um M5 segment carrying a block's share: 13.8% of
