@@ -182,6 +182,48 @@ for {set pass 0} {$pass < 4} {incr pass} {
     incr recentred $pass_moved
 }
 puts "clock_balance: $recentred tree buffers moved to their loads"
+
+# LONG TREE NETS
+# A buffer moved to its loads leaves its input net longer: in E26 the level-1 net
+# clkbuf_1_0_1_clk_regs drove a child 225 um away, which took 141 ps once routed against 60 ps on
+# the matching net of the east half, and the west half then arrived 80 ps late. Every tree load
+# further than CLOCK_SEGMENT_UM from its driver gets a chain of buffers along the way, one a
+# segment, so that the routed wire is what the estimate saw.
+set repeated 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+        set hops [expr {int(ceil(double($distance) / $segment)) - 1}]
+        if {$hops < 1} {
+            continue
+        }
+        set net $output
+        for {set hop 1} {$hop <= $hops} {incr hop} {
+            set x [expr {$driver_x + ($load_x - $driver_x) * $hop / ($hops + 1)}]
+            set y [expr {$driver_y + ($load_y - $driver_y) * $hop / ($hops + 1)}]
+            set net [clock_buffer clock_repeat_${repeated}_$hop BUFx12f_ASAP7_75t_L $net $x $y]
+        }
+        $iterm disconnect
+        $iterm connect $net
+        incr repeated
+    }
+}
+if {$repeated > 0} {
+    detailed_placement -max_displacement {200 100}
+}
+puts "clock_balance: $repeated long tree branches given repeaters"
 update_arrivals
 
 # FREE TREE AND GATED BRANCHES
