@@ -287,11 +287,14 @@ resulted are stated in Bengaline-ACL Specification and Bengaline-ACL Interface.
      - major
      - Every port's buffer goes beside its port and each port register's output inverter beside
        the register after global placement. Tree buffers go to their loads' centroid before the
-       balance reads any arrival. The slices hang in pairs from one shared buffer with equal
-       chains. The round's moves file is gone, so no edit names a cell.
+       balance reads any arrival, and a load over 60 um from its driver gets repeaters. The slices
+       hang in pairs from one shared buffer with equal chains. The round's moves file is gone, so
+       no edit names a cell.
      - A06 and E26: port drivers within 3.1 um of their ports, slice pins within 0.4 ps at the
-       tree, no named edit. Open: E26 fails port skew (70.3 ps against 44.4) and setup (-43.0 ps
-       on ``pt_in[359]``), since the moved branch buffers lengthened a level-1 tree net (141 ps)
+       tree, no named edit, but the moved branch buffers lengthened a level-1 tree net (141 ps)
+       and E26 failed port skew (70.3 ps) and setup (-43.0 ps). A07 adds repeaters on long tree
+       branches: setup +31.8 ps and port skew 57.8 ps with 4 registers over (44.4 ps), before
+       its patch round. Open
 
 Reset coverage
 --------------

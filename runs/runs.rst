@@ -700,6 +700,17 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - 0
      - 
+   * - A07
+     - acl_top
+     - 061b00f
+     - routed with repeaters on long tree branches, before its patch round: sign-off of slack,
+       clocks and electrical (port skew 57.8 ps, one pin at 31.85 fF)
+     - +31.8
+     - 0
+     - -4.6 (FF)
+     - 0
+     - 0
+     - 
    * - K11
      - acl_slice
      - 1647bea
@@ -742,7 +753,7 @@ E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M0
 B04 in ``runs/s05_clean_build.rst``, S06 in ``runs/s06_budgets.rst``, F09, R05, A04 and E16 to E20 in
 ``runs/s07_rebuild.rst``, B05 in ``runs/b05_bench.rst``, B06 in ``runs/b06_race.rst``, the B1 runs (D, K and L) in
 ``runs/b1_bench.rst`` and ``runs/b1_eco.rst``, E21 to E23, A05 and M02 in ``runs/s08_release.rst``,
-E24, E25 and M03 in ``runs/s09_repeat.rst``, and R06, A06, E26 and K11 in
+E24, E25 and M03 in ``runs/s09_repeat.rst``, and R06, A06, E26, A07 and K11 in
 ``runs/s10_causes.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran

@@ -1,5 +1,5 @@
-Release 1.1's misses at their causes (R06, A06)
-===============================================
+Release 1.1's misses at their causes (R06, A06, A07)
+====================================================
 
 Release 1.1 left the slice 0.09 ps short of setup and 0.004 points over its drop, and the top's
 patch round named six cells of one routed database. This pass changed the causes instead: the
@@ -155,12 +155,50 @@ port skew at SS            39.9 ps (E25)    70.3 ps (E26)
 wire length                532,620 um       503,489 um (A06)
 =========================  ===============  ================
 
-The next attempt must buffer the tree's long upper nets after the buffers move, or move a
-buffer only where its parent net stays short. It was not run in this pass.
+A07: repeaters on long tree branches
+------------------------------------
+
+The second attempt keeps the moves and then gives every tree load that lies over one segment
+(``CLOCK_SEGMENT_UM``, 60 um) from its driver a chain of BUFx12f repeaters along the way, so that
+the routed wire is what the estimate saw (37 branches). A07 is the top built again from A06's
+placement with it (061b00f, 8 threads). In a diagnostic timing session (not kept in the
+repository), the stage-1 and stage-2 registers' mean clock arrivals at the tree lay 8 ps apart on
+the estimate (A06: 3 ps on the estimate, 82 ps once routed). Global
+route had no overflow, setup +10.4 ps and hold +15.0 ps in the flow's report. Detailed routing
+ended with no violation and 496,878 um of wire, and the flow's final report read +31.8 ps of
+setup. A sign-off run of its timing, clocks and electrical checks, before any patch round::
+
+    OPEN  slack        hold/func/FF: -0.004632 ns, spare_62_sdfhx1_0/QN to spare_52_sdfhx1_0/SI; 3 of 5152 endpoints miss
+    OPEN  clocks       port_skew/func/SS/clk: 0.057795 ns (at most 0.04444), u_config.cfg_sel[3]$_SDFF_PP0_/CLK at 0.5343, mean 0.4765; 4 of 1305 port registers over
+                       port_skew/func/TT/clk: 0.049503 ns, 1 of 1305 port registers over
+    FAIL  electrical   capacitance/func/SS: u_frontend/lu_chunk[55] 31.85 fF (at most 30)
+    figures: setup_slack_ns=0.031774 hold_slack_ns=-0.004632
+
+Setup passes with 31.8 ps, and the port skew falls from 337 registers over to 4. The hold misses
+on spare scan paths and the partition pin's load are the classes that the patch round's rules
+(hold buffers, load splits) take. That round (E27) and the rest of the top's sign-off were not
+run in this pass, and the B1 top of this pass was streamed from E26, not A07.
+
+=========================  ===============  ===============  =================
+Figure                     E26              A07 (no round)   limit
+=========================  ===============  ===============  =================
+setup at SS                -43.0 ps         +31.8 ps         0
+hold at FF                 +1.6 ps          -4.6 ps          0
+port skew at SS            70.3 ps          57.8 ps          44.4 ps
+port registers over        337 of 1,305     4 of 1,305
+worst partition pin load                    31.85 fF         30 fF
+wire length                503,489 um       496,878 um
+=========================  ===============  ===============  =================
 
 What was not done
 -----------------
 
 - The capture-leaf lead of 44 ps on the select was left as it is.
-- A full sign-off with coverage was run once on R06 in the work tree; the release run is part of
-  ``make signoff``.
+- R06's full sign-off was run in the work tree, once before ``record`` was renewed and once after
+  (``SIGNOFF PASS acl_slice: 29 passed``). The release run is part of ``make signoff``.
+- The front end's A0 sign-off was stopped during its coverage compile, to give the memory to A07's
+  routing. Its database equals F09, which passed in M03.
+- A07's patch round, the top's full sign-off, the B1 top's sign-off, the own checks that need the
+  top (flat timing, partition pins, the top's drop, scan shift), the layout XOR, the hand-off views
+  and the coverage and mutants of both B1 partitions were not run.
+- ``make signoff`` was not run from a clean clone.

@@ -10,7 +10,7 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top of the pass after release 1.1 (E26, see `runs/runs.rst`), with every
+The picture is the routed top of the pass after release 1.1 (A07, see `runs/runs.rst`), with every
 port's buffer beside its port; the slice and the front end (R06 and F09) are in
 `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`.
 
@@ -31,10 +31,13 @@ and `make signoff` was not run from a clean clone in this pass.
 - B1 of the slice passes on R06 (27 checks; coverage and mutants not run), once the B1 planner
   read its slacks with wires (K11).
 - The top's patch round names no cell. Port buffers stand beside their ports, tree buffers beside
-  their loads, and the four slices' clock pins are balanced by construction (A06). Its first
-  attempt fails sign-off on setup (-43.0 ps on `pt_in[359]`) and port skew (70.3 ps against
-  44.4), because moving branch buffers lengthened a level-1 tree net. Both stand in
-  `signoff/pending` with their cause, with the two `tool:` drop rows.
+  their loads, and the four slices' clock pins are balanced by construction. The first attempt
+  (A06, round E26) failed setup (-43.0 ps) and port skew (70.3 ps), because moving branch buffers
+  lengthened a level-1 tree net. The second (A07) gives long tree branches repeaters. Routed and
+  before its patch round, its sign-off reads setup +31.8 ps, port skew 57.8 ps at SS with 4 of
+  1,305 port registers over (limit 44.4 ps), hold -4.6 ps at FF on three spare scan paths and
+  one partition pin at 31.85 fF (limit 30). These stand in `signoff/pending` with the two `tool:`
+  drop rows. A07's patch round and the top's full sign-off were not run in this pass.
 - The race of DR-17 is shown by the race runs (`make race-test`, B06): the RTL passes 24 runs
   and a copy that clears the handshake toggles at once fails 7.
 
@@ -45,10 +48,11 @@ and `make signoff` was not run from a clean clone in this pass.
 | Slice drop | 0.5% | 0.328% of VDD, 0.274% of VSS (R06) |
 | SLVT share | at most 28% of cells | slice 3.33% (475 of 14,285, R06) |
 | Slice port skew | 44.4 ps | 18.1 ps (R06) |
-| Top setup at SS | >= 0 | -43.0 ps (E26, open) |
-| Top hold at FF | >= 0 | +1.6 ps (E26) |
-| Top port skew | 44.4 ps | 70.3 ps at SS (E26, open) |
-| Top wire length | | 503,489 um (A06) |
+| Top setup at SS | >= 0 | +31.8 ps (A07 before its round); E26 -43.0 ps |
+| Top hold at FF | >= 0 | -4.6 ps (A07 before its round, open); E26 +1.6 ps |
+| Top port skew | 44.4 ps | 57.8 ps at SS, 4 registers over (A07, open); E26 70.3 ps |
+| Partition pin load | 30 fF | 31.85 fF on `u_frontend/lu_chunk[55]` (A07, open) |
+| Top wire length | | 496,878 um (A07) |
 
 ## Release 1.1
 
