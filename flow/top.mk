@@ -101,18 +101,28 @@ TOP_PORT_REACH_UM ?= 50
 # read 160.6 ps at SS.
 TOP_VIEW_CAP_LIMIT_FF ?= 30
 TOP_VIEW_SLEW_LIMIT_PS ?= 160
+# Sign-off holds each register on a port path to within 5% of the period (44.4 ps) of the mean
+# clock arrival, at every corner. A07 left four of 1,305 over at SS after routing, each behind a
+# delay buffer of the balance (u_config.cfg_sel[3] at 58 ps, on a retapped leaf with four, which
+# the estimate at the tree had put 10 ps after the free registers). For a port register over 80%
+# of the limit from the mean, the round takes out the delay buffer nearest it, or moves its clock
+# pin to a leaf of its tree within 40 um that lies nearer the mean: the first move that brings it
+# within TOP_SKEW_TARGET_PS and that the moved registers' slacks allow, with hold buffers where
+# the move takes a hold path under 8 ps (flow/common/eco_slacks.tcl, scripts/eco_plan.py).
+TOP_SKEW_VARS = ECO_SKEW_CLOCK=clk ECO_SKEW_LIMIT_PS=44.44 ECO_SKEW_FRACTION=0.8 ECO_SKEW_REACH_UM=40 ECO_SKEW_HOLD_KEEP_PS=8
+TOP_SKEW_TARGET_PS = 35.5
 top-patch: PATCH_WEAK_DELAY_PS = 80
 top-patch:
 	rm -rf $(TOP_PATCH)
 	mkdir -p $(TOP_PATCH)
 	for file in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_PATCH)/6_eco_in.$$file; done
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=slow \
-		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) ECO_CAP_LIMIT_FF=$(TOP_VIEW_CAP_LIMIT_FF) ECO_PIN_SLEW_LIMIT_PS=$(TOP_VIEW_SLEW_LIMIT_PS) \
+		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) $(TOP_SKEW_VARS) ECO_CAP_LIMIT_FF=$(TOP_VIEW_CAP_LIMIT_FF) ECO_PIN_SLEW_LIMIT_PS=$(TOP_VIEW_SLEW_LIMIT_PS) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_slow run
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=fast \
-		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
+		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) $(TOP_SKEW_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
-	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --port-reach $(TOP_PORT_REACH_UM) $(patsubst %,--moves %,$(wildcard flow/acl_top/eco_moves.txt)) --database $(TOP_PATCH)/6_eco_in.odb \
+	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --port-reach $(TOP_PORT_REACH_UM) --skew-target $(TOP_SKEW_TARGET_PS) $(patsubst %,--moves %,$(wildcard flow/acl_top/eco_moves.txt)) --database $(TOP_PATCH)/6_eco_in.odb \
 		--slow $(TOP_PATCH)/slacks_slow.txt \
 		--fast $(TOP_PATCH)/slacks_fast.txt --out $(TOP_PATCH)/plan.txt
 	$(HEAVY_LOCK) $(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 ECO_PAD_SITES=1 \

@@ -12,7 +12,17 @@ writes one edit a line:
     move INSTANCE X Y     an output port's driving cell (and the one-load cell ahead of it) to
                           the port, where the port misses its setup target and the cell stands
                           more than --port-reach from it; or from the level's own list (microns)
-    retap PIN             from the level's own list: a clock pin to the nearest other leaf
+    retap PIN [LEAF]      a port register's clock pin to a leaf of its tree nearer the mean clock
+                          arrival (the skew rule); or from the level's own list: to the nearest
+                          other leaf
+    remove INSTANCE       also a balance delay buffer on a late port register's clock path (the skew
+                          rule), with hold buffers where the move would take a hold path under the
+                          target
+
+The skew rule reads 'skewmove' and 'skewnone' lines of the slow file and 'skewhold' and 'skewend'
+lines of the fast one (flow/common/eco_slacks.tcl): for each port register that lies too far from
+the mean clock arrival, the first listed move that brings it within --skew-target and that its
+slacks allow at both corners is planned.
 
 Each edit is bounded by the other corner: a buffer goes in only where the slow corner's setup
 slack pays for it at its slowest, and comes out only where the fast corner's hold slack stays
@@ -31,6 +41,7 @@ UPSIZE = {"BUFx2": "BUFx4", "BUFx3": "BUFx6f"}
 
 def read_slacks(path, kind):
     slacks, buffers, slews, delays, weak, ports, loads = {}, {}, [], {}, [], [], []
+    skew = {"move": [], "hold": {}, "end": {}, "none": []}
     complete = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -52,10 +63,20 @@ def read_slacks(path, kind):
                 loads.append((words[1], words[2], float(words[3])))
             elif words[0] == "port" and len(words) in (6, 7):
                 ports.append((words[1], float(words[2]), float(words[3]), float(words[4]), words[5:]))
+            elif words[0] == "skewmove" and len(words) == 8 and words[3] in ("remove", "retap"):
+                skew["move"].append((words[1], float(words[2]), words[3], words[4],
+                                     float(words[5]), float(words[6]), float(words[7])))
+            elif words[0] == "skewhold" and len(words) == 7 and words[2] in ("remove", "retap"):
+                skew["hold"][tuple(words[1:4])] = (float(words[4]), float(words[5]), float(words[6]))
+            elif words[0] == "skewend" and len(words) == 6 and words[2] in ("remove", "retap"):
+                skew["end"].setdefault(tuple(words[1:4]), []).append((words[4], float(words[5])))
+            elif words[0] == "skewnone" and len(words) == 3:
+                skew["none"].append((words[1], float(words[2])))
             else:
                 sys.exit(f"eco_plan: {path}:{number}: cannot read '{line.strip()}'")
     if not complete:
         sys.exit(f"eco_plan: {path} has no closing 'end' line")
+    read_slacks.skew = skew
     return slacks, buffers, slews, delays, weak, ports, loads
 
 
@@ -92,10 +113,15 @@ def main():
                         help="an output port that misses the setup target and whose driving cell stands "
                              "further than this from it (um) gets that cell, and the one-load cell ahead "
                              "of it, moved beside it; without it, no port edit")
+    parser.add_argument("--skew-target", type=float,
+                        help="a port register's largest distance from the mean clock arrival after a "
+                             "skew move, ps; without it, no skew edit")
     args = parser.parse_args()
 
     setup, path_buffers, slews, _, weak, ports, loads = read_slacks(args.slow, "setup")
+    skew_slow = read_slacks.skew
     hold, starts, _, delays, _, _, _ = read_slacks(args.fast, "hold")
+    skew_fast = read_slacks.skew
 
     def keep_for(start):
         """Hold to keep: a path from an input port crosses from the top, where flat timing reads
@@ -172,6 +198,71 @@ def main():
                 edits.append(f"move {cell} {x:.3f} {y:.3f}")
             notes.append(f"port {port} {slack:.1f} ps, driver {distance:.1f} um away: "
                          f"{' and '.join(cells)} to ({x:.3f}, {y:.3f})")
+
+    # PORT REGISTER SKEW
+    # A port register far from the mean clock arrival: the first listed move that brings it within
+    # the target, keeps setup at its data pins and from it, and keeps hold (with buffers ahead of
+    # the hold endpoints that the move takes under the target, where their setup pays for them).
+    if args.skew_target is not None:
+        chosen_removals = set()
+        pins = []
+        for move in skew_slow["move"]:
+            if move[0] not in pins:
+                pins.append(move[0])
+        for pin, deviation in skew_slow["none"]:
+            notes.append(f"skew {pin} {deviation:+.1f} ps: no move listed")
+        for pin in pins:
+            moves = [m for m in skew_slow["move"] if m[0] == pin]
+            deviation = moves[0][1]
+            if any(kind == "remove" and target in chosen_removals for _, _, kind, target, *_ in moves):
+                notes.append(f"skew {pin} {deviation:+.1f} ps: moved with a delay buffer already taken out")
+                continue
+            planned = None
+            reasons = []
+            for _, _, kind, target, shift, setup_data, setup_from in moves:
+                key = (pin, kind, target)
+                if key not in skew_fast["hold"]:
+                    sys.exit(f"eco_plan: {args.fast}: no skewhold line for {' '.join(key)}")
+                fast_shift, hold_data, hold_from = skew_fast["hold"][key]
+                if abs(deviation + shift) > args.skew_target:
+                    reasons.append(f"{kind} {target} leaves {deviation + shift:+.1f} ps")
+                    continue
+                if min(setup_data + shift, setup_from - shift) < args.setup_keep:
+                    reasons.append(f"{kind} {target} takes setup to "
+                                   f"{min(setup_data + shift, setup_from - shift):.1f} ps")
+                    continue
+                inserts, short = [], None
+                for end, slack in skew_fast["end"].get(key, []):
+                    after = slack - abs(fast_shift)
+                    if after >= args.hold_keep:
+                        continue
+                    count = math.ceil((args.hold_keep - after) / args.buffer_fast_min)
+                    room = setup.get(end, args.window) - args.setup_keep
+                    if "/" not in end or count > args.max_insert or count * args.buffer_slow_max > room:
+                        short = f"{kind} {target} takes hold at {end} to {after:.1f} ps"
+                        break
+                    inserts.append((end, count))
+                if short:
+                    reasons.append(short)
+                    continue
+                planned = (kind, target, shift, inserts)
+                break
+            if planned is None:
+                notes.append(f"skew {pin} {deviation:+.1f} ps: no move fits ({'; '.join(reasons)})")
+                continue
+            kind, target, shift, inserts = planned
+            if kind == "remove":
+                chosen_removals.add(target)
+                edits.append(f"remove {target}")
+            else:
+                edits.append(f"retap {pin} {target}")
+            for end, count in inserts:
+                existing = [e for e in edits if e.split()[:2] == ["insert", end]]
+                for edit in existing:
+                    edits.remove(edit)
+                edits.append(f"insert {end} {max([count] + [int(e.split()[2]) for e in existing])}")
+            notes.append(f"skew {pin} {deviation:+.1f} ps: {kind} {target}, {shift:+.1f} ps at SS, "
+                         f"{len(inserts)} hold inserts")
 
     if args.moves:
         # The level's own edits name instances, nets and leaves of one routed database. On another

@@ -292,7 +292,9 @@ foreach edit $edits {
                     set driver [$other getInst]
                 }
             }
-            if {$driver eq "" || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$driver getName] - tree]} {
+            # Leaf buffers are clkbuf_leaf_N_TREE, and clkbuf_L_N__f_TREE below a clock gate.
+            set leaf_name {^clkbuf_(?:leaf_[0-9]+|[0-9]+_[0-9]+__f)_(.*)$}
+            if {$driver eq "" || ![regexp $leaf_name [$driver getName] - tree]} {
                 error "eco_patch: [lindex $words 1] is not on a leaf of the tree"
             }
             # A leaf named after the pin is taken instead of the nearest.
@@ -301,7 +303,7 @@ foreach edit $edits {
             set best ""
             set best_distance 0
             foreach inst [$block getInsts] {
-                if {$inst eq $driver || ![string match "clkbuf_leaf_*_$tree" [$inst getName]]} {
+                if {$inst eq $driver || ![regexp $leaf_name [$inst getName] - other_tree] || $other_tree ne $tree} {
                     continue
                 }
                 if {$wanted ne "" && [$inst getName] ne $wanted} {
