@@ -117,3 +117,30 @@ if python3 scripts/eco_plan.py $args --slow $cases/slow.txt --fast $cases/fast.t
     exit 1
 fi
 echo "eco_plan_check: PASS, an insert of seven buffers stops the planner ($(cat "$out/seven.log"))"
+
+# Port register skew: the first move that brings a register within the target and that its slacks
+# allow, with hold buffers merged into the planner's own; a register under a delay buffer already
+# taken out is left; a register with no fitting move is left with a note. Without --skew-target no
+# skew edit is made.
+skew=tests/cases/eco_plan_skew
+python3 scripts/eco_plan.py $args --skew-target 35.5 --slow $skew/slow.txt --fast $skew/fast.txt --out "$out/plan_skew.txt"
+if ! diff -u $skew/expected.txt "$out/plan_skew.txt"; then
+    echo "eco_plan_check: FAIL, the plan for port register skew differs from the expected one"
+    exit 1
+fi
+echo "eco_plan_check: PASS, the plan for port register skew is the expected one"
+python3 scripts/eco_plan.py $args --slow $skew/slow.txt --fast $skew/fast.txt --out "$out/plan_skew_off.txt"
+if ! diff -u $skew/expected_off.txt "$out/plan_skew_off.txt"; then
+    echo "eco_plan_check: FAIL, without --skew-target the plan differs from the expected one"
+    exit 1
+fi
+echo "eco_plan_check: PASS, without --skew-target no skew edit is made"
+
+# Fault input: a listed move without its fast-corner line, which must stop the planner.
+grep -v '^skewhold r4/CLK' $skew/fast.txt > "$out/fast_noskew.txt"
+if python3 scripts/eco_plan.py $args --skew-target 35.5 --slow $skew/slow.txt --fast "$out/fast_noskew.txt" \
+        --out "$out/plan_noskew.txt" 2> "$out/noskew.log"; then
+    echo "eco_plan_check: FAIL, a move without its fast-corner line gave a plan"
+    exit 1
+fi
+echo "eco_plan_check: PASS, a move without its fast-corner line stops the planner ($(cat "$out/noskew.log"))"
