@@ -101,6 +101,14 @@ TOP_PORT_REACH_UM ?= 50
 # read 160.6 ps at SS.
 TOP_VIEW_CAP_LIMIT_FF ?= 30
 TOP_VIEW_SLEW_LIMIT_PS ?= 160
+# The round reroutes every net near its edits, and a rerouted net's load changes: E28's round took
+# u_result.win_priority[24] (200 um from u_slice0/win_priority[0]) from 28.1 to 30.5 fF. A
+# partition output over 90% of the views' limit is split, which leaves 3 fF for that.
+TOP_CAP_FRACTION = 0.9
+# Hold inside the top keeps 5 ps at FF, since the top keeps at least the +3.1 ps of release 1.1
+# and the round's reroutes move a few paths by a ps or two (E28: +2.26 ps on a spare scan path
+# that the plan had read at +2.32 ps and left alone at a keep of 0).
+TOP_HOLD_KEEP_INSIDE_PS = 5
 # Sign-off holds each register on a port path to within 5% of the period (44.4 ps) of the mean
 # clock arrival, at every corner. A07 left four of 1,305 over at SS after routing, each behind a
 # delay buffer of the balance (u_config.cfg_sel[3] at 58 ps, on a retapped leaf with four, which
@@ -117,12 +125,12 @@ top-patch:
 	mkdir -p $(TOP_PATCH)
 	for file in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_PATCH)/6_eco_in.$$file; done
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=slow \
-		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) $(TOP_SKEW_VARS) ECO_CAP_LIMIT_FF=$(TOP_VIEW_CAP_LIMIT_FF) ECO_PIN_SLEW_LIMIT_PS=$(TOP_VIEW_SLEW_LIMIT_PS) \
+		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) $(TOP_SKEW_VARS) ECO_CAP_FRACTION=$(TOP_CAP_FRACTION) ECO_CAP_LIMIT_FF=$(TOP_VIEW_CAP_LIMIT_FF) ECO_PIN_SLEW_LIMIT_PS=$(TOP_VIEW_SLEW_LIMIT_PS) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_slow run
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=fast \
 		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) $(TOP_SKEW_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
-	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --port-reach $(TOP_PORT_REACH_UM) --skew-target $(TOP_SKEW_TARGET_PS) $(patsubst %,--moves %,$(wildcard flow/acl_top/eco_moves.txt)) --database $(TOP_PATCH)/6_eco_in.odb \
+	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --hold-keep-inside $(TOP_HOLD_KEEP_INSIDE_PS) --port-reach $(TOP_PORT_REACH_UM) --skew-target $(TOP_SKEW_TARGET_PS) $(patsubst %,--moves %,$(wildcard flow/acl_top/eco_moves.txt)) --database $(TOP_PATCH)/6_eco_in.odb \
 		--slow $(TOP_PATCH)/slacks_slow.txt \
 		--fast $(TOP_PATCH)/slacks_fast.txt --out $(TOP_PATCH)/plan.txt
 	$(HEAVY_LOCK) $(TOP_FLOW) FLOW_VARIANT=patch ECO_PLAN=$(TOP_PATCH)/plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 ECO_PAD_SITES=1 \

@@ -11,7 +11,8 @@
 #                                  ECO_WEAK_DELAY_PS
 #   slew NET DRIVER SLEW_PS        slow: nets whose slew at a sink is over ECO_SLEW_FRACTION of ECO_SLEW_LIMIT_PS
 #   load NET DRIVER CAP_FF         slow: nets driven by a partition's output whose capacitance is
-#                                  over ECO_SLEW_FRACTION of ECO_CAP_LIMIT_FF (the views' limit;
+#                                  over ECO_CAP_FRACTION (default ECO_SLEW_FRACTION) of
+#                                  ECO_CAP_LIMIT_FF (the views' limit;
 #                                  unset, none), and as 'slew' lines the nets whose slew at a
 #                                  partition's input is over ECO_SLEW_FRACTION of ECO_PIN_SLEW_LIMIT_PS
 #   port PORT DIST_UM X Y DRIVER [INPUT]
@@ -149,7 +150,9 @@ dict for {inst master} $weak {
 # nets to it. A net near the limit is listed, and the planner splits it.
 if {$corner eq "slow" && [info exists ::env(ECO_CAP_LIMIT_FF)]} {
     set scene [sta::cmd_scene]
-    set cap_limit [expr {$::env(ECO_SLEW_FRACTION) * $::env(ECO_CAP_LIMIT_FF) * 1e-15}]
+    # ECO_CAP_FRACTION (default ECO_SLEW_FRACTION) leaves room for the round's own rerouting.
+    set cap_fraction [expr {[info exists ::env(ECO_CAP_FRACTION)] ? $::env(ECO_CAP_FRACTION) : $::env(ECO_SLEW_FRACTION)}]
+    set cap_limit [expr {$cap_fraction * $::env(ECO_CAP_LIMIT_FF) * 1e-15}]
     set pin_slew_limit [expr {$::env(ECO_SLEW_FRACTION) * $::env(ECO_PIN_SLEW_LIMIT_PS)}]
     set seen_pins {}
     set blocks 0
