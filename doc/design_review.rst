@@ -294,7 +294,10 @@ resulted are stated in Bengaline-ACL Specification and Bengaline-ACL Interface.
        tree, no named edit, but the moved branch buffers lengthened a level-1 tree net (141 ps)
        and E26 failed port skew (70.3 ps) and setup (-43.0 ps). A07 adds repeaters on long tree
        branches: setup +31.8 ps and port skew 57.8 ps with 4 registers over (44.4 ps), before
-       its patch round. Open
+       its patch round. The four lay behind the balance's delay buffers; the round's skew rule
+       takes out the buffer nearest each (E28), and E29, with partition outputs split over 27 fF
+       and 5 ps of hold kept inside the top, passes slack (+58.4 ps, hold +4.75 ps at FF), clocks
+       (port skew 34.2 ps) and electrical (``runs/s11_port_skew.rst``)
 
 Reset coverage
 --------------

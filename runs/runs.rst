@@ -732,6 +732,39 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 
      - 
      - 
+   * - E28
+     - acl_top
+     - 78ddff3
+     - patch round on A07 with the skew rule (three delay buffers out), sign-off of timing and
+       routing (port skew 33.7 ps; one partition output at 30.51 fF)
+     - +59.7
+     - 0
+     - +2.26 (FF)
+     - not read
+     - 0
+     - 
+   * - E29
+     - acl_top
+     - 8317274
+     - patch round on A07 with partition outputs over 27 fF split and 5 ps of hold kept inside,
+       sign-off of timing and routing (port skew 34.2 ps, electrical passes)
+     - +58.4
+     - 0
+     - +4.75 (FF)
+     - not read
+     - 0
+     - 
+   * - M04
+     - all
+     - 78ddff3
+     - make signoff from a clean clone, stopped after 158 minutes at the top's global route: every
+       database up to there equal to the work tree's, the front end's release sign-off PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Release 1.0 is commit f678253, with the figures of M02 and E23 (``runs/s08_release.rst``): every
 level of both revisions through its release sign-off, the front end passing in A0 and B1.
@@ -753,8 +786,8 @@ E08 to E12, F06 to F08 and A03 are described in ``runs/s04_patch_round.rst``, M0
 B04 in ``runs/s05_clean_build.rst``, S06 in ``runs/s06_budgets.rst``, F09, R05, A04 and E16 to E20 in
 ``runs/s07_rebuild.rst``, B05 in ``runs/b05_bench.rst``, B06 in ``runs/b06_race.rst``, the B1 runs (D, K and L) in
 ``runs/b1_bench.rst`` and ``runs/b1_eco.rst``, E21 to E23, A05 and M02 in ``runs/s08_release.rst``,
-E24, E25 and M03 in ``runs/s09_repeat.rst``, and R06, A06, E26, A07 and K11 in
-``runs/s10_causes.rst``. Their overflow is
+E24, E25 and M03 in ``runs/s09_repeat.rst``, R06, A06, E26, A07 and K11 in
+``runs/s10_causes.rst``, and E28, E29 and M04 in ``runs/s11_port_skew.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
 with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's
