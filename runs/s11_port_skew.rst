@@ -137,3 +137,39 @@ commit (8317274) takes, and because its remaining steps hold the heavy lock for 
 a half hours in a row, which the work tree's sign-off of E29 needed. The whole hierarchy rebuilds
 equal up to the top's global route; the top's round, its sign-offs and B1 of the top were not
 reached, so M04 is no release run.
+
+Release sign-offs of E29 in the work tree
+-----------------------------------------
+
+With M04 stopped, the release sign-offs ran in the work tree (flow of 8317274), on databases
+equal to M04's where M04 reached them, in the order that ``make signoff`` runs them, by hand:
+``runs/signoff.csv`` was first renewed for the top in runs of its own (a release run refuses
+``--record``), then each sign-off ran with ``--release``. Two partition reports came from earlier
+runs on the same databases: the slice's from R06's plain run (SIGNOFF PASS, 29 passed, not
+repeated as a release run), and, for the first top run, the front end's from M04, whose GDS has
+other timestamps than the work tree's, so ``levels`` did not take it.
+
+=================  ==========================================================================
+Run                Verdict
+=================  ==========================================================================
+B1 front end       SIGNOFF PASS acl_frontend_b1: 29 passed (setup +5.4 ps, hold +0.61 ps)
+B1 slice           SIGNOFF PASS acl_slice_b1: 30 passed (setup +19.0 ps, hold +7.2 ps, drop
+                   0.328%)
+front end A0       SIGNOFF PASS acl_frontend: 28 passed (setup +11.2 ps, hold +0.6 ps), after a first
+                   run whose coverage compile was killed for memory beside the B1 top's scan sim
+top A0 (E29)       SIGNOFF FAIL acl_top: 28 passed; failed: ir, levels (the front end's report was
+                   M04's); ``--only levels`` after the front end's run: PASS
+top B1             SIGNOFF FAIL acl_top_b1: 30 passed; failed: ir (its ``tool:`` row)
+=================  ==========================================================================
+
+Both tops: setup +58.4 ps at SS, hold +4.75 ps at FF, port skew 34.2 ps, clock-pin slew 51.3 ps
+at TT, 499,071 um of wire, drc and lvs clean; power 164.8 mW (A0) and 167.0 mW (B1) at TT on the
+workload; the drop 6.37% in sign-off's one-point model. The XOR of B1 against A0 and the hand-off
+views of both revisions ran (``make`` steps ``xor`` and ``handoff``, exit 0).
+
+Own checks: every check passes on both revisions, each with its fault inputs. Flat timing A0:
+setup +11.2 ps, hold +1.5 ps at FF, crossings setup +22.0 ps and hold +11.3 ps; B1: setup +5.4 ps,
+hold +1.5 ps. ``make check-ir-top`` and ``check-ir-top-b1``: 2.144% (15.0 mV) on VSS at
+(106.056, 212.490), limit 2.5%. Partition-pin slew: 153.3 ps at SS (limit 160). In A0's run the
+two drop checks found no front-end report (its release run had emptied the folder) and were run
+again after it: both pass. The slice's A0 report is R06's plain run, not repeated as a release run.

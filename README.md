@@ -10,49 +10,63 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top of the pass after release 1.1 (A07, see `runs/runs.rst`), with every
+The picture is the routed top after its patch round (E29, see `runs/runs.rst`), with every
 port's buffer beside its port; the slice and the front end (R06 and F09) are in
 `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`.
 
 ## After release 1.1
 
-The pass after release 1.1 changed the causes of its misses instead of patching them
-(`runs/s10_causes.rst`, `runs/b06_race.rst`, review findings DR-17 and DR-33 to DR-35). Every level
-was rebuilt from synthesis in a work tree. No release was named, because the top is not closed,
-and `make signoff` was not run from a clean clone in this pass.
+Two passes after release 1.1 changed the causes of its misses instead of patching them
+(`runs/s10_causes.rst`, `runs/s11_port_skew.rst`, `runs/b06_race.rst`, review findings DR-17 and
+DR-33 to DR-35). Every level was rebuilt from synthesis. No release was named:
+`make signoff` has not run to its end from a clean clone since release 1.1. M04, a clean clone of
+78ddff3, rebuilt every database equal to the work tree's up to the top's global route and was
+stopped there (158 minutes); the sign-offs below ran in the work tree on the same databases.
 
-- The slice closes at its causes. An M5 strap pair inside each row edge at a macro column, found
-  from the rows, feeds the followpins beside the west SRAM column from both sides, and the fan-in
-  cone of the winner register (the stage-2 priority select, 473 cells) is SLVT. R06's sign-off
-  passes every check (28; `record` was renewed after the first run): setup +19.0 ps, hold
-  +7.2 ps, drop 0.328% of VDD.
-- The front end is F09 again, byte for byte, and its B1 passes (27 checks; coverage and mutants
-  not run in this pass).
-- B1 of the slice passes on R06 (27 checks; coverage and mutants not run), once the B1 planner
-  read its slacks with wires (K11).
+- The slice closes at its causes. An M5 strap pair inside each row edge at a macro column feeds
+  the followpins beside the west SRAM column from both sides, and the fan-in cone of the winner
+  register (the stage-2 priority select, 473 cells) is SLVT. R06 passes every check (29): setup
+  +19.0 ps, hold +7.2 ps, drop 0.328% of VDD.
+- The front end is F09 again, byte for byte (M04 too).
 - The top's patch round names no cell. Port buffers stand beside their ports, tree buffers beside
-  their loads, and the four slices' clock pins are balanced by construction. The first attempt
-  (A06, round E26) failed setup (-43.0 ps) and port skew (70.3 ps), because moving branch buffers
-  lengthened a level-1 tree net. The second (A07) gives long tree branches repeaters. Routed and
-  before its patch round, its sign-off reads setup +31.8 ps, port skew 57.8 ps at SS with 4 of
-  1,305 port registers over (limit 44.4 ps), hold -4.6 ps at FF on three spare scan paths and
-  one partition pin at 31.85 fF (limit 30). These stand in `signoff/pending` with the two `tool:`
-  drop rows. A07's patch round and the top's full sign-off were not run in this pass.
+  their loads with repeaters on long branches, and the four slices' clock pins are balanced by
+  construction (A07). The round's rules then take the port registers that lie far from the mean
+  clock arrival (the balance's delay buffer nearest each comes out), the partition outputs over
+  27 fF and hold under 5 ps (E29). E29's release sign-off fails only on its `tool:` drop row and
+  on `levels` (see below): setup +58.4 ps, hold +4.75 ps at FF, port skew 34.2 ps at SS.
 - The race of DR-17 is shown by the race runs (`make race-test`, B06): the RTL passes 24 runs
   and a copy that clears the handshake toggles at once fails 7.
 
+Release sign-offs in the work tree (flow of 8317274, sign-off 1.6d):
+
+| Level | Run | A0 | B1 |
+|---|---|---|---|
+| front end | F09 | SIGNOFF PASS, 28 checks (setup +11.2 ps, hold +0.6 ps) | SIGNOFF PASS, 29 checks |
+| slice | R06 | SIGNOFF PASS, 29 checks (a plain run; the release run was not repeated) | SIGNOFF PASS, 30 checks |
+| top | E29 | SIGNOFF FAIL on `ir` (its `tool:` row) and `levels`, 28 passed; `levels` then passes in a run of its own (see below) | SIGNOFF FAIL on `ir` only (its `tool:` row), 30 passed |
+
+The top's first release run read the front end's report from M04, whose GDS carries other
+timestamps than the work tree's, so `levels` did not take it; the front end's release run in the
+work tree followed, and a run of `levels` alone after it passes. The own checks pass on both
+revisions: SLVT, spares, floorplan and layers, scan shift through every chain, four-state, flat
+timing (A0: setup +11.2 ps, hold +1.5 ps at FF, every crossing passing with setup +22.0 ps and
+hold +11.3 ps; B1: setup +5.4 ps, hold +1.5 ps), partition-pin slew (153.3 ps at SS against 160),
+the top's drop in `make check-ir-top` (2.144% of VDD and VSS's worst, at the same point in both revisions) and each check's fault inputs. In A0's run the
+two drop checks found no front-end report, since the front end's release run had emptied its
+folder, and were run again after it.
+
+
 | Target | Limit | This pass |
 |---|---|---|
-| Slice setup at SS | >= 0 | +19.0 ps (R06), B1 +19.0 ps (K11) |
-| Slice hold at FF | >= 0 | +7.2 ps (R06), B1 +7.2 ps (K11) |
+| Setup at SS | >= 0 | slice +19.0 ps (R06), B1 +19.0 ps (K11); front end +11.2 ps (F09); top +58.4 ps (E29) |
+| Hold at FF | >= 0 | slice +7.2 ps; front end +0.6 ps; top +4.75 ps (E29) |
+| Port registers near the mean clock arrival | 44.4 ps | slice 18.1 ps; top 34.2 ps at SS, 32.1 ps at TT, 29.2 ps at FF (E29; A07 before its round 57.8 ps) |
 | Slice drop | 0.5% | 0.328% of VDD, 0.274% of VSS (R06) |
-| SLVT share | at most 28% of cells | slice 3.33% (475 of 14,285, R06) |
-| Slice port skew | 44.4 ps | 18.1 ps (R06) |
-| Top setup at SS | >= 0 | +31.8 ps (A07 before its round); E26 -43.0 ps |
-| Top hold at FF | >= 0 | -4.6 ps (A07 before its round, open); E26 +1.6 ps |
-| Top port skew | 44.4 ps | 57.8 ps at SS, 4 registers over (A07, open); E26 70.3 ps |
-| Partition pin load | 30 fF | 31.85 fF on `u_frontend/lu_chunk[55]` (A07, open) |
-| Top wire length | | 496,878 um (A07) |
+| Top drop | 2.5% | 6.37% in sign-off's one-point model (`tool:` row); 2.144% in `make check-ir-top` and `make check-ir-top-b1` |
+| SLVT share | at most 28% of cells | slice 3.33% (R06), top 1.73% (E29) |
+| Partition pin load | 30 fF | passes (E29; eight outputs between 27.6 and 31.9 fF split by the round) |
+| Top wire length | | 499,071 um (E29) |
+| Top power at TT | | 164.8 mW on the workload, each slice at 36.29 mW (E29) |
 
 ## Release 1.1
 
@@ -186,14 +200,17 @@ own checks take one lock (`build/.heavy.lock`) and never overlap. `make signoff-
 each verdict and step, and fails unless all pass.
 
 The top's patch round plans every edit by rule from the routed database it is given: hold
-buffers, splits of nets whose slew nears a cell's limit or whose load or slew nears a partition
-view's pin limit, and the move of an output port's far driver and output inverter beside the
-port. No level keeps a moves file that names cells, so a rebuilt partition, which changes the
+buffers (5 ps kept inside the top, 8 ps on paths from its inputs), splits of nets whose slew nears
+a cell's limit or whose load nears 90% of a partition view's pin limit, the move of an output
+port's far driver and output inverter beside the port, and for a port register far from the mean
+clock arrival, the removal of the balance's delay buffer nearest it or a move of its clock pin to a
+leaf nearer the mean, bounded by the moved registers' slacks (`runs/s11_port_skew.rst`). No level keeps a moves file that names cells, so a rebuilt partition, which changes the
 top's placement, needs no edit by hand.
 
 The sign-off command's drop analysis puts each partition's power at one point per pin strap, so
 its figure for the top is the drop of one 0.12 um M5 segment carrying a block's share: 13.8% of
-VDD in A01 and 6.78% in E20 to E22, with each slice at its own run's 36.29 mW. That item stays
+VDD in A01, 6.78% in E20 to E22 and 6.37% in A07 (tried again with signoff 1.6d), with each slice
+at its own run's 36.29 mW. That item stays
 open in the `tool:` row `acl_top:ir` (and `acl_top_b1:ir`), and `make check-ir-top` stands in,
 with each partition's power spread over its straps as placed (see the top-level static drop note
 in `doc/`). E19's sign-off passed the drop at 2.08% only because the slices' runs were not there
