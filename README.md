@@ -51,7 +51,7 @@ work tree followed, and a run of `levels` alone after it passes. The own checks 
 revisions: SLVT, spares, floorplan and layers, scan shift through every chain, four-state, flat
 timing (A0: setup +11.2 ps, hold +1.5 ps at FF, every crossing passing with setup +22.0 ps and
 hold +11.3 ps; B1: setup +5.4 ps, hold +1.5 ps), partition-pin slew (153.3 ps at SS against 160),
-the top's drop in `make check-ir-top` (2.144% of VDD and VSS's worst, at the same point in both revisions) and each check's fault inputs. In A0's run the
+the top's drop in `make check-ir-top` (2.144% on VSS, the same in both revisions) and each check's fault inputs. In A0's run the
 two drop checks found no front-end report, since the front end's release run had emptied its
 folder, and were run again after it.
 
