@@ -765,6 +765,21 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 
      - 
      - 
+   * - M05
+     - all
+     - 236e586
+     - release 1.2: make signoff from a clean clone, 5 h 1 min, every step run; four partition
+       release sign-offs PASS, both tops FAIL only on their ``tool:`` drop row, own checks pass;
+       the top equals E29 (DEF), power 167.0 mW; figures are the top's
+     - +58.4
+     - 0
+     - +4.75 (FF)
+     - 0 (top, global route before the round)
+     - 0
+     - 2,314.4
+
+Release 1.2 is commit 236e586, with the figures of M05 (``runs/s12_release.rst``). Release 1.1 is
+commit b21fd85, with the figures of M03 (``runs/s09_repeat.rst``).
 
 Release 1.0 is commit f678253, with the figures of M02 and E23 (``runs/s08_release.rst``): every
 level of both revisions through its release sign-off, the front end passing in A0 and B1.
@@ -787,7 +802,7 @@ B04 in ``runs/s05_clean_build.rst``, S06 in ``runs/s06_budgets.rst``, F09, R05, 
 ``runs/s07_rebuild.rst``, B05 in ``runs/b05_bench.rst``, B06 in ``runs/b06_race.rst``, the B1 runs (D, K and L) in
 ``runs/b1_bench.rst`` and ``runs/b1_eco.rst``, E21 to E23, A05 and M02 in ``runs/s08_release.rst``,
 E24, E25 and M03 in ``runs/s09_repeat.rst``, R06, A06, E26, A07 and K11 in
-``runs/s10_causes.rst``, and E28, E29 and M04 in ``runs/s11_port_skew.rst``. Their overflow is
+``runs/s10_causes.rst``, E28, E29 and M04 in ``runs/s11_port_skew.rst``, and M05 in ``runs/s12_release.rst``. Their overflow is
 "not read" because a patch routes only the touched nets with the incremental global router, whose
 figure covers those nets alone. The commit of E08, F06 and F08 is the one whose planner they ran
 with different settings: E08 planned each inserted buffer at 30 ps of setup, F06 placed each split's

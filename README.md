@@ -10,63 +10,69 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top after its patch round (E29, see `runs/runs.rst`), with every
-port's buffer beside its port; the slice and the front end (R06 and F09) are in
-`runs/acl_slice_final.png` and `runs/acl_frontend_final.png`.
+The picture is the routed top of release 1.2 (run M05, equal to E29, see `runs/runs.rst`), with
+every port's buffer beside its port; the slice and the front end (R06 and F09) are in
+`runs/acl_slice_final.png` and `runs/acl_frontend_final.png`. The worst setup and hold paths of
+the slice and the top in release 1.2's sign-off runs are in `runs/release12/`.
 
-## After release 1.1
+## Release 1.2
 
-Two passes after release 1.1 changed the causes of its misses instead of patching them
-(`runs/s10_causes.rst`, `runs/s11_port_skew.rst`, `runs/b06_race.rst`, review findings DR-17 and
-DR-33 to DR-35). Every level was rebuilt from synthesis. No release was named:
-`make signoff` has not run to its end from a clean clone since release 1.1. M04, a clean clone of
-78ddff3, rebuilt every database equal to the work tree's up to the top's global route and was
-stopped there (158 minutes); the sign-offs below ran in the work tree on the same databases.
+Release 1.2 is the design of commit 236e586. Its figures come from run M05
+(`runs/s12_release.rst`): `make signoff` from a clean clone of 236e586 with an empty `HOME`, as
+one command, in which every sign-off ran as a release run (`signoff run --release`, signoff
+1.6d). It ran from 12:20 to 17:21 on 12-27 (5 hours 1 minute) and ended with every step run. It
+rebuilt both partitions (equal to R06 and F09 byte for byte), the top (equal to E29 in its DEF),
+B1 of every level, the own checks, the layout XOR and the hand-off views.
+
+| Level | Run | A0 release verdict | B1 release verdict |
+|---|---|---|---|
+| front end | F09 | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| slice | R06 | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| top | E29 | SIGNOFF FAIL on `ir` only (its `tool:` row), 28 passed, `levels` among them | SIGNOFF FAIL on `ir` only (its `tool:` row), 29 passed |
+
+The partitions are signed off in both revisions. The top is not: its only failing item is the
+drop, which stays open in the `tool:` rows `acl_top:ir` and `acl_top_b1:ir` (see below), and
+`make check-ir-top` stands in (2.144%). `make signoff-summary` therefore exits 1. Every own check
+passes on both revisions, each with its fault inputs (M05's `own` and `own-b1` steps). In a clone,
+`lock` is not applicable; in the work tree `signoff lock` passes.
+
+What changed since release 1.1 (`runs/s10_causes.rst`, `runs/s11_port_skew.rst`,
+`runs/b06_race.rst`, review findings DR-17 and DR-33 to DR-35):
 
 - The slice closes at its causes. An M5 strap pair inside each row edge at a macro column feeds
   the followpins beside the west SRAM column from both sides, and the fan-in cone of the winner
-  register (the stage-2 priority select, 473 cells) is SLVT. R06 passes every check (29): setup
-  +19.0 ps, hold +7.2 ps, drop 0.328% of VDD.
-- The front end is F09 again, byte for byte (M04 too).
+  register (the stage-2 priority select, 473 cells) is SLVT.
 - The top's patch round names no cell. Port buffers stand beside their ports, tree buffers beside
   their loads with repeaters on long branches, and the four slices' clock pins are balanced by
   construction (A07). The round's rules then take the port registers that lie far from the mean
   clock arrival (the balance's delay buffer nearest each comes out), the partition outputs over
-  27 fF and hold under 5 ps (E29). E29's release sign-off fails only on its `tool:` drop row and
-  on `levels` (see below): setup +58.4 ps, hold +4.75 ps at FF, port skew 34.2 ps at SS.
+  27 fF and hold under 5 ps (E29).
 - The race of DR-17 is shown by the race runs (`make race-test`, B06): the RTL passes 24 runs
   and a copy that clears the handshake toggles at once fails 7.
 
-Release sign-offs in the work tree (flow of 8317274, sign-off 1.6d):
-
-| Level | Run | A0 | B1 |
-|---|---|---|---|
-| front end | F09 | SIGNOFF PASS, 28 checks (setup +11.2 ps, hold +0.6 ps) | SIGNOFF PASS, 29 checks |
-| slice | R06 | SIGNOFF PASS, 29 checks (a plain run; the release run was not repeated) | SIGNOFF PASS, 30 checks |
-| top | E29 | SIGNOFF FAIL on `ir` (its `tool:` row) and `levels`, 28 passed; `levels` then passes in a run of its own (see below) | SIGNOFF FAIL on `ir` only (its `tool:` row), 30 passed |
-
-The top's first release run read the front end's report from M04, whose GDS carries other
-timestamps than the work tree's, so `levels` did not take it; the front end's release run in the
-work tree followed, and a run of `levels` alone after it passes. The own checks pass on both
-revisions: SLVT, spares, floorplan and layers, scan shift through every chain, four-state, flat
-timing (A0: setup +11.2 ps, hold +1.5 ps at FF, every crossing passing with setup +22.0 ps and
-hold +11.3 ps; B1: setup +5.4 ps, hold +1.5 ps), partition-pin slew (153.3 ps at SS against 160),
-the top's drop in `make check-ir-top` (2.144% on VSS, the same in both revisions) and each check's fault inputs. In A0's run the
-two drop checks found no front-end report, since the front end's release run had emptied its
-folder, and were run again after it.
-
-
-| Target | Limit | This pass |
+| Target | Limit | Release 1.2 (M05) |
 |---|---|---|
-| Setup at SS | >= 0 | slice +19.0 ps (R06), B1 +19.0 ps (K11); front end +11.2 ps (F09); top +58.4 ps (E29) |
-| Hold at FF | >= 0 | slice +7.2 ps; front end +0.6 ps; top +4.75 ps (E29) |
-| Port registers near the mean clock arrival | 44.4 ps | slice 18.1 ps; top 34.2 ps at SS, 32.1 ps at TT, 29.2 ps at FF (E29; A07 before its round 57.8 ps) |
-| Slice drop | 0.5% | 0.328% of VDD, 0.274% of VSS (R06) |
+| Setup at SS | >= 0 | front end +11.2 ps, slice +19.0 ps, top +58.4 ps (pt_in[559]); B1: +5.4, +19.0 and +58.4 ps |
+| Hold at FF | >= 0 | front end +0.6 ps, slice +7.2 ps, top +4.75 ps; B1 the same |
+| Flat timing across the hierarchy | closes | A0: setup +11.2 ps, hold +1.5 ps at FF, crossings +22.0 ps (setup) and +11.3 ps (hold); B1: setup +5.4 ps, hold +1.5 ps |
+| Throughput, latency | at least 1050 M lookups/s, at most 14 cycles | 1054.7 M lookups/s, 9 cycles |
+| Port registers near the mean clock arrival | 44.4 ps | front end 13.0 ps, slice 18.1 ps, top 34.2 ps at SS |
+| Clock-pin slew at TT | 60 ps | front end 28.9 ps, slice 59.2 ps, top 51.3 ps |
+| Slice and front-end drop | 0.5% | slice 0.328%, front end 0.270% |
 | Top drop | 2.5% | 6.37% in sign-off's one-point model (`tool:` row); 2.144% in `make check-ir-top` and `make check-ir-top-b1` |
-| SLVT share | at most 28% of cells | slice 3.33% (R06), top 1.73% (E29) |
-| Partition pin load | 30 fF | passes (E29; eight outputs between 27.6 and 31.9 fF split by the round) |
-| Top wire length | | 499,071 um (E29) |
-| Top power at TT | | 164.8 mW on the workload, each slice at 36.29 mW (E29) |
+| SLVT share | at most 28% of cells | front end 0%, slice 3.33%, top 1.73% |
+| Spare groups | 2% of cell area, one within 25 um of every row site | front end 3.07%, 5.0 um; slice 2.39%, 16.4 um; top 6.74%, 22.3 um |
+| Partition pins | 160 ps, 30 fF | worst slew 153.3 ps at SS; loads pass in sign-off's electrical check |
+| DRC, LVS, routing | clean | all three levels clean in both revisions |
+| Layout XOR of B1 against A0 | nothing below M1 | front end 732, slice 1,901, top 8,336 differing shapes, none below M1 |
+| Power at TT on the workload | | front end 2.26 mW, slice 36.29 mW, top 167.0 mW with its partitions (B1 167.0 mW) |
+| Top wire length, cells | | 499,071 um, 17,829 placed cells, 2,314.4 um2 of own cells |
+
+Weaknesses that stay: hold at FF is thin in the front end (+0.6 ps) and in flat timing (+1.5 ps);
+the slice's clock-pin slew keeps 0.8 ps; the race runs miss the faulty copy in seeds 5 and 8;
+the top's skew rule measures 1,560 port registers where sign-off counts 1,305; every slack through
+an SRAM rests on its typical-only view with a 10% derate. E29's work-tree power of 164.8 mW left
+out the front end, whose report that run did not take; M05 reads 167.0 mW.
 
 ## Release 1.1
 
@@ -197,7 +203,8 @@ pins (`scripts/check_ir_top.py`), and the slew at every partition pin in the top
 A0 and the hand-off views of both revisions. Every sign-off run is a release run (`--release`).
 The top's detailed routing and each sign-off's coverage compile need over 20 GB, so they and the
 own checks take one lock (`build/.heavy.lock`) and never overlap. `make signoff-summary` lists
-each verdict and step, and fails unless all pass.
+each verdict and step, and fails unless all pass. M05 (release 1.2) took 5 hours 1 minute on
+the 15 cores with nothing else running.
 
 The top's patch round plans every edit by rule from the routed database it is given: hold
 buffers (5 ps kept inside the top, 8 ps on paths from its inputs), splits of nets whose slew nears
@@ -209,8 +216,8 @@ top's placement, needs no edit by hand.
 
 The sign-off command's drop analysis puts each partition's power at one point per pin strap, so
 its figure for the top is the drop of one 0.12 um M5 segment carrying a block's share: 13.8% of
-VDD in A01, 6.78% in E20 to E22 and 6.37% in A07 (tried again with signoff 1.6d), with each slice
-at its own run's 36.29 mW. That item stays
+VDD in A01, 6.78% in E20 to E22 and 6.37% in A07 and in M05 (tried again with signoff 1.6d), with
+each slice at its own run's 36.29 mW. That item stays
 open in the `tool:` row `acl_top:ir` (and `acl_top_b1:ir`), and `make check-ir-top` stands in,
 with each partition's power spread over its straps as placed (see the top-level static drop note
 in `doc/`). E19's sign-off passed the drop at 2.08% only because the slices' runs were not there
