@@ -264,7 +264,7 @@ resulted are stated in Bengaline-ACL Specification and Bengaline-ACL Interface.
        inside each one that no core strap covers within 1.5 um, clear of every M5 signal pin and
        0.5 um from the core straps. The slice takes one pair, at the west column.
      - sign-off drop on R06: 0.328% of VDD and 0.274% of VSS, at the east column's SRAM clock
-       trunk
+       trunk; the same in M05's release sign-off
    * - DR-34
      - The slice met setup at SS only through patch edits. The flow read -16.0 ps on the stage-2
        priority select at the end of routing (R05), the rounds reached +1.6 ps, and every later
@@ -278,7 +278,7 @@ resulted are stated in Bengaline-ACL Specification and Bengaline-ACL Interface.
        threshold is changed there, and the tree and placement are left alone.
      - sign-off timing of R06's routed database before any round: setup +15.4 ps, on a stage-1
        path; the select's own path +39.4 ps in the flow's report, and -95.0 ps with the same
-       wires timed in LVT
+       wires timed in LVT; the slice's release sign-off in M05 passes, setup +19.0 ps (A0 and B1)
    * - DR-35
      - The top's patch round named six cells of A05, and A05 left routing at -29.6 ps of setup
        and -12.5 ps of hold. Global placement left ``pt_out`` drivers over ``u_slice2``, up to
@@ -297,7 +297,9 @@ resulted are stated in Bengaline-ACL Specification and Bengaline-ACL Interface.
        its patch round. The four lay behind the balance's delay buffers; the round's skew rule
        takes out the buffer nearest each (E28), and E29, with partition outputs split over 27 fF
        and 5 ps of hold kept inside the top, passes slack (+58.4 ps, hold +4.75 ps at FF), clocks
-       (port skew 34.2 ps) and electrical (``runs/s11_port_skew.rst``)
+       (port skew 34.2 ps) and electrical (``runs/s11_port_skew.rst``). M05, ``make signoff``
+       from a clean clone, builds the same top (its DEF equals E29's), and its release sign-off
+       fails only on the ``tool:`` drop row (``runs/s12_release.rst``)
 
 Reset coverage
 --------------
