@@ -18,6 +18,7 @@ include eco/b1_test.mk
 include flow/b1.mk
 include flow/pins.mk
 include flow/handoff.mk
+include flow/d2.mk
 
 # CI
 # Function checks, the slice through global placement, early sign-off of every level and the

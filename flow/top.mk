@@ -2,10 +2,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-TOP_WORK ?= $(CURDIR)/build/acl_top
+# TOP_LEVEL names the level's flow folder, build folder and bump file; the module stays acl_top.
+TOP_LEVEL ?= acl_top
+TOP_WORK ?= $(CURDIR)/build/$(TOP_LEVEL)
 TOP_CORES ?= 8
 TOP_PLAN = $(TOP_WORK)/plan
-TOP_RESULTS = $(TOP_WORK)/results/asap7/acl_top/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/$(TOP_LEVEL)/base
 TOP_VIEWS = $(if $(ACL_VIEWS),$(ACL_VIEWS),$(CURDIR)/build/views)
 
 include flow/patch.mk
@@ -22,7 +24,7 @@ TOP_PT_STAGE2 ?= u_pt_stage2.*
 TOP_RING_STOP ?= u_ring_stop.*
 
 TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/acl_top/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(TOP_LEVEL)/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	ACL_VIEWS=$(TOP_VIEWS) \
 	NUM_CORES=$(TOP_CORES) \
@@ -35,7 +37,7 @@ top-synth:
 
 top-plan: top-synth
 	$(PYTHON) flow/acl_top/floorplan.py --views $(TOP_VIEWS) --out $(TOP_PLAN) \
-		--stage1 '$(TOP_PT_STAGE1)' --stage2 '$(TOP_PT_STAGE2)' --ring '$(TOP_RING_STOP)'
+		--stage1 '$(TOP_PT_STAGE1)' --stage2 '$(TOP_PT_STAGE2)' --ring '$(TOP_RING_STOP)'$(if $(TOP_PLAN_ARGS), $(TOP_PLAN_ARGS))
 
 top-floorplan: top-plan
 	$(TOP_FLOW) floorplan
@@ -45,7 +47,7 @@ top-bumps:
 	ODB=$(TOP_RESULTS)/2_floorplan.odb STRAPS=$(TOP_PLAN)/straps.txt \
 		$(OPENROAD) -no_init -exit flow/acl_top/dump_straps.tcl > $(TOP_PLAN)/dump_straps.log 2>&1
 	$(PYTHON) flow/acl_top/bumps.py --area $(TOP_PLAN)/area.mk --straps $(TOP_PLAN)/straps.txt --out $(TOP_PLAN) \
-		--signoff signoff/acl_top.bumps.toml
+		--signoff signoff/$(TOP_LEVEL).bumps.toml
 	ODB=$(TOP_RESULTS)/2_floorplan.odb SOURCES=$(TOP_PLAN)/sources.toml \
 		$(OPENROAD) -no_init -exit flow/acl_top/check_sources.tcl
 
@@ -67,7 +69,7 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
 
 # An ECO round on the routed database, as for the partitions (flow/common/eco.tcl).
-TOP_ECO = $(TOP_WORK)/results/asap7/acl_top/eco
+TOP_ECO = $(TOP_WORK)/results/asap7/$(TOP_LEVEL)/eco
 
 top-eco:
 	mkdir -p $(TOP_ECO)
@@ -80,7 +82,7 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
 
 # A patch on the routed database, as for the partitions (flow/patch.mk).
-TOP_PATCH = $(TOP_WORK)/results/asap7/acl_top/patch
+TOP_PATCH = $(TOP_WORK)/results/asap7/$(TOP_LEVEL)/patch
 
 # HEAVY_LOCK (set by make signoff) keeps the round's detailed routing apart from other steps of
 # over 20 GB.

@@ -75,7 +75,11 @@ if {[llength $::sram_clock_pins] > 0} {
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x < $centre_x} {
+        set spine [expr {[info exists ::env(SRAM_CLOCK_SPINE)] && $::env(SRAM_CLOCK_SPINE)
+                         && [[[$iterm getInst] getMaster] getName] eq "fakeram7_128x64"}]
+        if {$spine} {
+            dict lappend columns spine [list $y $x $iterm]
+        } elseif {$x < $centre_x} {
             dict lappend columns west [list $y $x $iterm]
         } else {
             dict lappend columns east [list $y $x $iterm]
@@ -85,6 +89,7 @@ if {[llength $::sram_clock_pins] > 0} {
     dict for {side pins} $columns {
         set pins [lsort -real -index 0 $pins]
         set pin_x [lindex $pins 0 1]
+        # A spine macro in R0 faces west, as the east column does.
         set column_x [expr {$side eq "west" ? $pin_x + $inset : $pin_x - $inset}]
         set low [lindex $pins 0 0]
         set high [lindex $pins end 0]

@@ -1,0 +1,70 @@
+# DERIVATIVE D2
+# The D2 slice and top build beside release 1.2 under their own level names, with the front end's
+# release layout. Each level's flow folder, build folder, views and sign-off configuration carry the
+# level's name, while the module keeps its own.
+SLICE_D2_WORK    ?= build/acl_slice_d2
+SLICE_D2_RESULTS  = $(SLICE_D2_WORK)/results/asap7/acl_slice_d2/base
+SLICE_D2 = $(ORFS_RUN) DONT_USE_CELLS='$(PARTITION_DONT_USE) *_ASAP7_75t_SL' \
+	DESIGN_CONFIG=flow/acl_slice_d2/config.mk WORK_HOME=$(SLICE_D2_WORK)
+SLICE_D2_SRAM_LIBS = $(SLICE_D2_WORK)/lib/fakeram_256x64.lib $(SLICE_D2_WORK)/lib/fakeram7_128x64.lib
+
+.PHONY: slice-d2-synth slice-d2-outline slice-d2-floorplan slice-d2-gpl slice-d2-place slice-d2-all \
+	slice-d2-rounds slice-d2-timing
+
+$(SLICE_D2_WORK)/lib/%.lib: $(SRAM_VIEWS)/%.lib flow/common/sram_lib.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/common/sram_lib.py $< $@
+
+slice-d2-synth: $(SLICE_D2_SRAM_LIBS)
+	$(SLICE_D2) synth
+	cp $(SLICE_D2_RESULTS)/1_2_yosys.v $(SLICE_D2_WORK)/1_synth.v
+
+# The D2 outline is derived from D2's own first synthesis and kept in its folder.
+slice-d2-outline: slice-d2-synth
+	$(PYTHON_EXE) flow/common/floorplan.py acl_slice_d2 --work $(SLICE_D2_WORK)
+
+flow/acl_slice_d2/outline.mk:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) slice-d2-outline
+
+slice-d2-floorplan: slice-d2-synth flow/acl_slice_d2/outline.mk
+	$(SLICE_D2) floorplan
+
+slice-d2-gpl: slice-d2-floorplan
+	$(SLICE_D2) $(SLICE_D2_RESULTS)/3_3_place_gp.odb
+	cp $(SLICE_D2_RESULTS)/3_3_place_gp.odb $(SLICE_D2_WORK)/3_3_place_gp.odb
+
+slice-d2-place: slice-d2-floorplan
+	$(SLICE_D2) place
+	cp $(SLICE_D2_RESULTS)/3_place.odb $(SLICE_D2_WORK)/3_place.odb
+
+slice-d2-all: slice-d2-floorplan
+	$(SLICE_D2) NUM_CORES=$(SLICE_CORES) finish
+	cp $(SLICE_D2_RESULTS)/1_2_yosys.v $(SLICE_D2_WORK)/1_synth.v
+	cp $(SLICE_D2_RESULTS)/6_final.odb $(SLICE_D2_RESULTS)/6_final.gds $(SLICE_D2_WORK)/
+
+slice-d2-rounds:
+	$(MAKE) --no-print-directory slice-d2-eco
+	$(MAKE) --no-print-directory slice-d2-patch
+
+$(eval $(call partition_stages,slice-d2,SLICE_D2,SLICE_D2_RESULTS,SLICE_D2_WORK,acl_slice))
+$(eval $(call partition_views,slice-d2,acl_slice_d2,SLICE_D2,SLICE_D2_RESULTS))
+
+slice-d2-timing:
+	$(SLICE_D2) REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=slow SIGNOFF_MODE=$(REPORT_MODE) \
+		RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) run
+
+# D2 TOP
+# The top's recipes of flow/top.mk under the level acl_top_d2. The strips are derived in the
+# specification's D2 section: the south strip holds the key register, tag line, merge and result
+# and the lookup and winner buses, the north margin the configuration bus and the scan chains.
+TOP_D2_SOUTH_STRIP  = 18.36
+TOP_D2_NORTH_MARGIN = 12.96
+TOP_D2 = $(MAKE) --no-print-directory -f flow/top.mk TOP_LEVEL=acl_top_d2 \
+	TOP_PLAN_ARGS='--slice-level acl_slice_d2 --south-strip $(TOP_D2_SOUTH_STRIP) --north-margin $(TOP_D2_NORTH_MARGIN)'
+TOP_D2_WORK = build/acl_top_d2
+TOP_D2_RESULTS = $(TOP_D2_WORK)/results/asap7/acl_top_d2/base
+
+.PHONY: top-d2-synth top-d2-floorplan top-d2-place top-d2-cts top-d2-grt top-d2-route top-d2-final top-d2-patch
+
+top-d2-synth top-d2-floorplan top-d2-place top-d2-cts top-d2-grt top-d2-route top-d2-final top-d2-patch: top-d2-%:
+	$(TOP_D2) top-$*
