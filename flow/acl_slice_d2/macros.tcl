@@ -2,19 +2,20 @@
 
 # MACRO COLUMNS
 # B0 to B4 stack down the west column, mirrored so that their pins face east, and B5 to B9 down
-# the east column with their pins facing west. Both stand on the first M4 track above the core's
-# south edge, and the core's north edge cuts through the row that holds their top.
+# the east column with their pins facing west. Both stand one row and a row halo above the core's
+# south edge, and the core's north edge cuts through the row that holds their top. The halos of
+# B4 and B9 reach down to the core's edge, so that the row under them carries only taps and fill.
 set west_x 0.864
-set east_x 48.222
-set top_y 170.832
+set east_x 47.736
+set top_y 172.608
 set big_height 42.000
 set gap 0.432
 
 # PORT BANK
 # B10 stands at the spine's south end with its pins facing west, 3.0 um off the east
 # column, so its pins and those of B4 share the wider gap on its west side.
-set small_x 28.512
-set small_y 1.104
+set small_x 28.026
+set small_y 2.880
 
 set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -43,5 +44,9 @@ foreach bank [lsort -integer -index 0 $banks] {
         set y [expr {$top_y - ($number - 5) * ($big_height + $gap)}]
         place_macro -macro_name $name -location [list $east_x $y] -orientation R0
     }
-    odb::dbBox_create [[ord::get_db_block] findInst $name] $halo $halo $halo $halo
+    set bottom_halo $halo
+    if {$number == 4 || $number == 9} {
+        set bottom_halo [expr {round(($small_y - 1.08) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    }
+    odb::dbBox_create [[ord::get_db_block] findInst $name] $halo $bottom_halo $halo $halo
 }

@@ -73,17 +73,17 @@ proc place_edge_pins {edge groups start end} {
 # SOUTH EDGE
 # West column's chunks, valid, clock and reset over the rows beside B10, then the east column's
 # chunks, the port index and the winner over B10, whose M5 they cross
-place_edge_pins south {lu_chunk:0-39 lu_valid lu_slot lu_epoch clk rst_sync} 21.016 25.100
-place_edge_pins south {lu_chunk:40-63 lu_proto lu_index win_hit win_priority win_rule} 27.100 47.922
+place_edge_pins south {lu_chunk:0-39 lu_valid lu_slot lu_epoch clk rst_sync} 21.016 24.614
+place_edge_pins south {lu_chunk:40-63 lu_proto lu_index win_hit win_priority win_rule} 26.614 46.136
 
 # NORTH EDGE
 # Chains 0 and 1 west of the strap band, the configuration bus, chains 2 and 3 at the east end
-place_edge_pins north {scan_in:0-0} 21.016 22.037
-place_edge_pins north {scan_out:0-0} 22.037 23.058
-place_edge_pins north {scan_in:1-1} 23.058 24.079
-place_edge_pins north {scan_out:1-1} 24.079 25.100
-place_edge_pins north {scan_in:2-2} 43.522 44.297
-place_edge_pins north {scan_out:2-2} 44.297 45.072
-place_edge_pins north {scan_in:3-3} 45.072 45.847
-place_edge_pins north {scan_out:3-3} 45.847 46.622
-place_edge_pins north {scan_en cfg_sel cfg_write cfg_addr cfg_wdata cfg_rdata cfg_port_ready} 27.100 43.422
+place_edge_pins north {scan_in:0-0} 21.016 21.915
+place_edge_pins north {scan_out:0-0} 21.915 22.815
+place_edge_pins north {scan_in:1-1} 22.815 23.714
+place_edge_pins north {scan_out:1-1} 23.714 24.614
+place_edge_pins north {scan_in:2-2} 43.036 43.811
+place_edge_pins north {scan_out:2-2} 43.811 44.586
+place_edge_pins north {scan_in:3-3} 44.586 45.361
+place_edge_pins north {scan_out:3-3} 45.361 46.136
+place_edge_pins north {scan_en cfg_sel cfg_write cfg_addr cfg_wdata cfg_rdata cfg_port_ready} 26.614 42.936

@@ -115,6 +115,52 @@ foreach row [$block getRows] {
     lappend rows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
         [expr {[$box yMin] / double($dbu)}]]
 }
+
+# With SPARE_CLEAR_OF_HALOS, the parts of rows inside a macro's placement halo are left out, such
+# as a row that runs under a macro column only to carry followpins.
+if {[info exists ::env(SPARE_CLEAR_OF_HALOS)] && $::env(SPARE_CLEAR_OF_HALOS)} {
+    set keep_outs {}
+    foreach inst [$block getInsts] {
+        set halo [$inst getHalo]
+        if {![[$inst getMaster] isBlock] || $halo eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend keep_outs [list [expr {([$box xMin] - [$halo xMin]) / double($dbu)}] \
+            [expr {([$box yMin] - [$halo yMin]) / double($dbu)}] \
+            [expr {([$box xMax] + [$halo xMax]) / double($dbu)}] \
+            [expr {([$box yMax] + [$halo yMax]) / double($dbu)}]]
+    }
+    set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+    set clear {}
+    foreach row $rows {
+        set segments [list [lrange $row 0 1]]
+        set row_y [lindex $row 2]
+        foreach keep_out $keep_outs {
+            lassign $keep_out kx0 ky0 kx1 ky1
+            if {$row_y + $row_height <= $ky0 || $row_y >= $ky1} {
+                continue
+            }
+            set cut {}
+            foreach segment $segments {
+                lassign $segment sx0 sx1
+                if {$kx0 > $sx0} {
+                    lappend cut [list $sx0 [expr {min($sx1, $kx0)}]]
+                }
+                if {$kx1 < $sx1} {
+                    lappend cut [list [expr {max($sx0, $kx1)}] $sx1]
+                }
+            }
+            set segments $cut
+        }
+        foreach segment $segments {
+            if {[lindex $segment 1] > [lindex $segment 0]} {
+                lappend clear [list {*}$segment $row_y]
+            }
+        }
+    }
+    set rows $clear
+}
 set samples {}
 set row_index 0
 foreach row $rows {

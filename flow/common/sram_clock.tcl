@@ -86,22 +86,32 @@ if {[llength $::sram_clock_pins] > 0} {
         }
     }
 
-    dict for {side pins} $columns {
-        set pins [lsort -real -index 0 $pins]
+    # A spine macro hangs from the west trunk, so that its branch sees a column's wire and stages
+    # rather than a short one from the root beside it.
+    set sides [dict keys $columns]
+    if {"spine" in $sides} {
+        set sides [concat [lsearch -all -inline -not -exact $sides spine] spine]
+    }
+    foreach side $sides {
+        set pins [lsort -real -index 0 [dict get $columns $side]]
         set pin_x [lindex $pins 0 1]
         # A spine macro in R0 faces west, as the east column does.
         set column_x [expr {$side eq "west" ? $pin_x + $inset : $pin_x - $inset}]
         set low [lindex $pins 0 0]
         set high [lindex $pins end 0]
         set middle [expr {($low + $high) / 2}]
-        set trunk_input $root_net
-        if {$::env(SRAM_REPEATER)} {
-            set trunk_input [clock_buffer sram_clock_repeater_$side BUFx8_ASAP7_75t_L $root_net \
-                [expr {($root_x + $column_x) / 2}] [expr {($root_y + $middle) / 2}]]
+        if {$side eq "spine"} {
+            set trunk_net [[[$block findInst sram_clock_trunk_west] findITerm Y] getNet]
+        } else {
+            set trunk_input $root_net
+            if {$::env(SRAM_REPEATER)} {
+                set trunk_input [clock_buffer sram_clock_repeater_$side BUFx8_ASAP7_75t_L $root_net \
+                    [expr {($root_x + $column_x) / 2}] [expr {($root_y + $middle) / 2}]]
+            }
+            # Eight rows off the middle, so that the trunk does not sit on a branch buffer's rails.
+            set trunk_net [clock_buffer sram_clock_trunk_$side BUFx12f_ASAP7_75t_L $trunk_input \
+                $column_x [expr {$middle + round(2.16 * $dbu)}]]
         }
-        # Eight rows off the middle, so that the trunk does not sit on a branch buffer's rails.
-        set trunk_net [clock_buffer sram_clock_trunk_$side BUFx12f_ASAP7_75t_L $trunk_input \
-            $column_x [expr {$middle + round(2.16 * $dbu)}]]
         set groups {}
         for {set first 0} {$first < [llength $pins]} {incr first $::env(SRAM_BRANCH_SIZE)} {
             lappend groups [lrange $pins $first [expr {$first + $::env(SRAM_BRANCH_SIZE) - 1}]]
