@@ -19,10 +19,11 @@ include flow/b1.mk
 include flow/pins.mk
 include flow/handoff.mk
 include flow/d2.mk
+include flow/d2_checks.mk
 
 # CI
 # Function checks, the slice through global placement, early sign-off of every level and the
-# floorplan and scan target check. The function checks run beside the rest, since the coverage
+# floorplan and scan target check, then the same for the D2 levels (flow/d2.mk). The function checks run beside the rest, since the coverage
 # model alone takes about 15 minutes to compile.
 test:
 	$(MAKE) --no-print-directory -j2 function test-flow
@@ -31,7 +32,7 @@ test-flow:
 	$(MAKE) --no-print-directory -j1 test-steps
 
 test-steps: ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan \
-	check-floorplan-fault ci-own-checks fourstate fourstate-fault race-test eco-plan-check
+	check-floorplan-fault ci-own-checks fourstate fourstate-fault race-test eco-plan-check test-steps-d2
 
 # The sign-off configurations name the flow's run-time copies of the SRAM views.
 function: $(SLICE_SRAM_LIBS)

@@ -68,3 +68,36 @@ TOP_D2_RESULTS = $(TOP_D2_WORK)/results/asap7/acl_top_d2/base
 
 top-d2-synth top-d2-floorplan top-d2-place top-d2-cts top-d2-grt top-d2-route top-d2-final top-d2-patch: top-d2-%:
 	$(TOP_D2) top-$*
+
+# CONTINUOUS INTEGRATION
+# The D2 slice through global placement with its checks, its views from that placement for the
+# D2 top's synthesis, and the early sign-off of both D2 levels. They follow A0's steps, whose front
+# end views they share.
+ci-slice-d2-gpl: slice-d2-gpl
+	$(SLICE_D2) GPL_CHECK_MODE=flow RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check_flow run
+	$(SLICE_D2) GPL_CHECK_MODE=func RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check_func run
+	$(SLICE_D2) GPL_CHECK_MODE=shift RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check_shift run
+
+ci-views-d2: ci-slice-d2-gpl
+	@mkdir -p build/views/acl_slice_d2
+	$(SLICE_D2) VIEW_STAGE=3_3_place_gp VIEW_CORNER=slow VIEW_LIB=build/views/acl_slice_d2/acl_slice_d2_SS.lib \
+		VIEW_LEF=build/views/acl_slice_d2/acl_slice_d2.lef RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_slow run
+	$(SLICE_D2) VIEW_STAGE=3_3_place_gp VIEW_CORNER=fast VIEW_LIB=build/views/acl_slice_d2/acl_slice_d2_FF.lib \
+		VIEW_LEF= RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_fast run
+	$(SLICE_D2) VIEW_STAGE=3_3_place_gp VIEW_CORNER=typical VIEW_LIB=build/views/acl_slice_d2/acl_slice_d2_TT.lib \
+		VIEW_LEF= RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_typical run
+
+early-acl_slice_d2: ci-slice-d2-gpl
+	$(SIGNOFF) run signoff/acl_slice_d2.toml --early build/acl_slice_d2/3_3_place_gp.odb --out build/ci/early-acl_slice_d2
+
+early-acl_top_d2: ci-views-d2
+	$(MAKE) --no-print-directory top-d2-synth
+	$(SIGNOFF) run signoff/acl_top_d2.toml --early $(TOP_D2_RESULTS)/1_2_yosys.v --out build/ci/early-acl_top_d2
+
+test-steps-d2: ci-slice-d2-gpl check-floorplan-slice-d2 check-floorplan-fault-d2 early-acl_slice_d2 early-acl_top_d2
+
+# CONGESTION MAP
+# M3 and M5 usage of the D2 slice's global route, from its route guides (scripts/congestion_map.py).
+slice-d2-congestion:
+	$(OPENROAD_PY) scripts/congestion_map.py $(SLICE_D2_RESULTS)/5_1_grt.odb $(SLICE_D2_RESULTS)/route.guide \
+		build/congestion/acl_slice_d2 --layers M3 M5

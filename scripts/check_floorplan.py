@@ -1,24 +1,67 @@
 # Holds a placed partition or top to the floorplan and scan targets of the specification.
+import os
 import re
+import tomllib
 
-from layout_db import arguments, fail, passed, physical_only, read_block, read_settings, run
+from layout_db import REPOSITORY, arguments, fail, passed, physical_only, read_block, read_settings, run
+
+# LEVELS
+# A level is named by its flow folder (flow/LEVEL/config.mk). D2's levels build A0's modules.
+MODULE = {"acl_slice_d2": "acl_slice", "acl_top_d2": "acl_top"}
 
 # TARGETS
-UTILIZATION = {"acl_slice": 52.0, "acl_frontend": 58.0}
+UTILIZATION = {"acl_slice": 52.0, "acl_frontend": 58.0, "acl_slice_d2": 65.0}
 UTILIZATION_TOLERANCE = 3.0
-TOP_LAYER = {"acl_slice": "M5", "acl_frontend": "M5", "acl_top": "M7"}
-CHAINS = {"acl_slice": 4, "acl_frontend": 4, "acl_top": 5}
+TOP_LAYER = {"acl_slice": "M5", "acl_frontend": "M5", "acl_top": "M7", "acl_slice_d2": "M5", "acl_top_d2": "M7"}
+CHAINS = {"acl_slice": 4, "acl_frontend": 4, "acl_top": 5, "acl_slice_d2": 4, "acl_top_d2": 5}
 CHAIN_SPREAD = 0.10
 HALO_UM = 1.0
 ASPECT = (1.3, 1.7)
+SLICE_EDGES = [("lu_", "S"), ("win_", "S"), ("clk", "S"), ("rst_sync", "S"), ("cfg_", "N"), ("scan_", "N")]
+TOP_EDGES = [("pt_in", "W"), ("pt_out", "E"), ("key_", "S"), ("result_", "S"),
+             ("clk", "S"), ("rst_n", "S"), ("ring_", "N"), ("scan_", "N")]
 PIN_EDGES = {
-    "acl_slice": [("lu_", "S"), ("win_", "S"), ("clk", "S"), ("rst_sync", "S"),
-                  ("cfg_", "N"), ("scan_", "N")],
+    "acl_slice": SLICE_EDGES,
     "acl_frontend": [("key_", "S"), ("lu_", "S"), ("clk", "S"), ("rst_sync", "S"),
                      ("cfg_", "N"), ("scan_", "N")],
-    "acl_top": [("pt_in", "W"), ("pt_out", "E"), ("key_", "S"), ("result_", "S"),
-                ("clk", "S"), ("rst_n", "S"), ("ring_", "N"), ("scan_", "N")],
+    "acl_top": TOP_EDGES,
+    "acl_slice_d2": SLICE_EDGES,
+    "acl_top_d2": TOP_EDGES,
 }
+
+# D2 SLICE
+# The columns hang from the core's north edge and reach down to the south edge, so every pin
+# stands over the spine between the column halos. The 128x64 stands in the spine, pins west.
+SPINE_PINS = {"acl_slice_d2"}
+SPINE_MACRO = {"acl_slice_d2": "fakeram7_128x64"}
+SPINE_BACK_GAP_UM = 3.0         # 128x64 to the east column, two halos
+SITE_UM = 0.054
+COLUMN_MACRO = "fakeram_256x64"
+
+
+def level_of(config_path):
+    return os.path.basename(os.path.dirname(os.path.abspath(config_path)))
+
+
+def module_of(level):
+    return MODULE.get(level, level)
+
+
+def die_area_goal(level):
+    path = os.path.join(REPOSITORY, "signoff", f"{level}.limits.toml")
+    if not os.path.isfile(path):
+        return None, path
+    try:
+        limits = tomllib.load(open(path, "rb"))
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise RuntimeError(f"cannot read {path}: {error}")
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals:
+        return None, path
+    if any("max" not in goal for goal in goals):
+        raise RuntimeError(f"{path}: a die_area_um2 goal without max")
+    return min(float(goal["max"]) for goal in goals), path
+
 
 def edge_of(box, die):
     distances = {
@@ -30,10 +73,30 @@ def edge_of(box, die):
     return min(distances, key=distances.get)
 
 
+def column_edges(block, halos=True):
+    """Inner edges of the two macro columns, west and east, in DBU, with or without their halos."""
+    core = block.getCoreArea()
+    centre = (core.xMin() + core.xMax()) / 2
+    west, east = [], []
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != COLUMN_MACRO:
+            continue
+        box = inst.getBBox()
+        halo = inst.getHalo() if halos else None
+        if (box.xMin() + box.xMax()) / 2 < centre:
+            west.append(box.xMax() + (halo.xMax() if halo else 0))
+        else:
+            east.append(box.xMin() - (halo.xMin() if halo else 0))
+    if not west or not east:
+        raise RuntimeError(f"no {COLUMN_MACRO} column on both sides of the core")
+    return max(west), min(east)
+
+
 def check_pins(block, level, dbu):
     die = block.getDieArea()
     wrong = []
     unplaced = []
+    spine = column_edges(block) if level in SPINE_PINS else None
     top_layer = TOP_LAYER[level]
     top_number = int(top_layer[1:])
     for term in block.getBTerms():
@@ -52,12 +115,28 @@ def check_pins(block, level, dbu):
                     wrong.append(f"{name} on {layer} above {top_layer}")
                 if expected and edge_of(box, die) != expected:
                     wrong.append(f"{name} on edge {edge_of(box, die)}, expected {expected}")
+                if spine and not spine[0] <= box.xMin() <= box.xMax() <= spine[1]:
+                    wrong.append(f"{name} at x {box.xMin() / dbu:.3f} um, outside the spine "
+                                 f"{spine[0] / dbu:.3f} to {spine[1] / dbu:.3f} um")
     if unplaced:
         fail(f"pins: {len(unplaced)} ports without a pin, e.g. {unplaced[:3]}")
     if wrong:
         fail(f"pins: {len(wrong)} pin shapes off their edge or layer, e.g. {wrong[:3]}")
+    elif spine:
+        passed(f"pins: every signal pin on its edge and layer, over the spine "
+               f"{spine[0] / dbu:.3f} to {spine[1] / dbu:.3f} um")
     else:
         passed("pins: every signal pin on its edge and layer")
+
+
+def rows_near(block, box, reach):
+    found = []
+    for row in block.getRows():
+        area = row.getBBox()
+        if (area.xMin() < box.xMax() + reach and box.xMin() - reach < area.xMax()
+                and area.yMin() < box.yMax() + reach and box.yMin() - reach < area.yMax()):
+            found.append(row.getName())
+    return found
 
 
 def check_macros(block, level, dbu):
@@ -70,13 +149,20 @@ def check_macros(block, level, dbu):
         if not inst.isFixed():
             problems.append(f"{inst.getName()} not fixed")
         halo = inst.getHalo()
-        if halo is None or min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) < HALO_UM * dbu:
+        if halo is None and module_of(level) == "acl_top":
+            # A partition has no placement halo at the top; the rows cut around it keep cells off.
+            near = rows_near(block, box, round(HALO_UM * dbu))
+            if near:
+                problems.append(f"{inst.getName()} has rows within {HALO_UM} um, e.g. {near[:2]}")
+        elif halo is None or min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) < HALO_UM * dbu:
             problems.append(f"{inst.getName()} has no {HALO_UM} um halo")
-        if level == "acl_slice":
+        if module_of(level) == "acl_slice":
             west = (box.xMin() + box.xMax()) / 2 < centre
             orient = inst.getOrient()
             # Kit SRAM pins are on the master's west edge: MY turns them east.
             expected = "MY" if west else "R0"
+            if inst.getMaster().getName() == SPINE_MACRO.get(level):
+                expected = "R0"
             if orient not in (expected, "MX" if expected == "R0" else "R180"):
                 problems.append(f"{inst.getName()} orientation {orient}, expected pins facing the spine ({expected})")
     for index, one in enumerate(macros):
@@ -85,8 +171,25 @@ def check_macros(block, level, dbu):
             if (first.xMin() < second.xMax() and second.xMin() < first.xMax()
                     and first.yMin() < second.yMax() and second.yMin() < first.yMax()):
                 problems.append(f"{one.getName()} overlaps {other.getName()}")
-    if level == "acl_slice" and len(macros) != 11:
+    if module_of(level) == "acl_slice" and len(macros) != 11:
         problems.append(f"{len(macros)} macros, expected 11")
+
+    # The 128x64 stands in the spine with its back to the east column and its pins to the wider gap.
+    if level in SPINE_MACRO:
+        spine_low, spine_high = column_edges(block)
+        west, east = column_edges(block, halos=False)
+        for inst in macros:
+            if inst.getMaster().getName() != SPINE_MACRO[level]:
+                continue
+            box = inst.getBBox()
+            back = (east - box.xMax()) / dbu
+            pin_side = (box.xMin() - west) / dbu
+            if not spine_low <= box.xMin() <= box.xMax() <= spine_high:
+                problems.append(f"{inst.getName()} outside the spine between the column halos")
+            elif back > SPINE_BACK_GAP_UM + SITE_UM:
+                problems.append(f"{inst.getName()} {back:.3f} um from the east column, at most {SPINE_BACK_GAP_UM}")
+            elif pin_side <= back:
+                problems.append(f"{inst.getName()} keeps {pin_side:.3f} um on its pin side, less than its back")
     if problems:
         fail(f"macros: {len(problems)} problems, e.g. {problems[:3]}")
     else:
@@ -114,13 +217,18 @@ def check_utilization(block, level, dbu):
         passed(f"utilization: {value:.1f}% against {target}%")
 
 
+# The die-area goal of the level's locked limits adds a line only when the die is over it.
 def check_outline(block, level, dbu):
     die = block.getDieArea()
     ratio = die.dx() / die.dy()
-    if level == "acl_top" and not ASPECT[0] <= ratio <= ASPECT[1]:
+    if module_of(level) == "acl_top" and not ASPECT[0] <= ratio <= ASPECT[1]:
         fail(f"outline: aspect {ratio:.2f}, expected near 3:2 with the long side east-west")
     else:
         passed(f"outline: {die.dx() / dbu:.1f} x {die.dy() / dbu:.1f} um, aspect {ratio:.2f}")
+    goal, path = die_area_goal(level)
+    area = die.dx() * die.dy() / dbu / dbu
+    if goal is not None and area > goal:
+        fail(f"outline: die area {area:.0f} um2 over the goal of {goal:.0f} um2 in {os.path.relpath(path, REPOSITORY)}")
 
 
 def next_scan_flop(net, seen, depth=0):
@@ -186,16 +294,29 @@ def check_settings(settings, level):
         passed(f"settings: routing up to {layer}")
 
 
-def main():
-    odb_path, config_path = arguments(2, "scripts/check_floorplan.py DB CONFIG.mk")[:2]
+# The level comes from the configuration's folder, and its database must hold the level's module.
+def open_level(odb_path, config_path):
+    level = level_of(config_path)
+    if level not in TOP_LAYER:
+        fail(f"{config_path} is not the configuration of a level of this project")
+        return None
     settings = read_settings(config_path)
     block = read_block(odb_path)
-    level = block.getName()
-    if level not in TOP_LAYER:
-        fail(f"design {level} is not a level of this project")
+    module = module_of(level)
+    if block.getName() != module:
+        fail(f"design {block.getName()} in {odb_path}, but level {level} builds {module}")
+        return None
+    print(f"checking {level if level == module else f'{level} ({module})'} in {odb_path}")
+    return level, settings, block
+
+
+def main():
+    odb_path, config_path = arguments(2, "scripts/check_floorplan.py DB CONFIG.mk")[:2]
+    opened = open_level(odb_path, config_path)
+    if opened is None:
         return
+    level, settings, block = opened
     dbu = block.getDbUnitsPerMicron()
-    print(f"checking {level} in {odb_path}")
     check_settings(settings, level)
     check_outline(block, level, dbu)
     check_utilization(block, level, dbu)

@@ -28,7 +28,7 @@ def arguments():
     parser.add_argument("--sources", default="signoff/acl_top.bumps.toml")
     parser.add_argument("--limits", default="signoff/acl_top.limits.toml")
     parser.add_argument("--levels", default="build/signoff", help="the partitions' sign-off runs, by master")
-    parser.add_argument("--configs", default="signoff", help="the partitions' sign-off configurations")
+    parser.add_argument("--configs", default="signoff", help="the partitions' sign-off configurations, by run name")
     parser.add_argument("--out", default="build/ir_top")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--spread", choices=["placed", "even"], default="placed")
@@ -69,11 +69,18 @@ def read_instance_power(path):
     return watts
 
 
+# A partition's run is found under its master's name, and its configuration under the run's own
+# name, which is the level's (acl_slice_d2 for the D2 slice, whose master stays acl_slice).
 def read_partition(levels, master):
     path = need(os.path.join(levels, master, "report.json"))
-    figures = json.load(open(path)).get("figures", {})
+    report = json.load(open(path))
+    if report.get("top") != master:
+        raise RuntimeError(f"{path} is a run of {report.get('top')}, not of {master}")
+    if not report.get("name"):
+        raise RuntimeError(f"{path}: no run name")
+    figures = report.get("figures", {})
     try:
-        return float(figures["power_mw"]) / 1000.0, float(figures["ir_drop_pct"])
+        return float(figures["power_mw"]) / 1000.0, float(figures["ir_drop_pct"]), report["name"]
     except (KeyError, TypeError, ValueError):
         raise RuntimeError(f"{path}: no power_mw or ir_drop_pct figure")
 
@@ -147,9 +154,9 @@ def spread_even(straps, watts):
             strap.watts = [share] * strap.count
 
 
-def macro_adders(configs, master):
+def macro_adders(configs, run_name):
     adders = {}
-    pending = [os.path.join(configs, f"{master}.toml")]
+    pending = [os.path.join(configs, f"{run_name}.toml")]
     while pending:
         settings = tomllib.load(open(need(pending.pop()), "rb"))
         included = settings.get("include", [])
@@ -159,10 +166,10 @@ def macro_adders(configs, master):
     return adders
 
 
-def placed_power(levels, configs, master, watts):
+def placed_power(levels, configs, master, run_name, watts):
     layout = need(os.path.join(levels, master.getName(), "layout", "final.odb"))
     cell_watts = read_instance_power(os.path.join(levels, master.getName(), "power", "instances.tsv"))
-    adders = macro_adders(configs, master.getName())
+    adders = macro_adders(configs, run_name)
     database = odb.dbDatabase.create()
     odb.read_db(database, layout)
     block = database.getChip().getBlock()
@@ -322,11 +329,11 @@ def main():
         if not master.isBlock():
             continue
         name = inst.getName()
-        watts, own_pct = read_partition(options.levels, master.getName())
+        watts, own_pct, run_name = read_partition(options.levels, master.getName())
         straps = partition_straps(inst, pitch)
         if options.spread == "placed":
             if master.getName() not in placed:
-                placed[master.getName()] = placed_power(options.levels, options.configs, master, watts)
+                placed[master.getName()] = placed_power(options.levels, options.configs, master, run_name, watts)
             spread_placed(straps, placed[master.getName()])
         else:
             spread_even(straps, watts)

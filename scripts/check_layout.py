@@ -1,10 +1,12 @@
+import functools
 import json
 import os
 
 import odb
 
-from check_floorplan import TOP_LAYER, UTILIZATION, UTILIZATION_TOLERANCE, check_outline, check_pins, check_settings
-from layout_db import area_um2, arguments, fail, note, passed, physical_only, read_block, read_settings, run
+from check_floorplan import (SPINE_BACK_GAP_UM, SPINE_MACRO, TOP_LAYER, UTILIZATION, UTILIZATION_TOLERANCE,
+                             check_outline, check_pins, check_settings, module_of, open_level)
+from layout_db import area_um2, arguments, fail, note, passed, physical_only, run
 
 # CHANNEL TARGETS
 CHANNEL_MAX_UM = 12.0           # plain channels between partitions
@@ -16,6 +18,16 @@ SOUTH_BAND_UM = 12.36           # slice core edge to the lowest macro, six grid 
 FLUSH_UM = 0.27                 # a slice column against a core edge, within one row
 BANK_GAP_UM = 0.432             # between stacked banks of a slice column, nine M4 tracks
 TOLERANCE_UM = 0.054            # one site
+
+# TOP STRIPS
+# South strip, north margin and least west and east strip of each top level, from the die
+TOP_STRIPS = {
+    "acl_top": (SOUTH_STRIP_UM, NORTH_MARGIN_UM, EDGE_STRIP_UM),
+    "acl_top_d2": (18.36, 12.96, 4.32),
+}
+
+# D2 SLICE
+D2_SPINE_UM = 27.04             # between the column halos, as floorplanned
 
 SUPPLY_PIN_LAYER = "M5"
 SIDES = ("W", "E", "S", "N")
@@ -93,7 +105,7 @@ def gaps(macros, core):
     return result
 
 
-def slice_rule(inst, side, other, gap, block, dbu):
+def slice_rule(inst, side, other, gap, block, dbu, level):
     core = block.getCoreArea()
     box = inst.getBBox()
     west_column = (box.xMin() + box.xMax()) / 2 < (core.xMin() + core.xMax()) / 2
@@ -111,7 +123,8 @@ def slice_rule(inst, side, other, gap, block, dbu):
     return None
 
 
-def top_rule(inst, side, other, gap, block, dbu):
+def top_rule(inst, side, other, gap, block, dbu, level):
+    south_strip, north_margin, edge_strip = TOP_STRIPS[level]
     die = block.getDieArea()
     core = block.getCoreArea()
     offset = {"W": core.xMin() - die.xMin(), "E": die.xMax() - core.xMax(),
@@ -122,23 +135,95 @@ def top_rule(inst, side, other, gap, block, dbu):
         return None
     from_die = gap + offset
     if side == "S":
-        return (f"south strip {from_die:.2f} um from the die", abs(from_die - SOUTH_STRIP_UM) <= 0.01,
-                f"{SOUTH_STRIP_UM} from the die")
+        return (f"south strip {from_die:.2f} um from the die", abs(from_die - south_strip) <= 0.01,
+                f"{south_strip} from the die")
     if side == "N" and inst.getMaster().getName() == "acl_slice":
-        return (f"north margin {from_die:.2f} um from the die", from_die >= NORTH_MARGIN_UM - 0.01,
-                f"at least {NORTH_MARGIN_UM} from the die")
+        return (f"north margin {from_die:.2f} um from the die", from_die >= north_margin - 0.01,
+                f"at least {north_margin} from the die")
     if side in ("W", "E"):
-        return (f"{side} strip {from_die:.2f} um from the die", from_die >= EDGE_STRIP_UM - 0.01,
-                f"at least {EDGE_STRIP_UM} from the die")
+        return (f"{side} strip {from_die:.2f} um from the die", from_die >= edge_strip - 0.01,
+                f"at least {edge_strip} from the die")
     return None
 
 
-def check_channels(block, level, dbu):
+def rows_under(block, box):
+    """Rows that reach into the strip between the core's south edge and a macro."""
+    core = block.getCoreArea()
+    found = []
+    for row in block.getRows():
+        area = row.getBBox()
+        if (area.xMin() < box.xMax() and box.xMin() < area.xMax()
+                and area.yMin() < box.yMin() and core.yMin() < area.yMax()):
+            found.append(row.getName())
+    return found
+
+
+def back_gap(spine_macro, block):
+    """Distance from the 128x64 to the nearest macro east of it, in DBU, or None."""
+    box = spine_macro.getBBox()
+    found = [other.getBBox().xMin() - box.xMax() for other in block.getInsts()
+             if other.getMaster().isBlock() and other.getBBox().xMin() >= box.xMax()
+             and min(box.yMax(), other.getBBox().yMax()) > max(box.yMin(), other.getBBox().yMin())]
+    return min(found) if found else None
+
+
+# D2's columns both hang from the north core edge and leave a sliver under the row halo at the
+# south edge, with no rows. The 128x64 in the spine keeps its back to the east column and its pins
+# (R0 or MX) to the wider gap on its west.
+def slice_d2_rule(inst, side, other, gap, block, dbu, level, row_halo):
+    core = block.getCoreArea()
+    box = inst.getBBox()
+    spine_macro = next((macro for macro in (inst, other)
+                        if macro is not None and macro.getMaster().getName() == SPINE_MACRO[level]), None)
+    if spine_macro is not None and side in ("W", "E"):
+        facing = side if spine_macro is inst else {"W": "E", "E": "W"}[side]
+        if facing == "E":
+            return ("back of the 128x64 to the east column",
+                    other is not None and gap <= SPINE_BACK_GAP_UM + TOLERANCE_UM, f"at most {SPINE_BACK_GAP_UM}")
+        back = back_gap(spine_macro, block)
+        back_text = "none" if back is None else f"{back / dbu:.3f} um"
+        orient = spine_macro.getOrient()
+        return (f"pin side of the 128x64 in {orient}, back {back_text}",
+                other is not None and back is not None and gap > back / dbu and orient in ("R0", "MX"),
+                "wider than its back, pins west")
+    if spine_macro is inst:
+        if side == "S":
+            return "128x64 to the south core edge", gap <= FLUSH_UM, f"at most {FLUSH_UM}"
+        return None
+    if other is not None and side in ("N", "S"):
+        return "bank gap", abs(gap - BANK_GAP_UM) <= 0.01, f"{BANK_GAP_UM}"
+    if other is not None:
+        halo = inst.getHalo()
+        spine = gap - (halo.xMax() + other.getHalo().xMin()) / dbu if halo else gap
+        return f"spine {spine:.2f} um between halos", spine >= D2_SPINE_UM - TOLERANCE_UM, f"{D2_SPINE_UM}"
+    outer = "W" if (box.xMin() + box.xMax()) / 2 < (core.xMin() + core.xMax()) / 2 else "E"
+    if side in (outer, "N"):
+        return "column to core edge", gap <= FLUSH_UM, f"at most {FLUSH_UM}"
+    if side == "S":
+        rows = rows_under(block, box)
+        label = f"south sliver over {' '.join(rows[:2])}" if rows else "south sliver without rows"
+        return label, gap < row_halo and not rows, f"under the row halo of {row_halo}, no rows"
+    return None
+
+
+def setting_um(settings, name):
+    try:
+        return float(settings[name])
+    except (KeyError, ValueError):
+        raise RuntimeError(f"no {name} in microns in the configuration")
+
+
+def check_channels(block, level, dbu, settings):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if not macros:
         passed("channels: no macros at this level")
         return
-    rule_of = slice_rule if level == "acl_slice" else top_rule
+    if level == "acl_slice":
+        rule_of = slice_rule
+    elif level == "acl_slice_d2":
+        rule_of = functools.partial(slice_d2_rule, row_halo=setting_um(settings, "MACRO_ROWS_HALO_Y"))
+    else:
+        rule_of = top_rule
     seen = set()
     misses = []
     for (inst, side), (gap, other) in sorted(gaps(macros, block.getCoreArea()).items(),
@@ -148,7 +233,7 @@ def check_channels(block, level, dbu):
             continue
         seen.add(pair)
         gap_um = gap / dbu
-        rule = rule_of(inst, side, other, gap_um, block, dbu)
+        rule = rule_of(inst, side, other, gap_um, block, dbu, level)
         where = f"{inst.getName()} {side} to {other.getName() if other else 'core edge'}"
         if rule is None:
             print(f"  {where:40s} {gap_um:8.3f} um")
@@ -228,7 +313,7 @@ def pin_layers(shapes):
 def check_supply_pins(block, level):
     problems = []
     found = []
-    if level == "acl_top":
+    if module_of(level) == "acl_top":
         masters = {inst.getMaster() for inst in block.getInsts() if inst.getMaster().isBlock()}
         for master in sorted(masters, key=lambda item: item.getName()):
             for mterm in master.getMTerms():
@@ -263,18 +348,15 @@ def check_supply_pins(block, level):
 def main():
     given = arguments(2, "scripts/check_layout.py DB CONFIG.mk [FLOORPLAN.json]")
     odb_path, config_path = given[:2]
-    settings = read_settings(config_path)
-    block = read_block(odb_path)
-    level = block.getName()
-    if level not in TOP_LAYER:
-        fail(f"design {level} is not a level of this project")
+    opened = open_level(odb_path, config_path)
+    if opened is None:
         return
+    level, settings, block = opened
     dbu = block.getDbUnitsPerMicron()
-    print(f"checking {level} in {odb_path}")
     check_settings(settings, level)
     metrics_path = given[2] if len(given) > 2 else floorplan_metrics(odb_path, level)
     check_utilization(block, level, dbu, metrics_path)
-    check_channels(block, level, dbu)
+    check_channels(block, level, dbu, settings)
     check_outline(block, level, dbu)
     check_pins(block, level, dbu)
     check_wires(block, level)

@@ -25,6 +25,7 @@ set netlist [setting PINS_NETLIST build/signoff/$top/layout/final.v]
 set spef [setting PINS_SPEF build/signoff/$top/parasitics/$corner.spef]
 set views [setting PINS_VIEWS build/views]
 set partitions [setting PINS_PARTITIONS {acl_slice acl_frontend}]
+set top_level [setting PINS_TOP_LEVEL $top]
 set sdc [setting PINS_SDC constraints/$top.sdc]
 set limits_dir [setting PINS_LIMITS signoff]
 set out [setting PINS_OUT build/pins/run/$corner]
@@ -35,14 +36,30 @@ set platform_corners {SS WC TT TC FF BC}
 if {![dict exists $platform_corners $corner]} {
     stop "corner $corner is not SS, TT or FF"
 }
-set limit_files [list $limits_dir/$top.limits.toml]
+
+# LEVELS
+# A partition's views and limits carry the name of the level that built it, its module's name
+# unless PINS_LEVELS gives MODULE=LEVEL (acl_slice=acl_slice_d2).
+set levels {}
 foreach partition $partitions {
-    lappend limit_files $limits_dir/$partition.limits.toml
+    dict set levels $partition $partition
+}
+foreach pair [setting PINS_LEVELS] {
+    if {![regexp {^([^=]+)=([^=]+)$} $pair -> module level] || $module ni $partitions} {
+        stop "PINS_LEVELS entry $pair is not PARTITION=LEVEL"
+    }
+    dict set levels $module $level
+}
+
+set limit_files [list $limits_dir/$top_level.limits.toml]
+foreach partition $partitions {
+    lappend limit_files $limits_dir/[dict get $levels $partition].limits.toml
 }
 set sram_libs [lmap name {fakeram_256x64 fakeram7_128x64} {string cat $platform/lib/NLDM/$name.lib}]
 readable $netlist $spef $sdc $platform/config.mk {*}$limit_files {*}$sram_libs
 foreach partition $partitions {
-    readable $views/$partition/$partition.lef $views/$partition/${partition}_$corner.lib
+    set level [dict get $levels $partition]
+    readable $views/$level/$level.lef $views/$level/${level}_$corner.lib
 }
 file mkdir $out
 
@@ -132,12 +149,13 @@ if {$argument ne "" && ![string is double -strict $argument]} {
     stop "PINS_LIMIT_PS is $argument, not a number"
 }
 foreach partition $partitions {
+    set level [dict get $levels $partition]
     set sources $top_sources
-    set value [toml_limit $limits_dir/$partition.limits.toml]
+    set value [toml_limit $limits_dir/$level.limits.toml]
     if {$value ne ""} {
-        lappend sources [list $value "timing.max_slew_ns of $partition"]
+        lappend sources [list $value "timing.max_slew_ns of $level"]
     }
-    set value [liberty_limit $views/$partition/${partition}_$corner.lib]
+    set value [liberty_limit $views/$level/${level}_$corner.lib]
     if {$value ne ""} {
         lappend sources [list $value "max_transition in the $partition view"]
     }
@@ -161,14 +179,14 @@ suppress_message STA 1212
 foreach file $lefs {
     read_lef $file
 }
-foreach partition $partitions {
-    read_lef $views/$partition/$partition.lef
+foreach level [dict values $levels] {
+    read_lef $views/$level/$level.lef
 }
 foreach file [concat $cell_libs $sram_libs] {
     read_liberty $file
 }
-foreach partition $partitions {
-    read_liberty $views/$partition/${partition}_$corner.lib
+foreach level [dict values $levels] {
+    read_liberty $views/$level/${level}_$corner.lib
 }
 read_verilog $netlist
 link_design $top
@@ -364,7 +382,7 @@ lappend lines "Slew at the partition pins of $top, corner $corner, mode func: $v
 lappend lines ""
 lappend lines "netlist $netlist"
 lappend lines "parasitics $spef"
-lappend lines "views $views ([join [lmap p $partitions {string cat $p _$corner.lib}] {, }])"
+lappend lines "views $views ([join [lmap level [dict values $levels] {string cat $level _$corner.lib}] {, }])"
 foreach partition $partitions {
     lassign [dict get $limit $partition] value source
     lappend lines "limit for $partition: [ps $value] ps, from $source"

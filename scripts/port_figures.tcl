@@ -20,6 +20,19 @@ set out [setting PORTFIG_OUT build/portfig/$corner]
 set top acl_top
 set partitions {acl_slice acl_frontend}
 
+# A partition's views carry its level's name, its module's unless PORTFIG_LEVELS gives
+# MODULE=LEVEL (acl_slice=acl_slice_d2).
+set levels {}
+foreach partition $partitions {
+    dict set levels $partition $partition
+}
+foreach pair [setting PORTFIG_LEVELS] {
+    if {![regexp {^([^=]+)=([^=]+)$} $pair -> module level] || $module ni $partitions} {
+        stop "PORTFIG_LEVELS entry $pair is not PARTITION=LEVEL"
+    }
+    dict set levels $module $level
+}
+
 if {$corner ni {SS TT FF}} {
     stop "corner $corner is none of SS, TT and FF"
 }
@@ -44,9 +57,9 @@ foreach vt {R L SL} {
     lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set view_libs {}
-foreach partition $partitions {
-    lappend lefs $views/$partition/$partition.lef
-    lappend view_libs $views/$partition/${partition}_$corner.lib
+foreach level [dict values $levels] {
+    lappend lefs $views/$level/$level.lef
+    lappend view_libs $views/$level/${level}_$corner.lib
 }
 foreach file [concat $std_libs $view_libs $lefs [list $netlist $spef $sdc]] {
     if {![file readable $file]} {

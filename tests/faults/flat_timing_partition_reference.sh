@@ -4,8 +4,13 @@ cd "$(dirname "$0")/../.."
 
 # The top SDC with its clk port budgets referenced to a register inside u_slice1, the latest of
 # that partition, in place of the top's own register nearest its mean. Whatever the layout, the
-# flat check must fail on it. Options go to scripts/flat_timing.sh, for instance --levels DIR.
+# flat check must fail on it. A first option --work DIR moves the work folder; the others go to
+# scripts/flat_timing.sh, for instance --levels DIR.
 work=build/flat/faults/partition_reference
+if [ "${1:-}" = --work ]; then
+    work=$2
+    shift 2
+fi
 mkdir -p "$work"
 sed 's/^  set core_arrival \[::flat_port_reference clk\]$/  set core_arrival [::flat_partition_reference clk u_slice1]/' \
     constraints/acl_top.sdc > "$work/acl_top.sdc"

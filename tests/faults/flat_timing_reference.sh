@@ -4,9 +4,13 @@ cd "$(dirname "$0")/../.."
 
 # The top SDC with its flat reference taken out, so that the port budgets follow the mean of every
 # register in the flat netlist: the check must fail on the reference's offset from the top's own
-# mean (or on a reference inside a partition). Options go to scripts/flat_timing.sh, for instance
-# --levels DIR.
+# mean (or on a reference inside a partition). A first option --work DIR moves the work folder;
+# the others go to scripts/flat_timing.sh, for instance --levels DIR.
 work=build/flat/faults/reference
+if [ "${1:-}" = --work ]; then
+    work=$2
+    shift 2
+fi
 mkdir -p "$work"
 sed 's/\[info commands ::flat_port_reference\] ne ""/0/' constraints/acl_top.sdc > "$work/acl_top.sdc"
 if cmp -s constraints/acl_top.sdc "$work/acl_top.sdc"; then
