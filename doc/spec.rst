@@ -813,3 +813,79 @@ ECO method
   placement. Its A0 routed database is kept, the partitions' new views and GDS replace the old ones,
   and the top is streamed out and signed off again.
 - The B1 GDS is compared with A0 by a layout XOR, which must show no change on any layer below M1.
+
+Derivative D2: compact outline
+------------------------------
+
+D2 is an area-recovery derivative for a later DPU. It has A0's function, RTL and testbench, and
+the same clocks, modes, port budgets, layers, drop split, spare rules and SLVT share. Only the
+slice and the top are laid out again, as the levels ``acl_slice_d2`` and ``acl_top_d2`` (modules
+``acl_slice`` and ``acl_top``). The front end is A0's layout, used unchanged, because its column
+does not set the die's width. The testbench fixes the latency at 9 cycles, so D2's timing closes
+in the layout. D2 has no B1 revision but keeps the spare groups, so that one can be made.
+
+.. table:: D2 targets that differ from A0
+
+   ==================  ===========================  ============================
+   Target              A0                           D2
+   ==================  ===========================  ============================
+   slice start         52%                          65%, macros included
+   slice die area      at most 17,900 um2           at most 14,500 um2
+   top die area        at most 120,500 um2          at most 93,000 um2
+   ==================  ===========================  ============================
+
+Every other target of this specification holds for D2 as written.
+
+D2 slice
+~~~~~~~~
+
+A0's slice height is set by its east column of five 256x64 banks and the 128x64 with a south
+band. Since the die keeps 3:2, only a shorter slice makes the die smaller. D2 stacks five 256x64
+banks in each column and moves the 128x64 (B10) to the south end of the spine.
+
+- The D2 synthesis has 11,890 cells and 1,442.6 um2 of cells with 7,383.6 um2 of macros, so the
+  core needs (1,442.6 + 7,383.6) / 0.65 = 13,579 um2.
+- Five stacked banks with their 0.432 um gaps are 5 x 42.0 + 4 x 0.432 = 211.728 um. One row
+  (0.27 um) and a row halo (1.5 um) lie under the columns and B10, so the banks stand at
+  y = 2.88 um, the first M4 track above 1.08 + 0.27 + 1.5 um. The core ends in the row that holds
+  the top bank, which gives a core height of 213.57 um (791 rows) and leaves no row above the
+  columns.
+- The width is 13,579 / 213.57 = 63.58 um, rounded up to the site as 63.612 um. The die is
+  65.340 x 215.730 um (14,096 um2).
+- The row under the columns carries only taps and fill, since the halos of B4 and B9 reach down to
+  the core edge. Its followpins tie the spine's supply grid to the straps over the columns, which
+  without it form separate islands that fail the grid's connectivity check.
+- The spine between the column halos is 63.612 - 2 x (16.72 + 1.5) = 27.17 um wide.
+- B10 stands in R0 with its pins facing west, 2.99 um from the east column (its back and the
+  column's pins share no rows, only the two halos). The 10.73 um on its pin side hold 7.73 um of
+  rows between the halos. The M4 pins of B4 and B10 face each other across that gap and leave on
+  M3 and M5 through it.
+- Every pin stands over the spine, because the columns reach both core edges. The south edge takes
+  ``lu_chunk[39:0]``, ``lu_valid``, ``lu_slot``, ``lu_epoch``, ``clk`` and ``rst_sync`` over the
+  rows beside B10 and the rest of ``lu_*`` with ``win_*`` over B10, whose M5 they cross. The north
+  edge takes the ``cfg_*`` bus in the middle and the scan bits at both ends. Two bands inside the
+  row edges that no core strap feeds stay free of pins, for the strap pairs of the power grid.
+- B10's clock branch hangs from the west column's trunk, so that it sees the same wire and stages
+  as a column bank. On its own branch from the root beside it, it led the registers by 137 ps
+  instead of about 60 ps.
+- Spare groups keep to rows outside the macro halos, which places them all in the spine and in the
+  row under B10.
+
+D2 top
+~~~~~~
+
+The die's height is a slice and the two strips, and its width follows from 3:2.
+
+- The south strip holds the key register, the tag line, the merge and the result register, about
+  330 um2 of cells in A0 (124 um2 of them in the key and result registers beside the front end),
+  and the ``lu_*`` and ``win_*`` buses. The busiest cut, beside the front end, carries the 81-bit
+  ``lu_*`` bus and two 15-bit ``win_*`` buses each way, about 111 wires. At half of the M4 and M6
+  tracks (35 a micron between them, less 10% for the M6 straps) these need 7 um, and the cells
+  about 4 um of rows at 35% density beside the front end. D2 keeps 18.36 um (68 rows), two thirds
+  of it margin for the port buffers and the repeaters on the fan-out.
+- The north margin holds the configuration bus to the partitions' north pins, 42 wires out and
+  34 back from each slice, about 126 wires at the busiest cut with the scan chains, which need
+  about 7.5 um. D2 keeps 12.96 um (48 rows).
+- The height is 18.36 + 215.73 + 12.96 = 247.05 um and 3:2 asks for 370.6 um. The partitions
+  and four channels of at most 12 um take 4 x 65.34 + 31.968 + 4 x 12 = 341.3 um, which leaves a
+  strip of about 14.7 um at the west and the east edge for the pass-through port buffers.

@@ -59,14 +59,25 @@ slice-d2-timing:
 # and the lookup and winner buses, the north margin the configuration bus and the scan chains.
 TOP_D2_SOUTH_STRIP  = 18.36
 TOP_D2_NORTH_MARGIN = 12.96
-TOP_D2 = $(MAKE) --no-print-directory -f flow/top.mk TOP_LEVEL=acl_top_d2 \
-	TOP_PLAN_ARGS='--slice-level acl_slice_d2 --south-strip $(TOP_D2_SOUTH_STRIP) --north-margin $(TOP_D2_NORTH_MARGIN)'
 TOP_D2_WORK = build/acl_top_d2
 TOP_D2_RESULTS = $(TOP_D2_WORK)/results/asap7/acl_top_d2/base
+TOP_D2_VIEWS = $(TOP_D2_WORK)/views
+TOP_D2 = $(MAKE) --no-print-directory -f flow/top.mk TOP_LEVEL=acl_top_d2 ACL_VIEWS=$(CURDIR)/$(TOP_D2_VIEWS) \
+	TOP_PLAN_ARGS='--south-strip $(TOP_D2_SOUTH_STRIP) --north-margin $(TOP_D2_NORTH_MARGIN)'
 
-.PHONY: top-d2-synth top-d2-floorplan top-d2-place top-d2-cts top-d2-grt top-d2-route top-d2-final top-d2-patch
+.PHONY: top-d2-views top-d2-synth top-d2-floorplan top-d2-place top-d2-cts top-d2-grt top-d2-route top-d2-final \
+	top-d2-patch
 
-top-d2-synth top-d2-floorplan top-d2-place top-d2-cts top-d2-grt top-d2-route top-d2-final top-d2-patch: top-d2-%:
+# The top's scripts find a partition's views under its module's name.
+top-d2-views:
+	mkdir -p $(TOP_D2_VIEWS)/acl_slice $(TOP_D2_VIEWS)/acl_frontend
+	for kind in .lef .gds _SS.lib _TT.lib _FF.lib; do \
+		ln -sfn $(CURDIR)/build/views/acl_slice_d2/acl_slice_d2$$kind $(TOP_D2_VIEWS)/acl_slice/acl_slice$$kind; \
+		ln -sfn $(CURDIR)/build/views/acl_frontend/acl_frontend$$kind $(TOP_D2_VIEWS)/acl_frontend/acl_frontend$$kind; \
+	done
+
+top-d2-synth top-d2-floorplan top-d2-place top-d2-cts top-d2-grt top-d2-route top-d2-final top-d2-patch: top-d2-%: \
+	top-d2-views
 	$(TOP_D2) top-$*
 
 # CONTINUOUS INTEGRATION

@@ -99,3 +99,18 @@ check-floorplan-fault-d2:
 		> build/ci/floorplan_d2_fault.log 2>&1
 	grep '^FAIL utilization: .*starting target 65.0%' build/ci/floorplan_d2_fault.log
 	grep '^FAIL outline: die area .* over the goal' build/ci/floorplan_d2_fault.log
+
+# TRIAL DROP
+# The top's drop on a placed D2 top before its outline was fixed, with A0's partition runs and
+# A0's top power spread over the trial's own cells (scripts/trial_power.py). Each partition's
+# power goes evenly over its straps, since A0's partition layouts do not fit the D2 outline.
+D2_TRIAL_ODB ?= $(TOP_D2_RESULTS)/3_place.odb
+D2_TRIAL_A0_RUNS ?= build/signoff
+
+check-ir-top-d2-trial:
+	@mkdir -p build/ir_top_d2_trial
+	$(OPENROAD_PY) scripts/trial_power.py $(D2_TRIAL_A0_RUNS)/acl_top/power/instances.tsv $(D2_TRIAL_ODB) \
+		build/ir_top_d2_trial/instances.tsv
+	$(OPENROAD_PY) scripts/check_ir_top.py --odb $(D2_TRIAL_ODB) --power build/ir_top_d2_trial/instances.tsv \
+		--sources signoff/acl_top_d2.bumps.toml --limits signoff/acl_top_d2.limits.toml \
+		--levels $(D2_TRIAL_A0_RUNS) --spread even --out build/ir_top_d2_trial

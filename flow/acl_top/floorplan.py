@@ -64,14 +64,13 @@ def read_lef(path, macro):
     return width, height, pins
 
 
-def partition(views, name, level=None):
+def partition(views, name):
     """The partition's abstract if it exists, else its planned outline, else the estimate."""
-    level = level or name
-    lef = os.path.join(views, level, level + ".lef")
+    lef = os.path.join(views, name, name + ".lef")
     if os.path.exists(lef):
         width, height, pins = read_lef(lef, name)
         return dict(name=name, width=width, height=height, pins=pins, source=lef)
-    outline = os.path.join(os.path.dirname(__file__), "..", level, "outline.mk")
+    outline = os.path.join(os.path.dirname(__file__), "..", name, "outline.mk")
     if os.path.exists(outline):
         die = re.search(r"DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", open(outline).read())
         if die:
@@ -93,8 +92,8 @@ def pin_span(block, prefix):
     return (min(xs), max(xs)) if xs else None
 
 
-def plan(views, slice_level="acl_slice", south_strip=SOUTH_STRIP, north_margin=NORTH_MARGIN):
-    slice_view = partition(views, "acl_slice", slice_level)
+def plan(views, south_strip=SOUTH_STRIP, north_margin=NORTH_MARGIN):
+    slice_view = partition(views, "acl_slice")
     front = partition(views, "acl_frontend")
 
     # columns west to east: S0 P1 S1 | front end | S2 P2 S3
@@ -360,12 +359,11 @@ def main():
     parser.add_argument("--stage1", required=True, help="instance pattern of pass-through stage 1")
     parser.add_argument("--stage2", required=True, help="instance pattern of pass-through stage 2")
     parser.add_argument("--ring", default="", help="instance pattern of the ring stop")
-    parser.add_argument("--slice-level", default="acl_slice", help="level whose views stand for acl_slice")
     parser.add_argument("--south-strip", type=float, default=SOUTH_STRIP)
     parser.add_argument("--north-margin", type=float, default=NORTH_MARGIN)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    p = plan(args.views, args.slice_level, args.south_strip, args.north_margin)
+    p = plan(args.views, args.south_strip, args.north_margin)
     report(p)
     write_area(p, os.path.join(args.out, "area.mk"))
     write_floorplan(p, args, os.path.join(args.out, "floorplan.tcl"))
