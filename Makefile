@@ -158,21 +158,26 @@ $(STAMPS)/handoff: $(STAMPS)/b1-top
 SUMMARY_RUNS = acl_slice:build/signoff/acl_slice acl_frontend:build/signoff/acl_frontend acl_top:build/signoff/acl_top \
 	acl_frontend_b1:build/b1_signoff_acl_frontend acl_slice_b1:build/b1_signoff_acl_slice acl_top_b1:build/b1_signoff_acl_top
 
-signoff-summary:
+# $(1) runs as NAME:FOLDER, $(2) the stamps folder, $(3) the steps.
+define signoff_summary
 	@status=0; \
-	for run in $(SUMMARY_RUNS); do \
+	for run in $(1); do \
 		name=$${run%%:*}; dir=$${run#*:}; \
 		verdict=$$($(PYTHON) -c 'import json,sys; r=json.load(open(sys.argv[1])); print(r["verdict"], "release" if r.get("release") else "")' \
 			$$dir/report.json 2>/dev/null || echo MISSING); \
 		echo "signoff $$name: $$verdict"; \
 		case "$$verdict" in PASS*) ;; *) status=1 ;; esac; \
 	done; \
-	for step in $(notdir $(SIGNOFF_STEPS)); do \
-		result=$$(cat $(STAMPS)/$$step 2>/dev/null || echo missing); \
+	for step in $(notdir $(3)); do \
+		result=$$(cat $(2)/$$step 2>/dev/null || echo missing); \
 		echo "step $$step: exit $$result"; \
 		[ "$$result" = 0 ] || status=1; \
 	done; \
 	exit $$status
+endef
+
+signoff-summary:
+	$(call signoff_summary,$(SUMMARY_RUNS),$(STAMPS),$(SIGNOFF_STEPS))
 
 # B1's own checks, as A0's on the B1 sign-off runs and databases (build/b1_levels links each
 # level's B1 run under its level's name, as the scripts read them).

@@ -5,7 +5,8 @@ Each row is a fault that was shown on the architecture with a concrete case befo
 began, together with its severity, the change made to the design and the testbench run or flow
 check that covers it. DR-17 to DR-22 were found on the architecture after the first sixteen fixes
 had been made, DR-23 to DR-29 on the first full pass, DR-30 and DR-31 on its closure, DR-32 on
-the clean build that followed, and DR-33 to DR-35 on the misses of release 1.1. The rules that
+the clean build that followed, and DR-33 to DR-35 on the misses of release 1.1. D2-01 to D2-05
+were found on the plan of the compact derivative D2 before its layout began. The rules that
 resulted are stated in Bengaline-ACL Specification and Bengaline-ACL Interface.
 
 .. list-table::
@@ -348,3 +349,52 @@ case. The minimum lengths are 32 ``clk`` cycles and 8 ``ring_clk`` cycles.
      - ring_reset (assertion at each ring cycle from the header, in 0.47 ns steps over the
        crossing, release in 0.47 ns steps across the idle cycle that frames the next packet),
        resets (both together)
+   * - D2-01
+     - At the statement of work's 52% the slice's core is (1,494.8 + 7,383.6) / 0.52 =
+       17,074 um2, A0's own outline, and the floorplan generator and both floorplan checks looked
+       the 52% up by block name, so a D2 slice would fail CI and sign-off against its 14,500 um2.
+     - serious
+     - D2's slice has a starting utilization of its own, 65% with its macros, under the level name
+       ``acl_slice_d2``. The front end is A0's layout and has no D2 goal.
+     - ``check-floorplan-slice-d2`` on G03's placement passes at 66.0% against 65%, and
+       ``check-floorplan-fault-d2``, in which A0's placed slice must fail the D2 check, fails it
+       on 52.5% and on 17,666 um2 over the 14,500 um2 goal (both in ``make test``)
+   * - D2-02
+     - In a 58 um slice the spine is 22.8 um, and B10 in it leaves two gaps of about 3 um inside
+       the halos, through which the pins of B10 and of the banks beside it need about 5.8 of the
+       6.1 um on M3 and M5.
+     - serious
+     - The slice is 65.34 um wide. B10 stands 2.99 um off the east column with its pins facing
+       west, which leaves 10.73 um between it and B4, whose pins face it.
+     - G03's global route: no overflow, M3 60.9% and M5 50.2%, congestion maps in
+       ``runs/g03_congestion_m3.png`` and ``runs/g03_congestion_m5.png``; routed with no violation
+       (``runs/s13_d2.rst``)
+   * - D2-03
+     - A 90,000 um2 die at 3:2 is at most 244.9 um tall, while a 214 um slice with A0's strips
+       makes 247.9 um, and the plan's widths did not add up (340 against 348 um).
+     - serious
+     - The goal is 93,000 um2. The south strip (18.36 um) and the north margin (12.96 um) are each
+       derived from what they hold, and the die is 370.656 x 247.050 um (91,571 um2, aspect 1.50)
+       with channels of 11.664 to 11.988 um.
+     - ``check-floorplan-top-d2`` and ``check-layout-top-d2`` (aspect, strips, channels of at most
+       12 um) and sign-off's die-area goal on the D2 top
+   * - D2-04
+     - A0's top reads 2.144% against 2.5% with 8 x 5 bumps a rail. A 348 x 232 um die holds 7 x 4,
+       and the same 167 mW then scales the figure to between 2.47% and 3.07%.
+     - serious
+     - The D2 bump map (7 x 5 a rail, since the die is over 241 um tall) is in the specification.
+       The top's drop check ran on trial placements with A0's partition power before the outline
+       was fixed and read 1.370% at H02's outline, so no top straps were added.
+     - ``check-ir-top-d2-trial`` on H01 (1.662%) and H02 (1.370%), against 2.106% for A0's E29 in
+       the same model, and ``check-ir-top-d2`` on the final D2 top
+   * - D2-05
+     - The flow and the checks found a level by its module's name: the slice's generator writes
+       ``flow/acl_slice/outline.mk``, the flow uses ``build/acl_slice``, and the top's drop check
+       reads ``build/signoff/<master>`` and A0's bump file, so a D2 build would overwrite release
+       1.2. The locked testbench also fixes the latency at 9 cycles.
+     - serious
+     - Every make target and own script takes the level's name apart from the module's
+       (``acl_slice_d2``, ``acl_top_d2``), and D2's timing closes in the layout.
+     - U01: release 1.2's partitions rebuilt in a clean clone after D2's scripts landed, with
+       ``6_final.odb`` equal to R06 and F09 byte for byte; ``signoff lock`` passes with the locked
+       testbench

@@ -889,3 +889,27 @@ The die's height is a slice and the two strips, and its width follows from 3:2.
 - The height is 18.36 + 215.73 + 12.96 = 247.05 um and 3:2 asks for 370.6 um. The partitions
   and four channels of at most 12 um take 4 x 65.34 + 31.968 + 4 x 12 = 341.3 um, which leaves a
   strip of about 14.7 um at the west and the east edge for the pass-through port buffers.
+- On the 0.432 um step the west strip is 14.69 um, the channels are 11.988 um (P1 and C1),
+  11.664 um (C2) and 11.988 um (P2), and the die is 370.656 x 247.050 um (91,571 um2, aspect
+  1.50). The partitions stand on the south strip (y = 18.36 um) with the slices at x = 14.688,
+  92.016, 212.976 and 290.304 um and the front end at x = 169.344 um.
+- The pass-through rows run from 2 um above the south strip to 25 um below the slices' north edge,
+  as in A0, which gives 576 rows on free M6 tracks over 189 um.
+
+D2 bump map and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The bump array keeps its 50 um pitch per rail and 16 um pads, centred on the die.
+
+- VDD bumps are at x = 22.828 + 50k um (k = 0 to 6) and y = 11.025 + 50j um (j = 0 to 4), and VSS
+  bumps are offset from them by (25, 25) um.
+- That gives 35 VDD and 35 VSS bumps against A0's 40 each. A die under about 241 um tall would lose
+  the fifth row, and D2's 247.05 um keeps it.
+- The sources are points on the M9 straps of each pad's rail inside the pad, one every 4 um, 420 a
+  rail.
+
+Before the outline was fixed, the top's own drop check ran on trial placements with A0's partition
+runs at their own power, each spread evenly over its straps, and A0's top power on the trial's
+cells. At the final outline it read 1.370% (VDD, at a top cell near the front end), where A0's
+E29 reads 2.106% in the same model, against the top's share of 2.5%. The smaller array therefore
+needs no top straps in P1 and P2. The D2 top keeps A0's grid.

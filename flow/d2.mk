@@ -112,3 +112,78 @@ test-steps-d2: ci-slice-d2-gpl check-floorplan-slice-d2 check-floorplan-fault-d2
 slice-d2-congestion:
 	$(OPENROAD_PY) scripts/congestion_map.py $(SLICE_D2_RESULTS)/5_1_grt.odb $(SLICE_D2_RESULTS)/route.guide \
 		build/congestion/acl_slice_d2 --layers M3 M5
+
+# HAND-OFF
+# D2's views for chip integration in build/handoff/d2/<module>, by flow/handoff.mk. Its root links
+# each level's final database and GDS under its module's name.
+D2_ROOT  = build/d2_root
+D2_VIEWS = $(TOP_D2_VIEWS)
+
+.PHONY: d2-root handoff-d2
+
+d2-root: top-d2-views
+	mkdir -p $(D2_ROOT)
+	ln -sfn ../acl_slice_d2 $(D2_ROOT)/acl_slice
+	ln -sfn ../acl_frontend $(D2_ROOT)/acl_frontend
+	ln -sfn ../acl_top_d2 $(D2_ROOT)/acl_top
+
+handoff-d2: d2-root
+	$(MAKE) --no-print-directory handoff-d2-acl_top
+
+# D2 SIGN-OFF
+# From a clean checkout, as one command: the front end's release layout and the D2 slice with their
+# rounds side by side, then the D2 top, every sign-off as a release run, D2's own checks with their
+# fault inputs and the hand-off views. As in make signoff, the top's detailed routing and each
+# sign-off run take HEAVY_LOCK, each step leaves a stamp with its exit status, and the summary
+# fails unless every sign-off passes and every step exits 0.
+D2_STAMPS = build/stamps/d2
+D2_STEPS = $(addprefix $(D2_STAMPS)/,so-acl_frontend so-acl_slice_d2 so-acl_top_d2 own handoff)
+
+.PHONY: signoff-d2 signoff-summary-d2
+
+signoff-d2:
+	@mkdir -p $(D2_STAMPS)
+	-$(MAKE) --no-print-directory -k -j4 $(D2_STEPS)
+	$(MAKE) --no-print-directory signoff-summary-d2
+
+$(D2_STAMPS)/frontend:
+	@mkdir -p $(D2_STAMPS)
+	$(MAKE) --no-print-directory frontend-all
+	$(MAKE) --no-print-directory frontend-patch
+	echo 0 > $@
+
+$(D2_STAMPS)/slice:
+	@mkdir -p $(D2_STAMPS)
+	$(MAKE) --no-print-directory slice-d2-all
+	$(MAKE) --no-print-directory slice-d2-rounds
+	echo 0 > $@
+
+$(D2_STAMPS)/top-routed: $(D2_STAMPS)/frontend $(D2_STAMPS)/slice
+	$(MAKE) --no-print-directory frontend-views slice-d2-views
+	$(MAKE) --no-print-directory top-d2-floorplan
+	$(MAKE) --no-print-directory top-d2-grt
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory top-d2-route
+	$(MAKE) --no-print-directory top-d2-final
+	$(MAKE) --no-print-directory top-d2-patch HEAVY_LOCK='$(HEAVY_LOCK)'
+	echo 0 > $@
+
+$(D2_STAMPS)/so-acl_frontend: $(D2_STAMPS)/frontend
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-acl_frontend SIGNOFF_ARGS='$(SIGNOFF_RELEASE)'; echo $$? > $@
+
+$(D2_STAMPS)/so-acl_slice_d2: $(D2_STAMPS)/slice
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-acl_slice_d2 SIGNOFF_ARGS='$(SIGNOFF_RELEASE)'; echo $$? > $@
+
+$(D2_STAMPS)/so-acl_top_d2: $(D2_STAMPS)/top-routed $(D2_STAMPS)/so-acl_frontend $(D2_STAMPS)/so-acl_slice_d2
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory signoff-acl_top_d2 SIGNOFF_ARGS='$(SIGNOFF_RELEASE)'; echo $$? > $@
+
+$(D2_STAMPS)/own: $(D2_STAMPS)/so-acl_top_d2
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory -k own-checks-d2 > $(D2_STAMPS)/own.log 2>&1; echo $$? > $@
+
+$(D2_STAMPS)/handoff: $(D2_STAMPS)/top-routed
+	$(MAKE) --no-print-directory handoff-d2 > $(D2_STAMPS)/handoff.log 2>&1; echo $$? > $@
+
+D2_SUMMARY_RUNS = acl_frontend:build/signoff/acl_frontend acl_slice_d2:build/signoff/acl_slice_d2 \
+	acl_top_d2:build/signoff/acl_top_d2
+
+signoff-summary-d2:
+	$(call signoff_summary,$(D2_SUMMARY_RUNS),$(D2_STAMPS),$(D2_STEPS))

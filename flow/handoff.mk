@@ -51,8 +51,8 @@ HANDOFF_CORNERS = slow:SS typical:TT fast:FF
 HANDOFF_MODES = func shift
 HANDOFF_SRAMS = fakeram_256x64 fakeram7_128x64
 
-handoff_root = $(if $(filter b1,$(1)),$(B1_ROOT),$(A0_ROOT))
-handoff_views = $(if $(filter b1,$(1)),$(B1_VIEWS),$(A0_VIEWS))
+handoff_root = $(if $(filter b1,$(1)),$(B1_ROOT),$(if $(filter d2,$(1)),$(D2_ROOT),$(A0_ROOT)))
+handoff_views = $(if $(filter b1,$(1)),$(B1_VIEWS),$(if $(filter d2,$(1)),$(D2_VIEWS),$(A0_VIEWS)))
 handoff_odb = $(if $(filter b1-acl_top,$(1)-$(2)),$(B1_TOP_ODB),$(call handoff_root,$(1))/$(2)/6_final.odb)
 handoff_out = $(HANDOFF_DIR)/$(1)/$(2)
 handoff_work = $(CURDIR)/$(HANDOFF_DIR)/$(1)/work/$(2)
@@ -79,7 +79,7 @@ handoff-b1: handoff-b1-acl_top
 
 # The level targets go through pattern rules and write no file of their name, so they are kept
 # from being removed as intermediates.
-.SECONDARY: $(foreach rev,a0 b1,$(foreach level,acl_slice acl_frontend acl_top,handoff-$(rev)-$(level)))
+.SECONDARY: $(foreach rev,a0 b1 d2,$(foreach level,acl_slice acl_frontend acl_top,handoff-$(rev)-$(level)))
 
 # Inputs of one level: the final database into the work folder, its GDS into the views.
 define handoff_inputs

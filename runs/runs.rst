@@ -777,6 +777,71 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 0 (top, global route before the round)
      - 0
      - 2,314.4
+   * - G01
+     - acl_slice_d2
+     - work tree before 093b84f
+     - global route: D2 columns from the north edge, 65.232 x 216.0 um; a row left under both
+       columns took a spare group
+     - +8.1 (flow, global route)
+     - 0
+     - not read
+     - 0
+     - not run
+     - 1,885
+   * - G02
+     - acl_slice_d2
+     - work tree before e8e09ed
+     - routed, 65.826 x 214.110 um with no row under the columns; the final report stopped on
+       PSM-0069, the spine's grid an island
+     - +15.3 (flow, global route)
+     - 0
+     - not read
+     - 0
+     - 0
+     - 1,901
+   * - G03
+     - acl_slice_d2
+     - e8e09ed
+     - routed with one row under the columns and B10 (65.340 x 215.730 um), ECO and patch rounds;
+       release sign-off passes every check but ``record`` (no row yet)
+     - +9.0 (sign-off)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 1,842.8
+   * - H01
+     - acl_top_d2
+     - work tree before 093b84f
+     - trial placement at 368.064 x 245.430 um with views from G02's global placement, timing-driven
+       placement off (RSZ-2008 on ``scan_en``); trial drop 1.662%
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - H02
+     - acl_top_d2
+     - d864b7e
+     - routed top at 370.656 x 247.050 um around G03 and F09; trial drop 1.370% at its placement
+     - +16.8 (flow, global route, 10 ps margin)
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - U01
+     - acl_slice, acl_frontend
+     - 72fecaa
+     - release 1.2's partitions rebuilt from a clean clone with D2's scripts: ``6_final.odb`` equal
+       to R06 and F09
+     - as R06, F09
+     - as R06, F09
+     - as R06, F09
+     - as R06, F09
+     - 0
+     - as R06, F09
 
 Release 1.2 is commit 236e586, with the figures of M05 (``runs/s12_release.rst``). Release 1.1 is
 commit b21fd85, with the figures of M03 (``runs/s09_repeat.rst``).
@@ -809,3 +874,6 @@ with different settings: E08 planned each inserted buffer at 30 ps of setup, F06
 copy at its far sinks' centre and counted a removed buffer's delay once, and F08 sized weak buffers
 up in the front end by an earlier form of the rule (more than 8 pins rather than a delay), which no
 commit holds.
+
+G01 to G03, H01, H02 and U01, the runs of the compact derivative D2, are described in
+``runs/s13_d2.rst``.
