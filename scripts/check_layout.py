@@ -1,5 +1,6 @@
 import functools
 import json
+import math
 import os
 
 import odb
@@ -28,6 +29,8 @@ TOP_STRIPS = {
 
 # D2 SLICE
 D2_SPINE_UM = 27.04             # between the column halos, as floorplanned
+ROW_UM = 0.27                   # one standard-cell row
+M4_PITCH_UM = 0.048             # the macros' pins stay on this track grid
 
 SUPPLY_PIN_LAYER = "M5"
 SIDES = ("W", "E", "S", "N")
@@ -167,9 +170,10 @@ def back_gap(spine_macro, block):
     return min(found) if found else None
 
 
-# D2's columns both hang from the north core edge and leave a sliver under the row halo at the
-# south edge, with no rows. The 128x64 in the spine keeps its back to the east column and its pins
-# (R0 or MX) to the wider gap on its west.
+# D2's columns and the 128x64 stand one row and the row halo above the core's south edge, on the
+# M4 track grid. That row ties the spine's grid to the column straps, and a placement blockage
+# over it under each bottom bank keeps logic out from under a column. The 128x64 in the spine keeps its
+# back to the east column and its pins (R0 or MX) to the wider gap on its west.
 def slice_d2_rule(inst, side, other, gap, block, dbu, level, row_halo):
     core = block.getCoreArea()
     box = inst.getBBox()
@@ -186,9 +190,11 @@ def slice_d2_rule(inst, side, other, gap, block, dbu, level, row_halo):
         return (f"pin side of the 128x64 in {orient}, back {back_text}",
                 other is not None and back is not None and gap > back / dbu and orient in ("R0", "MX"),
                 "wider than its back, pins west")
+    core_y = core.yMin() / dbu
+    tie_row = math.ceil(round((core_y + ROW_UM + row_halo) / M4_PITCH_UM, 6)) * M4_PITCH_UM - core_y
     if spine_macro is inst:
         if side == "S":
-            return "128x64 to the south core edge", gap <= FLUSH_UM, f"at most {FLUSH_UM}"
+            return ("128x64 over the tie row", abs(gap - tie_row) <= TOLERANCE_UM, f"{tie_row:.3f}")
         return None
     if other is not None and side in ("N", "S"):
         return "bank gap", abs(gap - BANK_GAP_UM) <= 0.01, f"{BANK_GAP_UM}"
@@ -200,9 +206,11 @@ def slice_d2_rule(inst, side, other, gap, block, dbu, level, row_halo):
     if side in (outer, "N"):
         return "column to core edge", gap <= FLUSH_UM, f"at most {FLUSH_UM}"
     if side == "S":
-        rows = rows_under(block, box)
-        label = f"south sliver over {' '.join(rows[:2])}" if rows else "south sliver without rows"
-        return label, gap < row_halo and not rows, f"under the row halo of {row_halo}, no rows"
+        covered = any(blockage.getBBox().xMin() <= box.xMin() and blockage.getBBox().xMax() >= box.xMax()
+                      and blockage.getBBox().yMin() <= core.yMin() and blockage.getBBox().yMax() >= box.yMin()
+                      for blockage in block.getBlockages())
+        label = "column over the tie row" + ("" if covered else " without a placement blockage under it")
+        return label, abs(gap - tie_row) <= TOLERANCE_UM and covered, f"{tie_row:.3f}, blockage under it"
     return None
 
 

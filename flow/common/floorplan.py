@@ -425,11 +425,17 @@ foreach bank [lsort -integer -index 0 $banks] {{
         set y [expr {{$top_y - ($number - 5) * ($big_height + $gap)}}]
         place_macro -macro_name $name -location [list $east_x $y] -orientation R0
     }}
-    set bottom_halo $halo
+    odb::dbBox_create [[ord::get_db_block] findInst $name] $halo $halo $halo $halo
+
+    # A halo box is stored with its corners ordered, so it cannot reach further down than up. The
+    # row under a column gets a placement blockage instead, from the core edge to the bank.
     if {{$number == 4 || $number == 9}} {{
-        set bottom_halo [expr {{round(($small_y - {MARGIN_Y}) * [[ord::get_db_block] getDbUnitsPerMicron])}}]
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        set low_x [expr {{[$box xMin] - $halo}}]
+        set high_x [expr {{[$box xMax] + $halo}}]
+        set core_y [[[ord::get_db_block] getCoreArea] yMin]
+        odb::dbBlockage_create [ord::get_db_block] $low_x $core_y $high_x [$box yMin]
     }}
-    odb::dbBox_create [[ord::get_db_block] findInst $name] $halo $bottom_halo $halo $halo
 }}
 """
     path.write_text(text)

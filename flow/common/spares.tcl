@@ -116,8 +116,8 @@ foreach row [$block getRows] {
         [expr {[$box yMin] / double($dbu)}]]
 }
 
-# With SPARE_CLEAR_OF_HALOS, the parts of rows inside a macro's placement halo are left out, such
-# as a row that runs under a macro column only to carry followpins.
+# With SPARE_CLEAR_OF_HALOS, the parts of rows inside a macro's placement halo or a placement
+# blockage are left out, such as a row that runs under a macro column only to carry followpins.
 if {[info exists ::env(SPARE_CLEAR_OF_HALOS)] && $::env(SPARE_CLEAR_OF_HALOS)} {
     set keep_outs {}
     foreach inst [$block getInsts] {
@@ -130,6 +130,11 @@ if {[info exists ::env(SPARE_CLEAR_OF_HALOS)] && $::env(SPARE_CLEAR_OF_HALOS)} {
             [expr {([$box yMin] - [$halo yMin]) / double($dbu)}] \
             [expr {([$box xMax] + [$halo xMax]) / double($dbu)}] \
             [expr {([$box yMax] + [$halo yMax]) / double($dbu)}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend keep_outs [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
     set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
     set clear {}
@@ -159,7 +164,18 @@ if {[info exists ::env(SPARE_CLEAR_OF_HALOS)] && $::env(SPARE_CLEAR_OF_HALOS)} {
             }
         }
     }
-    set rows $clear
+
+    # The grid places a group by a nominal width, so each clear stretch is shortened by the rest
+    # of a group's length, which keeps the whole run of cells out of the keep-outs.
+    set group_length 0.0
+    foreach cell [concat TIELOx1 $group_cells] {
+        set group_length [expr {$group_length + [[spare_master $cell] getWidth] / double($dbu)}]
+    }
+    set rows {}
+    foreach row $clear {
+        lassign $row row_x0 row_x1 row_y
+        lappend rows [list $row_x0 [expr {$row_x1 - max(0.0, $group_length - 3.5)}] $row_y]
+    }
 }
 set samples {}
 set row_index 0
