@@ -9,8 +9,9 @@ D2_LEVEL_frontend = acl_frontend
 D2_LEVEL_top = acl_top_d2
 D2_SLICE_PLACED ?= build/acl_slice_d2/3_3_place_gp.odb
 D2_TOP_PLACED ?= build/acl_top_d2/results/asap7/acl_top_d2/base/3_3_place_gp.odb
+# A0's slice as placed by CI, or else at its floorplan, which a D2 build makes for this alone.
 D2_A0_SLICE_PLACED ?= $(firstword $(wildcard build/acl_slice/3_3_place_gp.odb \
-	build/acl_slice/results/asap7/acl_slice/base/3_3_place_gp.odb) build/acl_slice/6_final.odb)
+	build/acl_slice/results/asap7/acl_slice/base/3_3_place_gp.odb) build/acl_slice/results/asap7/acl_slice/base/2_floorplan.odb)
 D2_IR_INPUTS = --power $(D2_LEVELS)/acl_top/power/instances.tsv --sources signoff/acl_top_d2.bumps.toml \
 	--limits signoff/acl_top_d2.limits.toml --levels $(D2_LEVELS) --configs signoff
 D2_PINS = PINS_NETLIST=$(D2_LEVELS)/acl_top/layout/final.v PINS_VIEWS=build/views \
@@ -94,6 +95,7 @@ check-floorplan-top-d2:
 
 check-floorplan-fault-d2:
 	@mkdir -p build/ci
+	test -s $(D2_A0_SLICE_PLACED) || $(MAKE) --no-print-directory slice-floorplan
 	test -s $(D2_A0_SLICE_PLACED)
 	! $(OPENROAD_PY) scripts/check_floorplan.py $(D2_A0_SLICE_PLACED) flow/acl_slice_d2/config.mk \
 		> build/ci/floorplan_d2_fault.log 2>&1

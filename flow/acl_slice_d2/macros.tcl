@@ -3,8 +3,8 @@
 # MACRO COLUMNS
 # B0 to B4 stack down the west column, mirrored so that their pins face east, and B5 to B9 down
 # the east column with their pins facing west. Both stand one row and a row halo above the core's
-# south edge, and the core's north edge cuts through the row that holds their top. The halos of
-# B4 and B9 reach down to the core's edge, so that the row under them carries only taps and fill.
+# south edge, and the core's north edge cuts through the row that holds their top. Soft placement
+# blockages over that row under B4 and B9 leave it to taps and fill.
 set west_x 0.864
 set east_x 47.736
 set top_y 172.608
@@ -47,12 +47,15 @@ foreach bank [lsort -integer -index 0 $banks] {
     odb::dbBox_create [[ord::get_db_block] findInst $name] $halo $halo $halo $halo
 
     # A halo box is stored with its corners ordered, so it cannot reach further down than up. The
-    # row under a column gets a placement blockage instead, from the core edge to the bank.
+    # row under a column gets a placement blockage instead, from the core edge to the bank. It is
+    # soft, since the row's end caps and taps stand inside it and a hard one fails them in the
+    # legalizer's check.
     if {$number == 4 || $number == 9} {
         set box [[[ord::get_db_block] findInst $name] getBBox]
         set low_x [expr {[$box xMin] - $halo}]
         set high_x [expr {[$box xMax] + $halo}]
         set core_y [[[ord::get_db_block] getCoreArea] yMin]
-        odb::dbBlockage_create [ord::get_db_block] $low_x $core_y $high_x [$box yMin]
+        set blockage [odb::dbBlockage_create [ord::get_db_block] $low_x $core_y $high_x [$box yMin]]
+        $blockage setSoft
     }
 }
