@@ -377,7 +377,7 @@ case. The minimum lengths are 32 ``clk`` cycles and 8 ``ring_clk`` cycles.
        derived from what they hold, and the die is 370.656 x 247.050 um (91,571 um2, aspect 1.50)
        with channels of 11.664 to 11.988 um.
      - ``check-floorplan-top-d2`` and ``check-layout-top-d2`` (aspect, strips, channels of at most
-       12 um) and sign-off's die-area goal on the D2 top
+       12 um) pass on H02, and so does sign-off's die-area goal (91,571 um2)
    * - D2-04
      - A0's top reads 2.144% against 2.5% with 8 x 5 bumps a rail. A 348 x 232 um die holds 7 x 4,
        and the same 167 mW then scales the figure to between 2.47% and 3.07%.
@@ -385,8 +385,9 @@ case. The minimum lengths are 32 ``clk`` cycles and 8 ``ring_clk`` cycles.
      - The D2 bump map (7 x 5 a rail, since the die is over 241 um tall) is in the specification.
        The top's drop check ran on trial placements with A0's partition power before the outline
        was fixed and read 1.370% at H02's outline, so no top straps were added.
-     - ``check-ir-top-d2-trial`` on H01 (1.662%) and H02 (1.370%), against 2.106% for A0's E29 in
-       the same model, and ``check-ir-top-d2`` on the final D2 top
+     - ``check-ir-top-d2-trial`` on H01 (1.662%) and H02's placement (1.370%), against 2.106% for
+       A0's E29 in the same model, and ``check-ir-top-d2`` on H02's routed top (1.921%); the D2 top
+       is not final yet
    * - D2-05
      - The flow and the checks found a level by its module's name: the slice's generator writes
        ``flow/acl_slice/outline.mk``, the flow uses ``build/acl_slice``, and the top's drop check
@@ -395,6 +396,6 @@ case. The minimum lengths are 32 ``clk`` cycles and 8 ``ring_clk`` cycles.
      - serious
      - Every make target and own script takes the level's name apart from the module's
        (``acl_slice_d2``, ``acl_top_d2``), and D2's timing closes in the layout.
-     - U01: release 1.2's partitions rebuilt in a clean clone after D2's scripts landed, with
-       ``6_final.odb`` equal to R06 and F09 byte for byte; ``signoff lock`` passes with the locked
-       testbench
+     - U01 and U02: release 1.2's partitions rebuilt in a clean clone after D2's scripts landed,
+       with ``6_final.odb`` equal to R06 and F09 byte for byte; ``signoff lock`` passes with the
+       locked testbench

@@ -852,8 +852,8 @@ banks in each column and moves the 128x64 (B10) to the south end of the spine.
   columns.
 - The width is 13,579 / 213.57 = 63.58 um, rounded up to the site as 63.612 um. The die is
   65.340 x 215.730 um (14,096 um2).
-- The row under the columns carries only taps and fill, since the halos of B4 and B9 reach down to
-  the core edge. Its followpins tie the spine's supply grid to the straps over the columns, which
+- The row under the columns carries only taps and fill, since a placement blockage covers it under
+  B4 and B9. Its followpins tie the spine's supply grid to the straps over the columns, which
   without it form separate islands that fail the grid's connectivity check.
 - The spine between the column halos is 63.612 - 2 x (16.72 + 1.5) = 27.17 um wide.
 - B10 stands in R0 with its pins facing west, 2.99 um from the east column (its back and the
@@ -868,8 +868,8 @@ banks in each column and moves the 128x64 (B10) to the south end of the spine.
 - B10's clock branch hangs from the west column's trunk, so that it sees the same wire and stages
   as a column bank. On its own branch from the root beside it, it led the registers by 137 ps
   instead of about 60 ps.
-- Spare groups keep to rows outside the macro halos, which places them all in the spine and in the
-  row under B10.
+- Spare groups keep to rows outside the macro halos and the blockages, by the whole length of a
+  group, which places them all in the spine and in the row under B10.
 
 D2 top
 ~~~~~~

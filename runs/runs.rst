@@ -810,6 +810,17 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 0
      - 0
      - 1,842.8
+   * - G04
+     - acl_slice_d2
+     - 6286706
+     - routed with a soft placement blockage over the tie row under each column, both rounds;
+       release sign-off SIGNOFF PASS, 29 passed
+     - +15.0 (sign-off)
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 1,837.2
    * - H01
      - acl_top_d2
      - work tree before 093b84f
@@ -824,11 +835,23 @@ is the global router's total. DRC is the router's count, where a run reached det
    * - H02
      - acl_top_d2
      - d864b7e
-     - routed top at 370.656 x 247.050 um around G03 and F09; trial drop 1.370% at its placement
-     - +16.8 (flow, global route, 10 ps margin)
+     - routed top at 370.656 x 247.050 um around G03 and F09; trial drop 1.370% at its placement;
+       sign-off fails hold, port skew (47.6 ps) and electrical besides ``ir`` and ``record``
+     - +21.3 (sign-off)
      - 0
+     - -24.5 (FF)
+     - 0
+     - 0
+     - 2,142.9
+   * - H03
+     - acl_top_d2
+     - d864b7e
+     - the top's patch round on H02: 819 edits (532 hold buffers, 251 retaps, 35 splits); worse than
+       H02 on setup, hold and slew, so H02 stands
+     - -44.5 (sign-off)
+     - -88.0
+     - -79.4 (FF)
      - not read
-     - 0
      - 0
      - not read
    * - U01
@@ -875,5 +898,6 @@ copy at its far sinks' centre and counted a removed buffer's delay once, and F08
 up in the front end by an earlier form of the rule (more than 8 pins rather than a delay), which no
 commit holds.
 
-G01 to G03, H01, H02 and U01, the runs of the compact derivative D2, are described in
-``runs/s13_d2.rst``.
+G01 to G04, H01 to H03, U01 and U02, the runs of the compact derivative D2, are described in
+``runs/s13_d2.rst``. H02's hold and port skew are sign-off's on its routed database, before any
+patch round.

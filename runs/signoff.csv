@@ -57,18 +57,18 @@ acl_slice_b1,timed_endpoints,7512
 acl_slice_b1,wire_length_um,188389
 acl_slice_d2,bench_latency_cycles,9
 acl_slice_d2,bench_lookup_mlps,1054.74
-acl_slice_d2,cell_area_um2,1842.8
+acl_slice_d2,cell_area_um2,1837.2
 acl_slice_d2,core_area_um2,13585.6
 acl_slice_d2,die_area_um2,14095.8
 acl_slice_d2,excepted_endpoints,0
 acl_slice_d2,exceptions,2
-acl_slice_d2,hold_slack_ns,0.010004
+acl_slice_d2,hold_slack_ns,0.011873
 acl_slice_d2,period_ns,0.8888
-acl_slice_d2,power_mw,36.3559
-acl_slice_d2,setup_slack_ns,0.008993
+acl_slice_d2,power_mw,36.277
+acl_slice_d2,setup_slack_ns,0.014965
 acl_slice_d2,synth_cells,11890
 acl_slice_d2,timed_endpoints,7510
-acl_slice_d2,wire_length_um,173089
+acl_slice_d2,wire_length_um,172892
 acl_top,bench_latency_cycles,9
 acl_top,bench_lookup_mlps,1054.74
 acl_top,cell_area_um2,2314.44

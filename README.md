@@ -15,6 +15,57 @@ every port's buffer beside its port; the slice and the front end (R06 and F09) a
 `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`. The worst setup and hold paths of
 the slice and the top in release 1.2's sign-off runs are in `runs/release12/`.
 
+## Derivative D2 (release 2.0)
+
+D2 is the same classifier in a smaller die for a later DPU: A0's RTL, testbench and function, the
+front end's release layout (F09), and a slice and top laid out again as the levels `acl_slice_d2`
+and `acl_top_d2`. Each slice column holds five 256x64 banks and the 128x64 stands at the south end
+of the spine, so the slice is 32.7 um shorter, and the die follows at 3:2. The derivation is in the
+specification's section "Derivative D2: compact outline"; the runs are in `runs/s13_d2.rst`.
+
+![D2 slice, routed (G04): SRAM columns grey, priority blue, engine red, configuration green](runs/acl_slice_d2_final.png)
+![D2 top, routed (H02): partitions grey, pass-through stage 1 red, stage 2 blue, ring stop green](runs/acl_top_d2_h02.png)
+
+**Release 2.0 is not made, and D2 is not signed off.** The levels were built and signed off in
+the work tree, one at a time: the slice G04 at 6286706 (SIGNOFF PASS in a release run, 29 passed) and the top H02 at d864b7e,
+around the slice's previous build G03. The top fails on hold, port skew and electrical checks
+besides its `tool:` drop row and its missing record, each pending with its figure, and must be
+built again around G04. `make signoff-d2`, the one-command build from a clean clone, has not been
+run, so no figure below comes from a release of D2. The worst setup and hold paths of G04's
+release sign-off and of H02's sign-off are in `runs/d2/`.
+
+| Level | Module | Outline | Start utilization | Die area (goal) |
+|---|---|---|---|---|
+| slice | `acl_slice` | 65.340 x 215.730 um | 65%, 65.0% at the floorplan, 66.0% placed | 14,096 um2 (at most 14,500) |
+| front end | `acl_frontend` | A0's, 31.968 x 88.560 um | 58% | A0's |
+| top | `acl_top` | 370.656 x 247.050 um, aspect 1.50 | not set, 65.9% with the partitions | 91,571 um2 (at most 93,000) |
+
+| Target | Limit | Release 1.2 (M05) | D2 (run) |
+|---|---|---|---|
+| Setup at SS | >= 0 | front end +11.2, slice +19.0, top +58.4 ps | front end +11.2 (F09), slice +15.0 (G04), top +21.3 ps (H02) |
+| Hold at FF | >= 0 | front end +0.6, slice +7.2, top +4.75 ps | front end +0.6 (F09), slice +11.9 (G04), top -24.5 ps at 9 endpoints (H02, open) |
+| Flat timing across the hierarchy | closes | setup +11.2, hold +1.5 ps | H02: every crossing passes (setup +271.0, hold +35.4 ps); fails on the top's own hold (-24.5 ps) |
+| Throughput, latency | at least 1050 M lookups/s, at most 14 cycles | 1054.7, 9 | 1054.7, 9 (G04, H02) |
+| Port registers near the mean clock arrival | 44.4 ps | front end 13.0, slice 18.1, top 34.2 ps | front end 13.0, slice 23.9 (G04), top 47.6 ps with 76 of 1,305 over (H02, open) |
+| Clock-pin slew at TT | 60 ps | front end 28.9, slice 59.2, top 51.3 ps | front end 28.9, slice 54.7 (G04), top 27.6 ps (H02) |
+| Slice and front-end drop | 0.5% | slice 0.328%, front end 0.270% | slice 0.318% (G04), front end 0.270% |
+| Top drop | 2.5% | 6.37% in sign-off's one-point model (`tool:`), 2.144% in `check-ir-top` | 6.33% (`tool:`, H02), 1.921% in `check-ir-top-d2` (H02); trial before the outline 1.370% |
+| SLVT share | at most 28% of cells | front end 0%, slice 3.33%, top 1.73% | front end 0%, slice 3.09% (G04), top 2.23% (H02) |
+| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, top 6.74% | slice 2.38%, 22.1 um, all in the spine or under B10 (G04), top 5.85%, 21.3 um (H02) |
+| Partition pins | 160 ps, 30 fF | 153.3 ps, loads pass | 187.9 ps at `u_slice3/cfg_rdata[5]` and 36.8 fF on `u_slice0/win_priority[4]` (H02, open) |
+| Slew and load in the top | Liberty limits | pass | 11 pins up to 385.4 ps (H02, open) |
+| DRC, LVS, routing | clean | clean | slice (G04) and top (H02) clean |
+| Channels, aspect | at most 12 um, near 3:2 | 11.7 to 12.0 um, 1.50 | 11.664 to 11.988 um, 1.50 (H02) |
+| Power at TT on the workload | | slice 36.29, top 167.0 mW | slice 36.28 (G04), top 166.16 mW with G03 (H02) |
+| Top wire length, own cell area | | 499,071 um, 2,314.4 um2 | 475,667 um, 2,142.9 um2 (H02) |
+
+Release 1.2's partitions still rebuild equal: in clean clones of 72fecaa (U01) and 22ed0c6 (U02),
+`make partitions-final` gave the front end's and the slice's `6_final.odb` byte for byte as F09
+and R06 (their GDS differ only in the date records). The D2 configuration and targets are
+`flow/acl_slice_d2/`, `flow/acl_top_d2/`, `flow/d2.mk`, `flow/d2_checks.mk`,
+`signoff/acl_slice_d2.toml` and `signoff/acl_top_d2.toml`, with the bump map
+`signoff/acl_top_d2.bumps.toml` written by `flow/acl_top/bumps.py`.
+
 ## Release 1.2
 
 Release 1.2 is the design of commit 236e586. Its figures come from run M05
@@ -179,9 +230,13 @@ reset tests with synchronizers that resolve one edge late at random (`make race-
 minutes), on the RTL and on a copy that clears the handshake toggles at once, which must fail, and
 the patch planner
 (`scripts/eco_plan.py`) on cases with known plans (hold and setup, output ports and partition
-pins, the level's own edits) and on fault inputs, each of which must stop it. `.ci/run` installs what is
-missing and calls it. From a clean clone with an empty home folder it took 20 minutes at ecbd602;
-the coverage model needs about 20 GB while it compiles.
+pins, the level's own edits) and on fault inputs, each of which must stop it. Then the D2 slice
+goes through global placement with the same checks, the D2 floorplan check, its fault input (A0's
+placed slice, which must fail D2's 65% and 14,500 um2), and `signoff run --early` on both D2
+levels. `.ci/run` installs what is
+missing and calls it. From a clean clone with an empty home folder it took 20 minutes at ecbd602,
+and 28.6 minutes at 6286706 with the D2 steps, on a machine that was routing two other blocks; the
+coverage model needs about 20 GB while it compiles.
 
 ```
 make signoff
@@ -205,6 +260,18 @@ The top's detailed routing and each sign-off's coverage compile need over 20 GB,
 own checks take one lock (`build/.heavy.lock`) and never overlap. `make signoff-summary` lists
 each verdict and step, and fails unless all pass. M05 (release 1.2) took 5 hours 1 minute on
 the 15 cores with nothing else running.
+
+```
+make signoff-d2
+```
+
+This builds D2 from a clean checkout as one command beside release 1.2's targets: the front end's
+release layout and the D2 slice with their rounds side by side, the D2 top with its patch round,
+the three sign-offs as release runs, D2's own checks with their fault inputs (`own-checks-d2` in
+`flow/d2_checks.mk`) and D2's hand-off views (`build/handoff/d2`). `make signoff-summary-d2`
+lists each verdict and step. D2's build folders, views and sign-off runs carry the level's name
+(`build/acl_slice_d2`, `build/views/acl_slice_d2`, `build/signoff/acl_top_d2`), so a D2 build
+leaves release 1.2's files alone.
 
 The top's patch round plans every edit by rule from the routed database it is given: hold
 buffers (5 ps kept inside the top, 8 ps on paths from its inputs), splits of nets whose slew nears
