@@ -62,8 +62,15 @@ TOP_D2_NORTH_MARGIN = 12.96
 TOP_D2_WORK = build/acl_top_d2
 TOP_D2_RESULTS = $(TOP_D2_WORK)/results/asap7/acl_top_d2/base
 TOP_D2_VIEWS = $(TOP_D2_WORK)/views
+# The patch round's slack sessions read the SDC after the parasitics, so that the port budgets'
+# reference register is chosen as sign-off chooses it (flow/common/eco_slacks.tcl). Its skew rule
+# moves only port registers over 90% of the limit from the mean: H03's rule at 80% retapped 251
+# registers and broke hold on the scan links to their unmoved neighbours.
+TOP_D2_PATCH_SLACK_VARS = ECO_SDC_AFTER_SPEF=1
+TOP_D2_SKEW_FRACTION = 0.9
 TOP_D2 = $(MAKE) --no-print-directory -f flow/top.mk TOP_LEVEL=acl_top_d2 ACL_VIEWS=$(CURDIR)/$(TOP_D2_VIEWS) \
-	TOP_PLAN_ARGS='--south-strip $(TOP_D2_SOUTH_STRIP) --north-margin $(TOP_D2_NORTH_MARGIN)'
+	TOP_PLAN_ARGS='--south-strip $(TOP_D2_SOUTH_STRIP) --north-margin $(TOP_D2_NORTH_MARGIN)' \
+	TOP_PATCH_SLACK_VARS='$(TOP_D2_PATCH_SLACK_VARS)' TOP_SKEW_FRACTION=$(TOP_D2_SKEW_FRACTION)
 
 .PHONY: top-d2-views top-d2-synth top-d2-floorplan top-d2-place top-d2-cts top-d2-grt top-d2-route top-d2-final \
 	top-d2-patch
@@ -187,3 +194,13 @@ D2_SUMMARY_RUNS = acl_frontend:build/signoff/acl_frontend acl_slice_d2:build/sig
 
 signoff-summary-d2:
 	$(call signoff_summary,$(D2_SUMMARY_RUNS),$(D2_STAMPS),$(D2_STEPS))
+
+# GLOBAL ROUTE FIGURES
+# The D2 top judged at global route, at each corner in a session of its own
+# (flow/acl_top_d2/grt_report.tcl): build/acl_top_d2/logs/.../top_timing_slow.log and _fast.log.
+.PHONY: top-d2-grt-report
+top-d2-grt-report: top-d2-views
+	$(TOP_D2) top-timing TOP_TIMING_SCRIPT=$(CURDIR)/flow/acl_top_d2/grt_report.tcl \
+		TOP_TIMING_ODB=$(CURDIR)/$(TOP_D2_RESULTS)/5_1_grt.odb > $(TOP_D2_WORK)/grt_report_slow.log 2>&1
+	$(TOP_D2) top-timing TOP_TIMING_SCRIPT=$(CURDIR)/flow/acl_top_d2/grt_report.tcl \
+		TOP_TIMING_ODB=$(CURDIR)/$(TOP_D2_RESULTS)/5_1_grt.odb TOP_TIMING_CORNER=fast > $(TOP_D2_WORK)/grt_report_fast.log 2>&1

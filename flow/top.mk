@@ -119,7 +119,11 @@ TOP_HOLD_KEEP_INSIDE_PS = 5
 # pin to a leaf of its tree within 40 um that lies nearer the mean: the first move that brings it
 # within TOP_SKEW_TARGET_PS and that the moved registers' slacks allow, with hold buffers where
 # the move takes a hold path under 8 ps (flow/common/eco_slacks.tcl, scripts/eco_plan.py).
-TOP_SKEW_VARS = ECO_SKEW_CLOCK=clk ECO_SKEW_LIMIT_PS=44.44 ECO_SKEW_FRACTION=0.8 ECO_SKEW_REACH_UM=40 ECO_SKEW_HOLD_KEEP_PS=8
+TOP_SKEW_FRACTION ?= 0.8
+TOP_SKEW_VARS = ECO_SKEW_CLOCK=clk ECO_SKEW_LIMIT_PS=44.44 ECO_SKEW_FRACTION=$(TOP_SKEW_FRACTION) ECO_SKEW_REACH_UM=40 ECO_SKEW_HOLD_KEEP_PS=8
+# Settings of a level's own for both slack sessions of the round (ECO_SDC_AFTER_SPEF for D2, see
+# flow/common/eco_slacks.tcl); none for release 1.2.
+TOP_PATCH_SLACK_VARS ?=
 TOP_SKEW_TARGET_PS = 35.5
 top-patch: PATCH_WEAK_DELAY_PS = 80
 top-patch:
@@ -127,10 +131,10 @@ top-patch:
 	mkdir -p $(TOP_PATCH)
 	for file in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_PATCH)/6_eco_in.$$file; done
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=slow \
-		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS) $(TOP_SKEW_VARS) ECO_CAP_FRACTION=$(TOP_CAP_FRACTION) ECO_CAP_LIMIT_FF=$(TOP_VIEW_CAP_LIMIT_FF) ECO_PIN_SLEW_LIMIT_PS=$(TOP_VIEW_SLEW_LIMIT_PS) \
+		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_slow.txt $(PATCH_SLACK_VARS)$(if $(TOP_PATCH_SLACK_VARS), $(TOP_PATCH_SLACK_VARS)) $(TOP_SKEW_VARS) ECO_CAP_FRACTION=$(TOP_CAP_FRACTION) ECO_CAP_LIMIT_FF=$(TOP_VIEW_CAP_LIMIT_FF) ECO_PIN_SLEW_LIMIT_PS=$(TOP_VIEW_SLEW_LIMIT_PS) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_slow run
 	$(TOP_FLOW) FLOW_VARIANT=patch ECO_SDC=$(CURDIR)/constraints/acl_top.sdc ECO_CORNER=fast \
-		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS) $(TOP_SKEW_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
+		ECO_SLACK_OUT=$(TOP_PATCH)/slacks_fast.txt $(PATCH_SLACK_VARS)$(if $(TOP_PATCH_SLACK_VARS), $(TOP_PATCH_SLACK_VARS)) $(TOP_SKEW_VARS) ECO_SETUP_FILE=$(TOP_PATCH)/slacks_slow.txt \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slacks.tcl RUN_LOG_NAME_STEM=patch_slacks_fast run
 	$(PYTHON) scripts/eco_plan.py $(PATCH_PLAN_ARGS) --hold-keep-inside $(TOP_HOLD_KEEP_INSIDE_PS) --port-reach $(TOP_PORT_REACH_UM) --skew-target $(TOP_SKEW_TARGET_PS) $(patsubst %,--moves %,$(wildcard flow/acl_top/eco_moves.txt)) --database $(TOP_PATCH)/6_eco_in.odb \
 		--slow $(TOP_PATCH)/slacks_slow.txt \
@@ -144,10 +148,11 @@ top-patch:
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
 
 TOP_TIMING_ODB ?= $(TOP_RESULTS)/3_place.odb
+TOP_TIMING_CORNER ?= slow
 
 top-timing:
-	$(TOP_FLOW) run RUN_SCRIPT=$(if $(TOP_TIMING_SCRIPT),$(TOP_TIMING_SCRIPT),$(CURDIR)/flow/acl_top/report_timing.tcl) RUN_LOG_NAME_STEM=top_timing_slow \
-		ODB=$(TOP_TIMING_ODB) TIMING_CORNER=slow
+	$(TOP_FLOW) run RUN_SCRIPT=$(if $(TOP_TIMING_SCRIPT),$(TOP_TIMING_SCRIPT),$(CURDIR)/flow/acl_top/report_timing.tcl) RUN_LOG_NAME_STEM=top_timing_$(TOP_TIMING_CORNER) \
+		ODB=$(TOP_TIMING_ODB) TIMING_CORNER=$(TOP_TIMING_CORNER)
 
 top-congestion:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/congestion.tcl RUN_LOG_NAME_STEM=congestion_3_place \

@@ -35,9 +35,20 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_eco_in.odb
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+# The SDC's port budgets refer to the register nearest the mean clock arrival when it is read
+# (at_mean_arrival). Read ahead of the parasitics, as the partitions' rounds of release 1.2 do, it
+# picks that register from unloaded wires: on the D2 top (H03) that reference lay about 15 ps
+# early, and input hold read -20.6 ps where sign-off read -5.7 ps. ECO_SDC_AFTER_SPEF=1 reads the
+# parasitics first, as sign-off does.
+set sdc_after_spef [expr {[info exists ::env(ECO_SDC_AFTER_SPEF)] && $::env(ECO_SDC_AFTER_SPEF) == 1}]
+if {!$sdc_after_spef} {
+    read_sdc $::env(ECO_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RESULTS_DIR)/6_eco_in.spef
+if {$sdc_after_spef} {
+    read_sdc $::env(ECO_SDC)
+}
 set_propagated_clock [all_clocks]
 
 set window $::env(ECO_SLACK_WINDOW_PS)
