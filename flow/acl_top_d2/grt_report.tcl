@@ -41,12 +41,25 @@ proc rise_arrival {pin} {
 }
 
 # Port registers: top registers that a data port reaches or that reach one.
-set data_inputs [lsearch -all -inline -not -regexp [get_full_name [all_inputs]] {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_mode)$}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk ring_clk rst_n ring_rst_n scan_en scan_mode}} {
+    lappend data_inputs $port
+  }
+}
 set registers [dict create]
-foreach pin [get_pins -quiet [concat \
-    [all_fanout -from [get_ports $data_inputs] -endpoints_only] \
-    [all_fanin -to [all_outputs] -startpoints_only]]] {
-  set inst [$pin instance]
+set port_pins {}
+foreach path_end [sta::find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [$path_end pin]
+}
+foreach path_end [sta::find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  lappend port_pins $start
+}
+foreach pin $port_pins {
+  if {[catch {$pin instance} inst] || $inst eq "NULL" || $inst eq ""} {
+    continue
+  }
   if {[[$inst cell] name] in {acl_slice acl_frontend}} {
     continue
   }

@@ -1,10 +1,8 @@
 # REPAIR AFTER THE GLOBAL ROUTE'S HOLD BUFFERS
-# The global-route stage repairs slew and load ahead of its timing repair, whose hold buffers (the
-# platform's HB delay cells among them) can then drive long nets alone. On H02, the D2 top routed
-# without this step, such buffers took 385.4 ps of slew to place5036/A (limit 320 ps) on 70 um
-# pass-through wires, and u_slice3/cfg_rdata[5] read 187.9 ps against its view's 160 ps. A second
-# repair_design on the global route's parasitics buffers those nets to the stage's margins, and
-# the changed nets are routed again.
+# The global-route stage repairs slew and load ahead of its timing repair, whose hold buffers (the platform's HB delay cells
+# among them) can then drive long nets alone. On H02 such buffers took 385.4 ps of slew to
+# place5036/A (limit 320 ps) on 70 um pass-through wires, and u_slice3/cfg_rdata[5] read 187.9 ps
+# against its view's 160 ps.
 log_cmd estimate_parasitics -global_routing
 repair_design_helper
 log_cmd global_route -start_incremental
