@@ -88,7 +88,7 @@ proc d2_port_groups {pins} {
         incr count
     }
     if {$count == 0} {
-        utl::error FLW 9440 "post_global_route: no port register with a clk arrival"
+        utl::error FLW 9440 "pre_global_route: no port register with a clk arrival"
     }
     return [list $groups [expr {$total / $count}] $count]
 }
@@ -99,6 +99,10 @@ proc d2_is_register_clock {iterm} {
         && ![string match ICG* [$master getName]] && ![$master isBlock]}]
 }
 
+# insert_buffer legalizes each buffer with the detailed placer, which crashes (pointOffMacro)
+# until a detailed_placement has set it up in the session. The placement is legal, so this one
+# moves nothing.
+log_cmd detailed_placement -max_displacement {200 100}
 set d2_block [ord::get_db_block]
 set d2_pins [d2_port_register_pins]
 set d2_delays 0
@@ -122,7 +126,7 @@ for {set round 0} {$round <= $::env(D2_PORT_ROUNDS)} {incr round} {
             lappend early $name
         }
     }
-    puts [format "post_global_route: round %d, %d port registers on %d clock nets, mean %.1f ps, widest %.1f ps from it, target %.1f ps, %d nets early" \
+    puts [format "pre_global_route: round %d, %d port registers on %d clock nets, mean %.1f ps, widest %.1f ps from it, target %.1f ps, %d nets early" \
         $round $count [dict size $groups] [expr {$mean * 1e12}] [expr {$widest * 1e12}] [expr {$d2_target * 1e12}] [llength $early]]
     if {[llength $early] == 0 || $round == $::env(D2_PORT_ROUNDS)} {
         break
@@ -144,17 +148,24 @@ for {set round 0} {$round <= $::env(D2_PORT_ROUNDS)} {incr round} {
             incr sum_x $x
             incr sum_y $y
         }
-        set buffer [odb::dbInst_create $d2_block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] d2_port_delay_$d2_delays]
-        set output [odb::dbNet_create $d2_block d2_port_delay_${d2_delays}_clk]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-        $buffer setPlacementStatus PLACED
-        foreach iterm $moved {
-            $iterm disconnect
-            $iterm connect $output
+        set dbu [$d2_block getDbUnitsPerMicron]
+        set x [expr {double($sum_x) / [llength $moved] / $dbu}]
+        set y [expr {double($sum_y) / [llength $moved] / $dbu}]
+        set loads [lmap iterm $moved {sta::find_pin [$iterm getName]}]
+        # insert_buffer keeps the parasitics' bookkeeping: buffers made by odb calls left the
+        # stage's repair stopping with EST-0104 even after a full global route.
+        # It appends a number to the names it is given.
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+            -buffer_name d2_port_delay_$d2_delays -net_name d2_port_delay_${d2_delays}_clk
+        set output [[lindex $moved 0] getNet]
+        set driver [lmap iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            $iterm getInst
+        }]
+        if {[llength $driver] != 1 || ![string match d2_port_delay_${d2_delays}* [[lindex $driver 0] getName]]} {
+            utl::error FLW 9444 "pre_global_route: insert_buffer put no d2_port_delay_$d2_delays ahead of [[lindex $moved 0] getName]"
         }
+        $output setSigType CLOCK
         incr d2_delays
     }
     global_connect
@@ -162,5 +173,5 @@ for {set round 0} {$round <= $::env(D2_PORT_ROUNDS)} {incr round} {
     log_cmd global_route -end_incremental
     log_cmd estimate_parasitics -global_routing
 }
-puts "post_global_route: $d2_delays port delay buffers"
+puts "pre_global_route: $d2_delays port delay buffers"
 
