@@ -901,3 +901,8 @@ commit holds.
 G01 to G04, H01 to H03, U01 and U02, the runs of the compact derivative D2, are described in
 ``runs/s13_d2.rst``. H02's hold and port skew are sign-off's on its routed database, before any
 patch round.
+
+G05 (the D2 slice built again, equal to G04 in every sign-off figure), H04 and H05 (the D2 top at
+global route, before and after the balance of its port registers on a first global route) and the
+balance trials T1 to T3 are described in ``runs/s14_d2_top.rst``; their figures are at global
+route, one corner a session, and H05 has no routed figure.

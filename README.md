@@ -27,12 +27,16 @@ specification's section "Derivative D2: compact outline"; the runs are in `runs/
 ![D2 top, routed (H02): partitions grey, pass-through stage 1 red, stage 2 blue, ring stop green](runs/acl_top_d2_h02.png)
 
 **Release 2.0 is not made, and D2 is not signed off.** The levels were built and signed off in
-the work tree, one at a time: the slice G04 at 6286706 (SIGNOFF PASS in a release run, 29 passed) and the top H02 at d864b7e,
-around the slice's previous build G03. The top fails on hold, port skew and electrical checks
-besides its `tool:` drop row and its missing record, each pending with its figure, and must be
-built again around G04. `make signoff-d2`, the one-command build from a clean clone, has not been
-run, so no figure below comes from a release of D2. The worst setup and hold paths of G04's
-release sign-off and of H02's sign-off are in `runs/d2/`.
+the work tree, one at a time. The slice G04 (6286706) gave SIGNOFF PASS in a release run with 29
+passed, and its rebuild G05 (c95b5c3) gave the same verdict with the same figures. The top H02
+(d864b7e), built around the slice's previous build G03, fails on hold, port skew and electrical
+checks besides its `tool:` drop row and its missing record, each pending with its figure. Its
+second attempt, H05 (f0400ce, around G05), balances the port registers on a first global route and
+reads, at global route, setup +11.9 ps, hold +3.0 ps at FF and every port register within 17.5 ps
+of their mean (`runs/s14_d2_top.rst`); its detailed route had not finished when this was written,
+so H05 has no sign-off figure (its global-route figures: `runs/d2/h05_global_route.txt`). `make signoff-d2`, the one-command build from a clean clone, has not
+been run to its end, so no figure below comes from a release of D2. The worst setup and hold paths
+of G04's release sign-off and of H02's sign-off are in `runs/d2/`.
 
 | Level | Module | Outline | Start utilization | Die area (goal) |
 |---|---|---|---|---|
@@ -42,11 +46,11 @@ release sign-off and of H02's sign-off are in `runs/d2/`.
 
 | Target | Limit | Release 1.2 (M05) | D2 (run) |
 |---|---|---|---|
-| Setup at SS | >= 0 | front end +11.2, slice +19.0, top +58.4 ps | front end +11.2 (F09), slice +15.0 (G04), top +21.3 ps (H02) |
-| Hold at FF | >= 0 | front end +0.6, slice +7.2, top +4.75 ps | front end +0.6 (F09), slice +11.9 (G04), top -24.5 ps at 9 endpoints (H02, open) |
+| Setup at SS | >= 0 | front end +11.2, slice +19.0, top +58.4 ps | front end +11.2 (F09), slice +15.0 (G04, G05), top +21.3 ps (H02); H05 +11.9 ps at global route |
+| Hold at FF | >= 0 | front end +0.6, slice +7.2, top +4.75 ps | front end +0.6 (F09), slice +11.9 (G04, G05), top -24.5 ps at 9 endpoints (H02, open); H05 +3.0 ps at global route |
 | Flat timing across the hierarchy | closes | setup +11.2, hold +1.5 ps | H02: every crossing passes (setup +271.0, hold +35.4 ps); fails on the top's own hold (-24.5 ps) |
 | Throughput, latency | at least 1050 M lookups/s, at most 14 cycles | 1054.7, 9 | 1054.7, 9 (G04, H02) |
-| Port registers near the mean clock arrival | 44.4 ps | front end 13.0, slice 18.1, top 34.2 ps | front end 13.0, slice 23.9 (G04), top 47.6 ps with 76 of 1,305 over (H02, open) |
+| Port registers near the mean clock arrival | 44.4 ps | front end 13.0, slice 18.1, top 34.2 ps | front end 13.0, slice 23.9 (G04), top 47.6 ps with 76 of 1,305 over (H02, open); H05 within 17.5 ps at global route |
 | Clock-pin slew at TT | 60 ps | front end 28.9, slice 59.2, top 51.3 ps | front end 28.9, slice 54.7 (G04), top 27.6 ps (H02) |
 | Slice and front-end drop | 0.5% | slice 0.328%, front end 0.270% | slice 0.318% (G04), front end 0.270% |
 | Top drop | 2.5% | 6.37% in sign-off's one-point model (`tool:`), 2.144% in `check-ir-top` | 6.33% (`tool:`, H02), 1.921% in `check-ir-top-d2` (H02); trial before the outline 1.370% |
