@@ -905,4 +905,4 @@ patch round.
 G05 (the D2 slice built again, equal to G04 in every sign-off figure), H04 and H05 (the D2 top at
 global route, before and after the balance of its port registers on a first global route) and the
 balance trials T1 to T3 are described in ``runs/s14_d2_top.rst``; their figures are at global
-route, one corner a session, and H05 has no routed figure.
+route, one corner a session, and H05, routed with no violation, has no routed timing figure.

@@ -116,11 +116,12 @@ partition outputs           at most 25.8 fF (30)
 (The report also lists ``u_key.u_key_gate.u_icg`` at -141.7 ps: a clock gate on a port path,
 which the report counts and sign-off, whose mean leaves clock gates out, does not.)
 
-H05's detailed routing started at 10:24 at 8 threads. At 11:29 it was in its first optimization
-pass (3,557 violations after the first, 1,204 at 80% of the second), about twice H02's pace (27
-minutes in all), and it had not finished when this record was written; no routed figure of H05
-exists. Whether the 116 delay buffers and the repair's buffers slow the router, or something
-else does, was not looked into.
+H05's detailed routing (8 threads) converged to no violation in 70.8 minutes, against H02's 27:
+3,557 violations after the first pass, 443 after the third, 60, 2, 1, 1 and then 0, at a peak
+of 22.9 GB. Whether the 116 delay buffers and the repair's buffers slowed the router, or something
+else did, was not looked into. The routed database (``5_2_route.odb``) was not taken further in
+this record: no final report, patch round, sign-off or own check of H05 was run, so H05 has no
+routed timing figure.
 
 The front end's release sign-off of this build (``make signoff-acl_frontend``, ``--release``)
 gave::

@@ -33,8 +33,8 @@ passed, and its rebuild G05 (c95b5c3) gave the same verdict with the same figure
 checks besides its `tool:` drop row and its missing record, each pending with its figure. Its
 second attempt, H05 (f0400ce, around G05), balances the port registers on a first global route and
 reads, at global route, setup +11.9 ps, hold +3.0 ps at FF and every port register within 17.5 ps
-of their mean (`runs/s14_d2_top.rst`); its detailed route had not finished when this was written,
-so H05 has no sign-off figure (its global-route figures: `runs/d2/h05_global_route.txt`). `make signoff-d2`, the one-command build from a clean clone, has not
+of their mean (`runs/s14_d2_top.rst`); its detailed route converged to no violation (70.8 minutes), but it was not
+taken to sign-off, so H05 has no sign-off figure (its global-route figures: `runs/d2/h05_global_route.txt`). `make signoff-d2`, the one-command build from a clean clone, has not
 been run to its end, so no figure below comes from a release of D2. The worst setup and hold paths
 of G04's release sign-off and of H02's sign-off are in `runs/d2/`.
 
