@@ -20,7 +20,7 @@ Clock          Entry point         Period        Notes
 =============  ==================  ============  ==========================================
 ``clk``        south edge, centre  888.8 ps      core clock, also clocks the pass-through
 ``ring_clk``   north edge          4.0 ns        asynchronous to ``clk``, ring stop only,
-                                                 13 um west of the centre
+                                                 14 um west of the centre
 both (shift)   as above            10 ns         ``scan_en`` = ``scan_mode`` = 1
 =============  ==================  ============  ==========================================
 
@@ -83,8 +83,8 @@ Pass-through bus
 
 ``pt_out`` in cycle n equals ``pt_in`` in cycle n-2 (576 bits). The bus enters on the west edge and
 leaves on the east edge on M6, with ``pt_in[i]`` and ``pt_out[i]`` at the same height, one row every
-0.38 um from y = 22.3 to 243.3 um. Stage 1 sits in channel P1 (x = 101.4 to 113.2 um) and stage 2 in
-P2 (x = 309.6 to 321.4 um), so the outer runs of about 107 um each take 888.8 - 445 - 25 = 418.8 ps
+0.38 um from y = 22.3 to 243.3 um. Stage 1 sits in channel P1 (x = 100.9 to 112.8 um) and stage 2 in
+P2 (x = 310.4 to 322.3 um), so the outer runs of about 107 um each take 888.8 - 445 - 25 = 418.8 ps
 less the flop's own time and the middle run has a full cycle.
 
 - The bus carries no valid bit of its own. Its 1,152 flops have no reset, so ``pt_out`` is unknown
@@ -100,9 +100,9 @@ Resets
 - ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time,
   without relation to either clock. They are synchronized inside the block.
 - ``rst_n`` must stay low for at least 32 ``clk`` cycles (28.4 ns) and ``ring_rst_n`` for at least
-  8 ``ring_clk`` cycles (32 ns), with both clocks running. This holds at power-up too. Each figure
-  is about twice what the reset handshake between the two domains needs (Bengaline-ACL
-  Specification, section Resets).
+  8 ``ring_clk`` cycles (32 ns), with both clocks running. This holds at power-up too. At the
+  specified clocks the reset handshake between the two domains needs up to 27 and 7 of these
+  cycles, which leaves 4.4 ns and 4 ns (Bengaline-ACL Specification, section Resets).
 - Either reset may be applied alone. A core reset leaves the ring running and answers ring accesses
   with CORE_RESET. A ring reset leaves the core classifying and keeps every register.
 - ``key_ready`` changes only at ``clk`` edges, also when ``rst_n`` falls, so the parser never sees
@@ -118,18 +118,18 @@ Pin edges
 =====  ==============================================================  =====  =======================
 Edge   Ports                                                           Layer  Span (um)
 =====  ==============================================================  =====  =======================
-south  ``key_valid``, ``key_data``                                     M5     x = 167.1 to 210.1
-south  ``clk``, ``rst_n``                                              M5     x = 211.45, 212.17
-south  ``key_ready``, ``result_valid``, ``result_data``                M5     x = 212.5 to 230.9
-north  ``scan_*``                                                      M5     x = 185.1 to 194.9
-north  ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``)               M5     x = 198.2 to 223.7
+south  ``key_valid``, ``key_data``                                     M5     x = 166.7 to 210.3
+south  ``clk``, ``rst_n``                                              M5     x = 211.64, 212.36
+south  ``key_ready``, ``result_valid``, ``result_data``                M5     x = 212.7 to 231.1
+north  ``scan_*``                                                      M5     x = 184.7 to 194.5
+north  ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``)               M5     x = 197.7 to 224.9
 west   ``pt_in[575:0]``                                                M6     y = 22.3 to 243.3
 east   ``pt_out[575:0]``                                               M6     y = 22.3 to 243.3
 =====  ==============================================================  =====  =======================
 
 The key link and the result face the parser and the action engine on the south side. Positions
-are those of E14's routed layout, from the block's lower left corner. The block routes signals up to M7 and keeps M8 and M9 for
-its power grid. The chip must not route over it on M8 or M9.
+are those of E25's floorplan, from the block's lower left corner. The block routes signals up to
+M7 and keeps M8 and M9 for its power grid. The chip must not route over it on M8 or M9.
 
 Scan chains
 -----------
@@ -162,7 +162,7 @@ Power
 
 The block has one supply pair, VDD and VSS, fed from 40 VDD and 40 VSS bumps of 16 um at 50 um
 pitch per rail (bump map in Bengaline-ACL Specification, section Bump map, with the origin at the
-block's lower left corner). The VDD bumps form an 8 x 5 array from (23.964, 28.575) um and the VSS
+block's lower left corner). The VDD bumps form an 8 x 5 array from (24.180, 28.575) um and the VSS
 bumps the same array offset by (25, 25) um. Every pad lies over three M9 straps of its own rail.
 
 Static IR drop inside the block must stay within 3% per rail, from those bumps, shared as 2.5% for

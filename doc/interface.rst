@@ -188,7 +188,9 @@ Port                  Dir  Width  Description
 ``lu_chunk``          in   64
 ``lu_proto``          in   8
 ``lu_index``          in   6
-``win_hit``           out  1      registered, loads at edge 8 of the key
+``win_hit``           out  1      registered, loads at edge 8 of the key. 0, with
+                                  ``win_priority`` and ``win_rule``, after edge 8 of a slot
+                                  marker or of a cycle with ``lu_valid`` 0
 ``win_priority``      out  8      registered, 0 on a miss
 ``win_rule``          out  6      registered, 0 on a miss
 ``cfg_sel``           in   1
@@ -197,7 +199,8 @@ Port                  Dir  Width  Description
 ``cfg_wdata``         in   32
 ``cfg_rdata``         out  32
 ``cfg_port_ready``    out  2      bit e is 1 when a bank holds the port table of epoch e and
-                                  no copy or copy-back runs
+                                  the copy engine is idle (no commit, pending TABLE_REPLACE or
+                                  copy-back; a held registration leaves it idle)
 ``scan_en``           in   1
 ``scan_in``           in   4
 ``scan_out``          out  4      tied 0 in RTL
@@ -435,11 +438,16 @@ Commit
   It changes no content.
 - ``priority[r]`` takes STAGE_PRIORITY at the swap that makes the last table in the mask visible. A
   commit with mask 0 changes only the priority, at the next slot.
+- For a command in cycle c, the next slot is that of the first slot marker at the slice's ``lu_*``
+  inputs in cycle c+2 or later, or of one in cycle c+1 (order free).
 - A commit of one table leaves ``hold[r]`` 0. A commit of two or more sets ``hold[r]`` when it is
   accepted and clears it at the swap that makes the last table visible.
 - busy clears when the last swap (including a copy-back) has been made.
 - Bank-map, priority and hold changes made at one slot take effect together. Every lookup accepted
   before that slot sees all old state and every lookup accepted after it sees all new state.
+- A read command in cycle c returns the bank map, hold and busy after every slot marker that was at
+  the slice's ``lu_*`` inputs in cycle c-1 or earlier, and the priorities after every one in cycle
+  c-2 or earlier.
 
 Direct writes, replace and port registration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,7 +501,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
        accepted after the ring response of the write leaves the stop uses the new value.
    * - EPOCH_SWAP before every slice has registered (early swap)
      - Refused, swap_refused set, epoch unchanged.
-   * - EPOCH_SWAP while a slice copies or copies back
+   * - EPOCH_SWAP while a slice has a commit, a TABLE_REPLACE or a copy-back under way
      - Refused (``cfg_port_ready`` is 0), swap_refused set.
    * - EPOCH_SWAP while a swap is pending
      - Refused, swap_refused set. The pending swap goes ahead.
@@ -522,9 +530,10 @@ Where two requests can meet on one address or resource, the outcome is as follow
        the reset, and the reset clears every register it can have changed. A
        direct write to an SRAM can remain there.
    * - Request around the edges of a core reset
-     - A request launched 5 or more ring cycles after ``rst_n`` falls, while it is still low, gets
-       CORE_RESET. One launched earlier gets OK or CORE_RESET. A request whose header arrives 2 or
-       more ring cycles after ``rst_n`` rises gets its normal status.
+     - At the specified clocks, a request launched 5 or more ring cycles after ``rst_n`` falls,
+       while it is still low, gets CORE_RESET. One launched earlier gets OK or CORE_RESET. A
+       request whose header arrives 2 or more ring cycles after ``rst_n`` rises gets its normal
+       status.
    * - Ring reset in mid-packet
      - The partial packet is not executed and its remaining words are not forwarded. A stop
        downstream sees a short packet and discards it. Framing restarts as stated under Ring reset.

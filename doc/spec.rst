@@ -241,9 +241,9 @@ A boundary change is hitless and runs in four steps.
    PORT_REGISTER=1. The spare becomes the idle epoch's port bank at once, since no lookup reads it
    yet, and the slice is busy from then on.
 3. Software writes EPOCH_SWAP in the top with the target epoch. The top accepts it only if every
-   slice reports a registered port bank for the target and no copy, and no swap is pending. An
-   accepted swap is applied at the next slot. The slot marker and every later key carry the new
-   epoch.
+   slice reports a registered port bank for the target and an idle copy engine, and no swap is
+   pending. An accepted swap is applied at the next slot. The slot marker and every later key carry
+   the new epoch.
 4. When a slice sees the new epoch it retires the old port bank, copies the new table from the
    256-deep bank into B10 (1,024 cycles under full traffic), swaps at a slot and stops being busy.
 
@@ -353,17 +353,23 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 A reset must last until the other side has seen it, sent it back and cleared its own toggle, with
-both clocks running.
+both clocks running. Each synchronizer is counted at up to three edges of its own clock, with the
+clocks at 888.8 ps and 4.0 ns.
 
-- ``rst_n`` lasts at least 32 ``clk`` cycles (28.4 ns). The core side's acknowledge clears after
-  the core reset has crossed into ``ring_clk`` (at most 3 ring cycles, 12 ns) and come back (at
-  most 3 ``clk`` cycles, 2.7 ns), which is about 17 ``clk`` cycles. The cleared toggle then crosses
-  while the ring side is still held. 32 cycles give about twice the need and also cover the
-  synchronizer and the two flops before ``rst_sync``.
-- ``ring_rst_n`` lasts at least 8 ``ring_clk`` cycles (32 ns). The request toggle clears after the
-  ring reset has crossed into ``clk`` (2.7 ns) and come back (12 ns), which is under 4 ring cycles,
-  and 8 cycles give twice the need. Every stage of the line has its own reset, and one cycle clears
-  it.
+- ``rst_n`` lasts at least 32 ``clk`` cycles (28.4 ns). ``rst_core`` asserts up to 5 cycles after
+  ``rst_n`` falls, 3 in the synchronizer and 2 in the flops behind it. The copy into ``ring_clk``
+  takes up to 3 ring cycles and the ring side's registered handshake reset one more (16 ns). The
+  return into ``clk`` takes up to 3 cycles and the acknowledge toggle clears at the next edge. The
+  toggle is therefore 0 at most 27 cycles (24.0 ns) after ``rst_n`` falls, which leaves 5 cycles
+  (4.4 ns). The cleared toggle then crosses while the ring side is still held, since the release
+  reaches it no earlier than 3 ``clk`` cycles and a ring cycle after ``rst_n`` rises.
+- ``ring_rst_n`` lasts at least 8 ``ring_clk`` cycles (32 ns). ``ring_rst`` asserts up to 3 ring
+  cycles after ``ring_rst_n`` falls. The copy into ``clk`` takes up to 3 cycles and the core side's
+  registered handshake reset one more (3.6 ns), so it is in place before the next ring edge. The
+  return takes up to 3 ring edges from there and the request toggle clears at the next one. The
+  toggle is therefore 0 at most 7 ring cycles (28 ns) after ``ring_rst_n`` falls, which leaves one
+  cycle (4 ns), and the core side has seen the 0 within 3 ``clk`` cycles more, before the reset
+  ends. Every stage of the line has its own reset, and one cycle clears it.
 
 Clocks and modes
 ----------------
@@ -516,22 +522,22 @@ Floorplan
 Sizes
 ~~~~~
 
-Every outline is derived once, from the level's first synthesis (ASAP7 LVT, slow corner), as core
-area = (cell area + macro area) / starting utilization, rounded to the row and site grid. The
-outline is kept when the netlist changes later.
+Every outline is derived from a synthesis of its level (ASAP7 LVT, slow corner), as core area =
+(cell area + macro area) / starting utilization, rounded to the row and site grid. The slice's comes
+from its first synthesis and the front end's from its present one, and an outline is kept when the
+netlist changes later.
 
-.. table:: First synthesis and the outlines derived from it
+.. table:: Syntheses and the outlines derived from them
 
    ===============  ======  ===========  ===========  =======  ===========  =================  ====================
    Level            Cells   Cell area    Macro area   Start    Core needed  Core               Die
    ===============  ======  ===========  ===========  =======  ===========  =================  ====================
    slice            12,540  1,494.8 um2  7,383.6 um2  52%      17,074 um2   69.39 x 246.24 um  71.118 x 248.40 um
-   front end        9,165   1,423.4 um2  none         58%      2,454 um2    28.62 x 86.40 um   30.348 x 88.56 um
-   top (own cells)  5,725   878.2 um2    none         not set  none         none               422.928 x 282.150 um
+   front end        9,833   1,512.8 um2  none         58%      2,608 um2    30.24 x 86.40 um   31.968 x 88.56 um
+   top (own cells)  5,725   878.2 um2    none         not set  none         none               423.360 x 282.150 um
    ===============  ======  ===========  ===========  =======  ===========  =================  ====================
 
-Both partitions were synthesized again after RTL changes, and the present netlists fill the same
-outlines as follows.
+The present netlists fill the outlines as follows.
 
 .. table:: Present netlists
 
@@ -539,7 +545,7 @@ outlines as follows.
    Level      Cells at synthesis    Cell area    At the floorplan  At placement
    =========  ====================  ===========  ================  ================================
    slice      11,892 and 11 macros  1,444.3 um2  51.7%             53.5%, 12,826 cells
-   front end  9,757                 1,489.6 um2  60.2%             71.5%, 10,370 cells
+   front end  9,833                 1,512.8 um2  58.0%             68.9%, 10,497 cells
    top        5,725 own cells       878.2 um2    not set           1,418.9 um2 of own cells
    =========  ====================  ===========  ================  ================================
 
@@ -547,10 +553,8 @@ Placed cell counts leave out the well taps.
 
 - The slice's RTL changes after its first synthesis took 648 cells out, so it starts just under
   its 52%.
-- The front end grew when the thermometer count moved into the comparator stage (section Front
-  end and epochs), so it starts at 60.2% in an outline derived for 58%. Flops are 45% of its cell
-  area and the swap to scan flops adds 11%, which with the spare groups and repair buffers takes
-  it to 71.5% at placement.
+- Flops are 47% of the front end's cell area and the swap to scan flops adds 12%, which with the
+  spare groups and repair buffers takes it to 68.9% at placement.
 - The top's own cells include 2,153 flops, 1,152 of them in the pass-through.
 - The front end is LVT only. The slice gives SLVT to one cone only, the fan-in of its winner
   register (the stage-2 priority select, 473 cells), which is found by query from the winner
@@ -602,14 +606,14 @@ SRAM model). Its SRAM clock lead is described in section Clocks and modes.
 Front end
 ~~~~~~~~~
 
-The front end is 30.348 x 88.56 um in the centre column, directly above the south strip. Its core
-has an aspect of 3 (height over width). The width is sqrt(2,454 / 3) = 28.60 um, rounded up to the
-site as 28.62 um, and the height 2,454 / 28.62 = 85.7 um, rounded up to the 2.16 um grid as
-86.40 um.
+The front end is 31.968 x 88.56 um in the centre column, directly above the south strip. Its core
+height is held at 86.40 um, because a taller front end overflows the top's global route on M6
+under the ring stop's region and the configuration band above it. The width is 2,608 / 86.40 =
+30.19 um, rounded up to the site as 30.24 um.
 
 - Its ``key_*`` inputs and ``lu_*`` outputs are both on the south edge, ``key_*`` in the west part,
   ``clk`` and ``rst_sync`` in the middle and ``lu_*`` in the east part. These are 175 pins on M5
-  over 28.5 um of the 30.3 um edge.
+  over 29.9 um of the 32.0 um edge.
 - ``cfg_*`` and ``scan_en`` are in the middle of the north edge, with the scan bits at both ends.
 - The index register is placed within 6 um of the south edge and 10 um of the ``lu_index`` pins,
   and the index spare group beside it (section Spare groups).
@@ -623,19 +627,19 @@ pitch, so that their pins stay on the top's tracks.
 
 - The height is 20.25 + 248.4 + 13.5 = 282.15 um, the south strip, a slice and the north margin.
   It is a whole number of 0.27 um rows.
-- The partitions and four 12 um channels take 4 x 71.118 + 30.348 + 4 x 12 = 362.82 um. 3:2 asks
-  for 1.5 x 282.15 = 423.2 um, which leaves a strip of 30.2 um at the west and at the east edge.
+- The partitions and four 12 um channels take 4 x 71.118 + 31.968 + 4 x 12 = 364.44 um. 3:2 asks
+  for 1.5 x 282.15 = 423.2 um, which leaves a strip of 29.4 um at the west and at the east edge.
   The strips hold the pass-through port buffers. Because the partitions came out smaller than
   planned, the die reaches 3:2 only with these strips.
-- On the 0.432 um step the west strip is 30.24 um, the channels are 11.826 um (P1), 11.826 um (C1),
-  11.988 um (C2) and 11.826 um (P2), the east strip is 30.40 um and the die is
-  422.928 x 282.150 um (aspect 1.50).
+- On the 0.432 um step the west strip is 29.808 um, the channels are 11.826 um (P1), 11.826 um
+  (C1), 11.664 um (C2) and 11.826 um (P2), the east strip is 29.970 um and the die is
+  423.360 x 282.150 um (aspect 1.50).
 - The partitions stand in the order S0, P1, S1, C1, centre column, C2, S2, P2, S3 from west to
   east, all on the south strip (y = 20.25 um). The centre column holds the front end and, from
   12 um above it to the slices' north edge, the ring stop's placement region (y = 120.8 to
-  268.65 um, 54.2 um wide across C1 and C2).
-- The macros are 29,534 um2 of the 119,329 um2 die (24.8%) and the partitions 73,351 um2
-  (61.5%). The cells and macros of the present netlists are 37,679 um2 (31.6%).
+  268.65 um, 55.5 um wide across C1 and C2).
+- The macros are 29,534 um2 of the 119,451 um2 die (24.7%) and the partitions 73,494 um2
+  (61.5%). The cells and macros of the present netlists are 37,703 um2 (31.6%).
 
 The south strip carries the key register, the ``lu_*`` fan-out to four slices, the ``win_*``
 return, the tag line, the merge and the result register. Its 20.25 um give about 420 M4 and 316 M6
@@ -650,8 +654,8 @@ Pass-through
 ~~~~~~~~~~~~
 
 A neighbour's 576-bit bus crosses from ``pt_in`` on the west edge to ``pt_out`` on the east edge in
-exactly two cycles. Its stage 1 sits in channel P1 (x = 101.4 to 113.2 um) and stage 2 in P2
-(x = 309.6 to 321.4 um). The run splits into about 107, 208 and 107 um. The two outer runs each
+exactly two cycles. Its stage 1 sits in channel P1 (x = 100.9 to 112.8 um) and stage 2 in P2
+(x = 310.4 to 322.3 um). The run splits into about 107, 210 and 107 um. The two outer runs each
 have 888.8 - 445 - 25 = 418.8 ps less the flop's own setup or clock-to-output time, and the
 middle run has a full cycle.
 
@@ -687,9 +691,9 @@ west   ``pt_in``                                       576   M6     y = 22.3 to 
 east   ``pt_out``                                      576   M6     y = 22.3 to 243.3 um
 =====  ==============================================  ====  =====  ====================================
 
-- ``clk`` is at the centre of the south edge (x = 211.45 um). The ``key_valid`` and ``key_data``
+- ``clk`` is at the centre of the south edge (x = 211.64 um). The ``key_valid`` and ``key_data``
   pins start 30 um west of the front end's key pins and end beside ``clk``.
-- ``ring_clk`` is at the west end of the ``ring_*`` pins (x = 198.16 um), 13 um west of the centre.
+- ``ring_clk`` is at the west end of the ``ring_*`` pins (x = 197.72 um), 14 um west of the centre.
 - Partitions route signals up to M5 and the top up to M7. M8 and M9 carry power only.
 
 Power grid and bumps
@@ -717,7 +721,7 @@ Bump map
 
 The top is fed from an area array of 16 um pads at 50 um pitch per rail, centred on the die.
 
-- VDD bumps are at x = 23.964 + 50k um (k = 0 to 7) and y = 28.575 + 50j um (j = 0 to 4).
+- VDD bumps are at x = 24.180 + 50k um (k = 0 to 7) and y = 28.575 + 50j um (j = 0 to 4).
 - VSS bumps are offset from them by (25, 25) um.
 - That gives 40 VDD and 40 VSS bumps, each rail on a 50 um grid.
 - Every pad lies over three M9 straps of its own rail, and a pad connects only to the straps of

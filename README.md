@@ -59,7 +59,7 @@ of G04's release sign-off and of H02's sign-off are in `runs/d2/`.
 | Partition pins | 160 ps, 30 fF | 153.3 ps, loads pass | 187.9 ps at `u_slice3/cfg_rdata[5]` and 36.8 fF on `u_slice0/win_priority[4]` (H02, open) |
 | Slew and load in the top | Liberty limits | pass | 11 pins up to 385.4 ps (H02, open) |
 | DRC, LVS, routing | clean | clean | slice (G04) and top (H02) clean |
-| Channels, aspect | at most 12 um, near 3:2 | 11.7 to 12.0 um, 1.50 | 11.664 to 11.988 um, 1.50 (H02) |
+| Channels, aspect | at most 12 um, near 3:2 | 11.7 to 11.8 um, 1.50 | 11.664 to 11.988 um, 1.50 (H02) |
 | Power at TT on the workload | | slice 36.29, top 167.0 mW | slice 36.28 (G04), top 166.16 mW with G03 (H02) |
 | Top wire length, own cell area | | 499,071 um, 2,314.4 um2 | 475,667 um, 2,142.9 um2 (H02) |
 
