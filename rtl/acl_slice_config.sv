@@ -123,7 +123,7 @@ module acl_slice_config #(
   assign priority_write = stage_access && !busy && addr_q == ADDR_STAGE_PRIORITY;
 
   assign commit_access = command_write && addr_q == ADDR_COMMIT;
-  assign commit_start = commit_access && !busy;
+  assign commit_start = commit_access && !busy && int'(commit_rule) < RULES;
   assign commit_rule = wdata_q[5:0];
   assign commit_tables = wdata_q[25:16];
 
