@@ -8,7 +8,7 @@ LEVELS := acl_slice acl_frontend acl_top
 .PHONY: check-ir-top check-ir-top-fault revision-b1
 .PHONY: test test-flow test-steps signoff signoff-% early-% function eco-plan-check handoff clean-ci levels-final partitions-final slice-all slice-rounds \
 	frontend-all own-checks scan-shift flat-timing flat-timing-fault fourstate ci-own-checks fourstate-fault \
-	race-test race-design race-fault
+	race-test race-design race-fault slice-rules-test slice-rules-fault
 
 # FLOW TARGETS
 include flow/flow.mk
@@ -20,6 +20,7 @@ include flow/pins.mk
 include flow/handoff.mk
 include flow/d2.mk
 include flow/d2_checks.mk
+include flow/own_faults.mk
 
 # CI
 # Function checks, the slice through global placement, early sign-off of every level and the
@@ -32,7 +33,8 @@ test-flow:
 	$(MAKE) --no-print-directory -j1 test-steps
 
 test-steps: ci-slice-gpl frontend-synth ci-top-synth early-acl_slice early-acl_frontend early-acl_top check-floorplan \
-	check-floorplan-fault ci-own-checks fourstate fourstate-fault race-test eco-plan-check test-steps-d2
+	check-floorplan-fault ci-own-checks fourstate fourstate-fault race-test slice-rules-test slice-rules-fault \
+	eco-plan-check test-steps-d2
 
 # The sign-off configurations name the flow's run-time copies of the SRAM views.
 function: $(SLICE_SRAM_LIBS)
@@ -181,8 +183,9 @@ signoff-summary:
 
 # B1's own checks, as A0's on the B1 sign-off runs and databases (build/b1_levels links each
 # level's B1 run under its level's name, as the scripts read them).
-own-checks-b1: $(foreach level,$(LEVELS),check-slvt-b1-$(level) check-spares-b1-$(level) check-layout-b1-$(level)) \
-	scan-shift-b1 flat-timing-b1 check-ir-top-b1 check-partition-pins-b1
+own-checks-b1: $(foreach level,$(LEVELS),check-slvt-b1-$(level) check-spares-b1-$(level) check-layout-b1-$(level) \
+	check-layout-faults-b1-$(level)) scan-shift-b1 scan-shift-fault-b1 flat-timing-b1 flat-timing-fault-b1 \
+	check-ir-top-b1 check-ir-top-fault-b1 check-ir-top-scaled-b1 check-partition-pins-b1 check-partition-pins-fault-b1
 
 build/b1_levels:
 	mkdir -p $@
@@ -256,9 +259,9 @@ signoff-%:
 OPENROAD_PY = openroad -no_init -exit -python
 FLOORPLAN_JSON = build/$(1)/logs/asap7/$(1)/base/2_1_floorplan.json
 
-own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-spares-$(level) check-layout-$(level)) \
-	scan-shift flat-timing flat-timing-fault fourstate check-ir-top check-ir-top-fault \
-	check-partition-pins check-partition-pins-fault
+own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-spares-$(level) check-layout-$(level) \
+	check-layout-faults-$(level)) scan-shift scan-shift-fault flat-timing flat-timing-fault fourstate fourstate-fault \
+	check-ir-top check-ir-top-fault check-ir-top-scaled check-partition-pins check-partition-pins-fault
 
 # The top's static drop with each partition's power on its own M5 straps, and its fault input:
 # the M5-M6 vias over the upper half of u_slice0 removed, which must fail.
@@ -290,12 +293,6 @@ scan-shift:
 flat-timing:
 	scripts/flat_timing.sh --levels build/signoff --out build/flat/run
 
-# The top SDC without its flat reference: the stock mean over every register of the flat netlist,
-# which must fail on its offset from the top's own mean. And with the reference forced onto a
-# partition's register, which must fail whatever the layout.
-flat-timing-fault:
-	tests/faults/flat_timing_reference.sh --levels build/signoff
-	tests/faults/flat_timing_partition_reference.sh --levels build/signoff
 
 fourstate:
 	scripts/fourstate_sim.sh --out build/fourstate
@@ -310,6 +307,9 @@ ci-own-checks: ci-slice-gpl
 	$(OPENROAD_PY) scripts/check_spares.py $(CI_SLICE_ODB)
 	$(OPENROAD_PY) tests/faults/spares_bad.py $(CI_SLICE_ODB) build/ci/spares_bad.odb
 	! $(OPENROAD_PY) scripts/check_spares.py build/ci/spares_bad.odb
+	$(OPENROAD_PY) tests/faults/spares_diagonal.py $(CI_SLICE_ODB) build/ci/spares_diagonal.odb
+	! $(OPENROAD_PY) scripts/check_spares.py build/ci/spares_diagonal.odb > build/ci/spares_diagonal.log 2>&1
+	grep '^FAIL spares: worst' build/ci/spares_diagonal.log
 	echo 'read_db $(CI_SLICE_ODB); write_verilog -remove_cells {} build/ci/acl_slice_gpl.v' | openroad -no_init -exit
 	scripts/scan_shift_sim.py build/ci/acl_slice_gpl.v --work build/ci/scan
 	tests/faults/scan_shift_bad.py build/ci/scan_faults build/ci/acl_slice_gpl.v
@@ -332,6 +332,25 @@ race-design:
 
 race-fault:
 	tests/faults/race_bad.sh build/race/fault '$(RACE_SEEDS)'
+
+# SLICE RULE RANGE
+# A 48-rule slice must drop a COMMIT of rule 48 or 63 received while idle, on the A0 RTL and on the
+# B1 tree's, and a copy of the A0 RTL without the rule compare must fail. The B1 tree is made in
+# this folder, so that the runs leave build/b1 alone.
+SLICE_RULES_DIR ?= build/slice_rules
+
+slice-rules-test:
+	mkdir -p $(SLICE_RULES_DIR)
+	status=0; \
+	scripts/slice_rules_sim.sh --out $(SLICE_RULES_DIR)/a0 || status=1; \
+	$(MAKE) --no-print-directory b1-tree B1_DIR=$(SLICE_RULES_DIR)/b1 > $(SLICE_RULES_DIR)/b1_tree.log 2>&1 \
+		|| { tail -20 $(SLICE_RULES_DIR)/b1_tree.log; exit 1; }; \
+	scripts/slice_rules_sim.sh --rtl $(SLICE_RULES_DIR)/b1/tree/rtl --revision b1 --out $(SLICE_RULES_DIR)/b1/sim \
+		|| status=1; \
+	exit $$status
+
+slice-rules-fault:
+	tests/faults/slice_rules_bad.sh $(SLICE_RULES_DIR)/fault
 
 # The floorplan check must fail on a slice with a macro turned away from the spine and a cut chain.
 check-floorplan-fault: ci-slice-gpl

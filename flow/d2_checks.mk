@@ -20,12 +20,13 @@ D2_PINS = PINS_NETLIST=$(D2_LEVELS)/acl_top/layout/final.v PINS_VIEWS=build/view
 D2_LAYOUT_CHECKS = $(foreach check,slvt spares layout,$(foreach part,$(D2_PARTS),check-$(check)-$(part)-d2))
 
 .PHONY: own-checks-d2 levels-d2 $(D2_LAYOUT_CHECKS) scan-shift-d2 flat-timing-d2 flat-timing-fault-d2 \
-	check-ir-top-d2 check-ir-top-fault-d2 check-partition-pins-d2 check-partition-pins-fault-d2 \
-	check-floorplan-d2 check-floorplan-slice-d2 check-floorplan-top-d2 check-floorplan-fault-d2
+	check-ir-top-d2 check-ir-top-fault-d2 check-ir-top-scaled-d2 scan-shift-fault-d2 check-partition-pins-d2 \
+	check-partition-pins-fault-d2 check-floorplan-d2 check-floorplan-slice-d2 check-floorplan-top-d2 check-floorplan-fault-d2
 
-own-checks-d2: $(D2_LAYOUT_CHECKS) scan-shift-d2 flat-timing-d2 flat-timing-fault-d2 \
-	check-ir-top-d2 check-ir-top-fault-d2 check-partition-pins-d2 check-partition-pins-fault-d2 \
-	check-floorplan-d2 check-floorplan-fault-d2
+own-checks-d2: $(D2_LAYOUT_CHECKS) $(foreach part,$(D2_PARTS),check-layout-faults-$(part)-d2) scan-shift-d2 \
+	scan-shift-fault-d2 flat-timing-d2 flat-timing-fault-d2 check-ir-top-d2 check-ir-top-fault-d2 \
+	check-ir-top-scaled-d2 check-partition-pins-d2 check-partition-pins-fault-d2 check-floorplan-d2 \
+	check-floorplan-fault-d2
 
 levels-d2:
 	mkdir -p $(D2_LEVELS)
@@ -44,7 +45,14 @@ $(filter check-layout-%,$(D2_LAYOUT_CHECKS)): check-layout-%-d2:
 	$(OPENROAD_PY) scripts/check_layout.py build/$(D2_LEVEL_$*)/6_final.odb flow/$(D2_LEVEL_$*)/config.mk \
 		$(call FLOORPLAN_JSON,$(D2_LEVEL_$*))
 
+# The layout faults of flow/own_faults.mk on each D2 level's final database.
+$(foreach part,$(D2_PARTS),check-layout-faults-$(part)-d2): check-layout-faults-%-d2:
+	$(call layout_faults,build/$(D2_LEVEL_$*)/6_final.odb,flow/$(D2_LEVEL_$*)/config.mk,$(call FLOORPLAN_JSON,$(D2_LEVEL_$*)),build/faults/d2/$*,$(if $(filter frontend,$*),,channels))
+
 # SCAN SHIFT
+scan-shift-fault-d2: levels-d2
+	$(call scan_faults,$(D2_LEVELS),build/faults/d2/scan)
+
 scan-shift-d2: levels-d2
 	scripts/scan_shift_sim.py $(D2_LEVELS)/acl_slice/layout/final.v --work build/scan/d2_slice
 	scripts/scan_shift_sim.py $(D2_LEVELS)/acl_frontend/layout/final.v --work build/scan/d2_frontend
@@ -56,8 +64,7 @@ flat-timing-d2: levels-d2
 	scripts/flat_timing.sh --levels $(D2_LEVELS) --out build/flat/d2
 
 flat-timing-fault-d2: levels-d2
-	tests/faults/flat_timing_reference.sh --work build/flat/faults_d2/reference --levels $(D2_LEVELS)
-	tests/faults/flat_timing_partition_reference.sh --work build/flat/faults_d2/partition_reference --levels $(D2_LEVELS)
+	$(call flat_faults,$(D2_LEVELS),build/faults/d2/flat)
 
 # TOP STATIC DROP
 # With D2's bump points and limits. The fault input is A0's: the M5-M6 vias over the upper half of
@@ -72,6 +79,9 @@ check-ir-top-fault-d2: levels-d2
 	! $(OPENROAD_PY) scripts/check_ir_top.py --odb build/ir_top_bad_d2/final.odb $(D2_IR_INPUTS) \
 		--out build/ir_top_bad_d2 > build/ir_top_bad_d2/check.log 2>&1
 	grep '^FAIL ir-top: worst static drop' build/ir_top_bad_d2/check.log
+
+check-ir-top-scaled-d2: check-ir-top-d2
+	$(call ir_scaled_fault,build/ir_top_d2,$(D2_LEVELS)/acl_top/power/instances.tsv,$(D2_LEVELS),build/faults/d2/ir_scaled,--odb $(D2_LEVELS)/acl_top/layout/final.odb --sources signoff/acl_top_d2.bumps.toml --limits signoff/acl_top_d2.limits.toml --configs signoff)
 
 # PARTITION PINS
 # The slice's views and limits carry its level's name, acl_slice_d2.

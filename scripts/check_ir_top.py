@@ -11,7 +11,7 @@ import psm
 from openroad import Design, Tech, Timing, set_thread_count
 
 THREADS = 4
-SUPPLY_VOLTS = 0.7              # typical corner
+SUPPLY_VOLTS = 0.63             # the drop budget's basis, SS supply
 LOAD_PITCH_UM = 1.08            # ten loads between two M6 straps of one net
 
 # The kit's extraction values, in ohm per square for wires and ohm per cut for vias. The sign-off
@@ -80,9 +80,21 @@ def read_partition(levels, master):
         raise RuntimeError(f"{path}: no run name")
     figures = report.get("figures", {})
     try:
-        return float(figures["power_mw"]) / 1000.0, float(figures["ir_drop_pct"]), report["name"]
+        watts = float(figures["power_mw"]) / 1000.0
+        run_pct = float(figures["ir_drop_pct"])
+        run_mv = float(figures["ir_drop_mv"])
     except (KeyError, TypeError, ValueError):
-        raise RuntimeError(f"{path}: no power_mw or ir_drop_pct figure")
+        raise RuntimeError(f"{path}: no power_mw, ir_drop_pct or ir_drop_mv figure")
+
+    # The partition's run takes its supply from the typical corner. Its current, and so its drop,
+    # grows as that supply over SUPPLY_VOLTS, and the share is then taken of SUPPLY_VOLTS.
+    if run_pct <= 0.0 or run_mv <= 0.0:
+        raise RuntimeError(f"{path}: drop figures {run_pct}% and {run_mv} mV give no supply")
+    run_volts = run_mv / run_pct / 10.0
+    own_pct = run_pct * (run_volts / SUPPLY_VOLTS) ** 2
+    print(f"{master}: own drop {run_pct:.3f}% of {run_volts:.3f} V in run {report['name']}, "
+          f"{own_pct:.3f}% of {SUPPLY_VOLTS} V")
+    return watts, own_pct, report["name"]
 
 
 # LOAD MASTERS
@@ -419,6 +431,8 @@ def main():
     # VERDICT
     net_name, worst = max(results.items(), key=lambda item: item[1]["total_pct"])
     verdict = "PASS" if worst["total_pct"] <= limit else "FAIL"
+    with open(os.path.join(options.out, "worst.json"), "w") as out:
+        json.dump({"net": net_name, "supply_volts": SUPPLY_VOLTS, "limit_pct": limit, **worst}, out, indent=2)
     print(f"{verdict} ir-top: worst static drop {worst['total_pct']:.3f}% of {SUPPLY_VOLTS} V "
           f"({worst['total_pct'] * SUPPLY_VOLTS * 10.0:.2f} mV) on {net_name} at {place_text(worst)}, "
           f"limit {limit}%")

@@ -1,6 +1,6 @@
-import bisect
-import math
 import re
+
+import numpy as np
 
 from layout_db import area_um2, arguments, fail, note, passed, physical_only, read_block, run
 
@@ -52,64 +52,98 @@ def check_groups(groups):
                f"NAND, NOR, AOI, AO22, inverters and a tie")
 
 
-def lower_envelope(points, row_y):
-    # Squared distance to each spare along a row is a parabola of the same curvature, so the
-    # nearest spare follows the lower envelope of lines m * x + c after x^2 is taken out.
-    hull = []
-    for x, y, inst in points:
-        slope = -2.0 * x
-        offset = x * x + (row_y - y) ** 2
-        if hull and hull[-1][0] == slope:
-            if hull[-1][1] <= offset:
-                continue
-            hull.pop()
-        while len(hull) >= 2:
-            (m1, c1, _), (m2, c2, _) = hull[-2], hull[-1]
-            if (offset - c1) * (m1 - m2) <= (c2 - c1) * (m1 - slope):
-                hull.pop()
-            else:
+def group_cells(groups):
+    # Cells of the complete groups, sorted by group and kind, with the start of each run.
+    xs, ys, kind_starts, group_starts, names = [], [], [], [], []
+    for index, cells in sorted(groups.items()):
+        by_kind = []
+        for _, prefix in KINDS:
+            members = [inst for inst in cells if inst.getMaster().getName().startswith(prefix)]
+            if not members:
                 break
-        hull.append((slope, offset, (x, y, inst)))
-    breaks = [(hull[k + 1][1] - hull[k][1]) / (hull[k][0] - hull[k + 1][0]) for k in range(len(hull) - 1)]
-    return hull, breaks
+            by_kind.append(members)
+        else:
+            group_starts.append(len(kind_starts))
+            names.append(index)
+            for members in by_kind:
+                kind_starts.append(len(xs))
+                for inst in members:
+                    box = inst.getBBox()
+                    xs.append((box.xMin() + box.xMax()) / 2)
+                    ys.append((box.yMin() + box.yMax()) / 2)
+    return np.array(xs), np.array(ys), np.array(kind_starts), np.array(group_starts), names
 
 
-def worst_site(block, points, dbu):
+def block_rows(block, dbu):
     rows = {}
     for row in block.getRows():
         site = row.getSite()
         box = row.getBBox()
-        centre_y = (box.yMin() + site.getHeight() / 2) / dbu
-        rows.setdefault(centre_y, []).append(row)
+        if row.getDirection() != "HORIZONTAL":
+            raise RuntimeError(f"row {row.getName()} is not horizontal")
+        centre_y = box.yMin() + site.getHeight() / 2
+        first = box.xMin() + site.getWidth() / 2
+        xs = first + row.getSpacing() * np.arange(row.getSiteCount())
+        rows.setdefault(centre_y, []).append((row.getName(), xs))
     if not rows:
         raise RuntimeError("the database has no rows")
+    return rows
+
+
+# The distance from a site to a group is the Manhattan distance to its farthest kind, each kind
+# counted at its nearest cell. A group farther than BAND in y cannot be nearest to a site that
+# some group within BAND reaches inside BAND, so each row is first solved with the near groups.
+def group_distance(site_x, site_y, xs, ys, kind_starts, group_starts):
+    cells = np.abs(site_x[None, :] - xs[:, None]) + np.abs(site_y - ys)[:, None]
+    kinds = np.minimum.reduceat(cells, kind_starts, axis=0)
+    return np.maximum.reduceat(kinds, group_starts, axis=0)
+
+
+def worst_site(block, groups, dbu):
+    xs, ys, kind_starts, group_starts, names = group_cells(groups)
+    if not names:
+        raise RuntimeError("no complete spare group")
+    band = 2 * REACH_UM * dbu
+    group_of_kind = np.repeat(np.arange(len(group_starts)), np.diff(np.append(group_starts, len(kind_starts))))
+    group_of_cell = group_of_kind[np.repeat(np.arange(len(kind_starts)), np.diff(np.append(kind_starts, len(xs))))]
+    group_low = np.full(len(group_starts), np.inf)
+    group_high = np.full(len(group_starts), -np.inf)
+    np.minimum.at(group_low, group_of_cell, ys)
+    np.maximum.at(group_high, group_of_cell, ys)
     worst = (-1.0, None)
     sites = 0
-    for centre_y, segments in rows.items():
-        hull, breaks = lower_envelope(points, centre_y)
-        for row in segments:
-            box = row.getBBox()
-            pitch = row.getSpacing() / dbu
-            count = row.getSiteCount()
-            first = (box.xMin() + row.getSite().getWidth() / 2) / dbu
-            last = first + (count - 1) * pitch
-            sites += count
-            piece = bisect.bisect_left(breaks, first)
-            while piece < len(hull):
-                low = breaks[piece - 1] if piece > 0 else -math.inf
-                high = breaks[piece] if piece < len(breaks) else math.inf
-                if low > last:
+    for centre_y, segments in sorted(block_rows(block, dbu).items()):
+        site_x = np.concatenate([x for _, x in segments])
+        sites += len(site_x)
+        gap = np.maximum(0, np.maximum(group_low - centre_y, centre_y - group_high))
+        near = np.flatnonzero(gap <= band)
+        nearest = np.full(len(site_x), np.inf)
+        chosen = np.full(len(site_x), -1)
+        for subset in (near, np.arange(len(group_starts))):
+            if len(subset) == 0:
+                continue
+            open_sites = np.flatnonzero(nearest > band)
+            if len(open_sites) == 0:
+                break
+            cell_mask = np.isin(group_of_cell, subset)
+            kind_mask = np.isin(group_of_kind, subset)
+            cell_index = np.flatnonzero(cell_mask)
+            kind_index = np.flatnonzero(kind_mask)
+            local_kind = np.searchsorted(cell_index, kind_starts[kind_index])
+            local_group = np.searchsorted(kind_index, group_starts[subset])
+            distance = group_distance(site_x[open_sites], centre_y, xs[cell_index], ys[cell_index],
+                                      local_kind, local_group)
+            best = distance.argmin(axis=0)
+            nearest[open_sites] = distance[best, np.arange(len(open_sites))]
+            chosen[open_sites] = subset[best]
+        far = int(nearest.argmax())
+        if nearest[far] / dbu > worst[0]:
+            offset = 0
+            for row_name, x in segments:
+                if far < offset + len(x):
                     break
-                start = 0 if low <= first else math.ceil((low - first) / pitch - 1e-9)
-                stop = count - 1 if high >= last else math.floor((high - first) / pitch + 1e-9)
-                x, y, inst = hull[piece][2]
-                if start <= stop:
-                    for site_index in {start, stop}:
-                        site_x = first + site_index * pitch
-                        distance = math.hypot(site_x - x, centre_y - y)
-                        if distance > worst[0]:
-                            worst = (distance, (row.getName(), site_x, centre_y, inst.getName()))
-                piece += 1
+                offset += len(x)
+            worst = (nearest[far] / dbu, (row_name, site_x[far] / dbu, centre_y / dbu, names[chosen[far]]))
     return worst, sites
 
 
@@ -142,20 +176,17 @@ def main():
         passed(text)
 
     # REACH
-    points = []
-    for inst in spare_cells:
-        box = inst.getBBox()
-        points.append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu, inst))
-    points.sort(key=lambda point: point[0])
-    (distance, where), sites = worst_site(block, points, dbu)
-    note("distance is straight-line, from a site's centre to the centre of the nearest spare cell")
+    (distance, where), sites = worst_site(block, groups, dbu)
+    note("distance is Manhattan, from a site's centre to the centre of the nearest cell of each "
+         "kind in a complete group, the farthest kind counted")
     row_name, site_x, site_y, nearest = where
     text = (f"spares: worst of {sites} row sites is ({site_x:.3f}, {site_y:.3f}) um in {row_name}, "
-            f"{distance:.2f} um from {nearest}, limit {REACH_UM:.0f} um")
+            f"{distance:.2f} um from group {nearest}, limit {REACH_UM:.0f} um")
     if distance > REACH_UM:
         fail(text)
     else:
         passed(text)
 
 
-run(main)
+if __name__ == "__main__":
+    run(main)

@@ -210,9 +210,12 @@ proc on_row {rows x y width} {
 }
 
 # SPARE GRID
-# Every row site must have a group within SPARE_REACH_UM, counted to the group's centre, and
-# the groups together at least SPARE_TARGET_PCT of the cell area. The pitch starts where a
-# square grid just meets the reach and shrinks until the area target is met.
+# Every row site must have a complete group within SPARE_REACH_UM in Manhattan distance, counted
+# to the farthest kind of cell in the group, and the groups together at least SPARE_TARGET_PCT of
+# the cell area. A group reaches at most half its length less along a row than its centre does.
+# The pitch starts at the straight-line grid's and shrinks until the square grid meets the reach
+# and the area target is met. A grid point that falls on a macro or partition is dropped, and the
+# fill below puts groups in the rows beside it.
 set reach [expr {$::env(SPARE_REACH_UM) - 2.0}]
 set target_area [expr {$::env(SPARE_TARGET_PCT) / 100.0 * [placed_standard_area]}]
 set core [$block getCoreArea]
@@ -221,29 +224,46 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set group_width 3.5
+set half_length 0.0
+foreach cell [concat TIELOx1 $group_cells] {
+    set half_length [expr {$half_length + [[spare_master $cell] getWidth] / 2.0 / $dbu}]
+}
 set pitch [expr {$reach * sqrt(2.0)}]
 while {1} {
-    set centres {}
     set columns [expr {max(1, int(ceil(($core_x1 - $core_x0) / $pitch)))}]
     set lines [expr {max(1, int(ceil(($core_y1 - $core_y0) / $pitch)))}]
     set step_x [expr {($core_x1 - $core_x0) / $columns}]
     set step_y [expr {($core_y1 - $core_y0) / $lines}]
+    if {($step_x + $step_y) / 2.0 + $half_length > $reach} {
+        set pitch [expr {$pitch * 0.9}]
+        continue
+    }
+    set centres {}
     for {set i 0} {$i < $columns} {incr i} {
         for {set j 0} {$j < $lines} {incr j} {
-            set point [on_row $rows [expr {$core_x0 + ($i + 0.5) * $step_x}] \
-                [expr {$core_y0 + ($j + 0.5) * $step_y}] $group_width]
-            if {[llength $point] && [lsearch -exact $centres $point] < 0} {
+            set grid_x [expr {$core_x0 + ($i + 0.5) * $step_x}]
+            set grid_y [expr {$core_y0 + ($j + 0.5) * $step_y}]
+            set point [on_row $rows $grid_x $grid_y $group_width]
+            if {![llength $point]} {
+                continue
+            }
+            lassign $point px py
+            if {abs($px + $group_width / 2.0 - $grid_x) + abs($py - $grid_y) > $pitch / 2.0} {
+                continue
+            }
+            if {[lsearch -exact $centres $point] < 0} {
                 lappend centres $point
             }
         }
     }
+
     # Fill the places that the grid leaves out, such as rows beside macros.
     foreach sample $samples {
         lassign $sample sx sy
         set covered 0
         foreach centre $centres {
             lassign $centre cx cy
-            if {hypot($cx + $group_width / 2.0 - $sx, $cy - $sy) <= $reach} {
+            if {abs($cx + $half_length - $sx) + $half_length + abs($cy - $sy) <= $reach} {
                 set covered 1
                 break
             }

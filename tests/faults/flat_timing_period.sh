@@ -2,9 +2,14 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-# The top SDC with the core clock cut from 888.8 to 600 ps. Options go to scripts/flat_timing.sh,
-# for instance --levels DIR, or --placed --estimate before the final runs exist.
+# The top SDC with the core clock cut from 888.8 to 600 ps. A first option --work DIR moves the
+# work folder; the others go to scripts/flat_timing.sh, for instance --levels DIR, or --placed
+# --estimate before the final runs exist.
 work=build/flat/faults/period
+if [ "${1:-}" = --work ]; then
+    work=$2
+    shift 2
+fi
 mkdir -p "$work"
 sed 's/^\( *set core_period\) 888\.8$/\1 600.0/' constraints/acl_top.sdc > "$work/acl_top.sdc"
 if ! grep -q 'set core_period 600.0' "$work/acl_top.sdc"; then

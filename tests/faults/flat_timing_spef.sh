@@ -2,10 +2,17 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-# A copy of the levels whose slice SPEF lacks its first 20 nets. The argument is the folder of
-# levels (build/signoff by default), which must hold parasitics.
-levels=${1:-build/signoff}
+# A copy of the levels whose slice SPEF lacks its first 20 nets. Options --work DIR and --levels DIR
+# (build/signoff by default, which must hold parasitics).
+levels=build/signoff
 work=build/flat/faults/spef
+while [ $# -gt 0 ]; do
+    case $1 in
+        --work) work=$2; shift 2 ;;
+        --levels) levels=$2; shift 2 ;;
+        *) echo "FAULT NOT MADE: unknown option $1"; exit 1 ;;
+    esac
+done
 rm -rf "$work"
 for level in acl_top acl_slice acl_frontend; do
     mkdir -p "$work/levels/$level/layout" "$work/levels/$level/parasitics"
