@@ -5,7 +5,8 @@ The top feeds VDD and VSS from the bump array through M9, M8 and vertical M7 str
 um for each net) to horizontal M6 straps at a pitch of 10.8 um for each net. Over the partitions the
 M6 straps connect down to the partitions' M5 supply pins, which are straps of 0.12 um at a pitch of
 5.4 um. Each slice has 13 such straps for each net and the front end has 6. The top's budget for
-static drop is 2.5% of the 0.7 V supply, and each partition has its own 0.5% below its pins.
+static drop is 2.5% and each partition's 0.5% below its pins, both of the SS supply of 0.63 V
+(15.8 mV and 3.2 mV, Bengaline-ACL Specification, section Drop budget).
 
 Why the sign-off figure is not used at the partitions
 ------------------------------------------------------
@@ -40,8 +41,11 @@ The check reads the top's final database and builds a scratch copy for the solve
   of the sign-off configuration, each a square of the M9 strap's width. The layer resistances are
   those that the sign-off command sets.
 
-Each net is solved on its own. For a load, the partition's own figure (``ir_drop_pct`` of its
-sign-off run, the worse of VDD and VSS) is added to the drop at the load. For a top cell the drop
+Each net is solved on its own, with the supply at 0.63 V, so every instance draws its power over
+0.63 V. For a load, the partition's own figure (``ir_drop_pct`` of its sign-off run, the worse of
+VDD and VSS) is added to the drop at the load. That run works at the typical supply of 0.7 V, so
+its figure is scaled to the same basis: the current grows by 0.7/0.63 and the share is taken of
+0.63 V, which multiplies it by 1.235. For a top cell the drop
 is taken as it is. The worst sum on either net is compared with the top's limit, and the check
 fails when it is higher. It also fails when an input is missing, a source point is on no wire of its
 net, a powered instance of the table is not in the layout, the placed power of a partition differs
@@ -102,10 +106,15 @@ Fault input
 (299 vias on both nets). The slice stays connected through its straps, so the check measures the
 result. It reports 325.7% on VDD at ``u_slice0`` and fails.
 
+``tests/faults/ir_top_scaled.py`` scales every power, the top's cells and each partition's run,
+so that the clean run's worst point lands 5% over the limit. The drop is linear in the power, so
+the check must fail. On the 0.7 V basis the same inputs read about 19% lower and pass.
+
 Limits of the check
 -------------------
 
-- The drop is static at the typical corner and the power of the sign-off workload.
+- The drop is static. The power is that of the typical corner on the sign-off workload, drawn at
+  0.63 V.
 - The partition's figure is its worst point, wherever it is, added to the worst load. This is
   pessimistic where the two worst points are in different places.
 - Within an SRAM's outline the current is spread evenly along the straps above it. A cell outside

@@ -486,18 +486,18 @@ domain and needs no lockup latch.
 ==============================  ==============  ======  ============  ===================
 ``scan_in``, ``scan_out`` bits  Level           Chains  Clock         Flops a chain
 ==============================  ==============  ======  ============  ===================
-3:0                             ``u_frontend``  4       ``clk``       597, 598, 598, 598
-7:4                             ``u_slice0``    4       ``clk``       358, 359, 359, 359
+3:0                             ``u_frontend``  4       ``clk``       624, 625, 624, 625
+7:4                             ``u_slice0``    4       ``clk``       358, 358, 358, 359
 11:8                            ``u_slice1``    4       ``clk``       as ``u_slice0``
 15:12                           ``u_slice2``    4       ``clk``       as ``u_slice0``
 19:16                           ``u_slice3``    4       ``clk``       as ``u_slice0``
-23:20                           top             4       ``clk``       417, 418, 418, 418
+23:20                           top             4       ``clk``       510, 511, 511, 511
 24                              top             1       ``ring_clk``  482
 ==============================  ==============  ======  ============  ===================
 
-The chain lengths are from placement and include the spare flops. The top's five chains hold
-every one of its 2,153 flops, 1,152 of them in the pass-through. Its ring chain is 15% longer
-than its ``clk`` chains, outside the 5% balance, and is still open.
+The chain lengths are from placement (F09, R07 and A08) and include the spare flops. The top's
+five chains hold its 2,153 flops, 1,152 of them in the pass-through, and 372 spare flops. Its ring
+chain is 5.7% shorter than its ``clk`` chains, outside the 5% balance, and is still open.
 
 In RTL the partitions' ``scan_out`` pins are tied 0 and passed up, and the top's own five are tied
 0. The flow cuts each level's flops into chains by position after global placement and stitches
@@ -763,26 +763,28 @@ is one run of cells in a row, 5.4 um long, and holds:
   which ASAP7 lacks),
 - three inverters, one TIEHI and one TIELO, which ties every spare input low.
 
-From the kit's cell sizes a group is 1.458 um2. The groups are placed after global placement on a
-grid whose pitch starts where a square grid meets the reach and shrinks until the area target is
-met. Row sites that the grid leaves out, such as the rows beside the macros, get a group of their
-own. Every spare cell except the flops is kept from repair, and the flops join the chains when
-these are stitched.
+From the kit's cell sizes a group is 1.458 um2. The reach is counted from a row site's centre to
+the farthest kind of cell in the group, each kind at its nearest cell, in Manhattan distance.
+Along its row a group therefore reaches half its length (2.7 um) less than its centre does. The
+groups are placed after global placement on a square grid, with 2 um of margin. Its pitch shrinks
+from 32.5 um until every point of the core is within the reach of a grid point and the area target
+is met. A grid point that falls on a macro or a partition is dropped, and row sites that the grid
+then leaves out, such as the rows beside the macros, get a group of their own. Every spare cell
+except the flops is kept from repair, and the flops join the chains when these are stitched.
 
 .. table:: Spare groups at placement
 
    =========  ==================================  =========  ===========================
    Level      Groups                              Cell area  Farthest row site
    =========  ==================================  =========  ===========================
-   slice      30 on a 26.3 um grid                2.58%      18.3 um straight, 25.7 um
-                                                             Manhattan
-   front end  40 on a 9.2 um grid and the index   3.5%       7.1 um straight, 10.0 um
-              group                                          Manhattan
-   top        none yet                                       open
+   slice      29 on a 19.2 um grid and beside     2.57%      21.2 um
+              the macros
+   front end  40 on a 9.2 um grid and the index   3.40%      11.2 um
+              group
+   top        186 on a 19.2 um grid               14.4%      22.3 um
    =========  ==================================  =========  ===========================
 
-The flow measures the reach as a straight line to the group's centre, with 2 um of margin. The
-slice's farthest site is therefore 0.7 um beyond the 25 um Manhattan limit, which is open.
+The figures come from the placed databases of runs R07, F09 and A08.
 
 The front end's index group sits beside the index register and carries eight OR2 in addition to
 the group's own cells (2.16 um2).

@@ -865,6 +865,29 @@ is the global router's total. DRC is the router's count, where a run reached det
      - as R06, F09
      - 0
      - as R06, F09
+   * - R07
+     - acl_slice
+     - fc6f397
+     - after its ECO and patch rounds, release sign-off in M06 (SIGNOFF PASS)
+     - +10.9
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 1,834.9
+   * - A08
+     - acl_top
+     - fc6f397
+     - global route in M06 (detailed route not finished)
+     - +14.1
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+
+R07, A08 and M06 (release 1.3's build in the work tree, not finished) are described in
+``runs/s15_layout_round.rst``; M06 also rebuilt the front end byte for byte as F09.
 
 Release 1.2 is commit 236e586, with the figures of M05 (``runs/s12_release.rst``). Release 1.1 is
 commit b21fd85, with the figures of M03 (``runs/s09_repeat.rst``).

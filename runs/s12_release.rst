@@ -28,7 +28,8 @@ xor                    16:37   the layout XOR of B1 against A0 at each level, wi
 handoff                16:38   the hand-off views of both revisions
 so-acl_top             16:51   SIGNOFF FAIL acl_top: 28 passed; failed: ir (its ``tool:`` row)
 so-b1-acl_top          17:14   SIGNOFF FAIL acl_top_b1: 29 passed; failed: ir (its ``tool:`` row)
-own                    17:18   exit 0: every own check of A0 passes, each with its fault inputs
+own                    17:18   exit 0: every own check of A0 passes (fault inputs run: flat timing
+                               two of four, top drop one, partition pins)
 own-b1                 17:21   exit 0: every own check of B1 passes
 =====================  ======  ===========================================================
 

@@ -11,9 +11,47 @@ with ten 256x64 and one 128x64 SRAM.
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
 The picture is the routed top of release 1.2 (run M05, equal to E29, see `runs/runs.rst`), with
-every port's buffer beside its port; the slice and the front end (R06 and F09) are in
-`runs/acl_slice_final.png` and `runs/acl_frontend_final.png`. The worst setup and hold paths of
+every port's buffer beside its port; the slice of release 1.3's build (R07) and the front end
+(F09) are in `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`. The worst setup and hold paths of
 the slice and the top in release 1.2's sign-off runs are in `runs/release12/`.
+
+## Release 1.3 (in progress)
+
+Release 1.3 mends a slice bug and three of the project's own checks, and lays out A0's slice and
+top again for the spare grid that follows. It is not made and not signed off: its build (M06, in
+the work tree at fc6f397, not from a clean clone) reached the slice's release sign-off and the
+top's detailed route, and no B1 level was signed off (`runs/s15_layout_round.rst`).
+
+- The slice drops a COMMIT of a rule at or above `RULES` at the decode (Bengaline-ACL Interface,
+  section Commit). At `RULES` = 48 such a COMMIT used to start the copy engine on the unused
+  column. `make slice-rules-test` drives a 48-rule slice with rules 48 and 63 and masks 0, 1 and
+  0x3FF, on A0's RTL and on B1's; it fails 32 checks on the old RTL and none on the new. At
+  `RULES` = 64 the compare is constant, and a Yosys proof finds the old and the new configuration
+  block equal there, in A0 and B1.
+- `scripts/check_spares.py` measures the reach in Manhattan distance, from each row site to the
+  farthest kind of cell of its nearest complete group, and `flow/common/spares.tcl` sizes its grid
+  and fill for it. The release 1.2 figures below are straight-line distances to the nearest spare
+  cell. On the new basis F09 reaches 11.2 um; the release 1.2 slice and top were not measured
+  again (the slice read 25.7 um at placement, and G05 and H05, placed by the same grid, 33.5 um).
+- `scripts/check_ir_top.py` takes shares of the 0.63 V SS supply, with the bump current at 0.63 V
+  and each partition's own drop scaled to that basis. The release 1.2 figure below (2.144%) is a
+  share of 0.7 V and no top of release 1.3 has been measured yet.
+- Each own check runs with its fault inputs wherever it runs (`flow/own_faults.mk`), for A0, B1
+  and D2, and CI runs the new spare fault input.
+
+| Level | Run | Result (M06) |
+|---|---|---|
+| front end | F09 | rebuilt byte for byte (`194606cc...`); its release sign-off of 12-28 on this machine (SIGNOFF PASS, 28 passed) kept, not run again |
+| slice | R07 | SIGNOFF PASS, 29 passed, release run: setup +10.9 ps, hold +5.3 ps, port skew 24.1 ps, clock-pin slew 37.9 ps, 36.21 mW, drop 0.325% of 0.7 V |
+| top | A08 | global route with no overflow and setup +14.1 ps (estimate); detailed route not finished; no sign-off |
+| B1 front end, slice | | 7 and 11 spare gates; XOR 732 and 1,576 differing shapes, none below M1; no sign-off |
+| B1 top | | not built |
+
+| Target | Limit | Release 1.3 so far |
+|---|---|---|
+| Spare groups (Manhattan, to a complete group) | 2% of cell area, 25 um | front end 3.07%, 11.23 um (F09); slice 2.30%, 21.03 um (R07, final); top 14.38%, 22.25 um (A08, placement) |
+| SLVT share | at most 28% of cells | slice 3.35% (R07) |
+| Layout targets | channels, pins, layers, utilization | slice and front end pass, each layout fault caught (R07, F09, and B1's partitions) |
 
 ## Derivative D2 (release 2.0)
 
@@ -53,9 +91,9 @@ of G04's release sign-off and of H02's sign-off are in `runs/d2/`.
 | Port registers near the mean clock arrival | 44.4 ps | front end 13.0, slice 18.1, top 34.2 ps | front end 13.0, slice 23.9 (G04), top 47.6 ps with 76 of 1,305 over (H02, open); H05 within 17.5 ps at global route |
 | Clock-pin slew at TT | 60 ps | front end 28.9, slice 59.2, top 51.3 ps | front end 28.9, slice 54.7 (G04), top 27.6 ps (H02) |
 | Slice and front-end drop | 0.5% | slice 0.328%, front end 0.270% | slice 0.318% (G04), front end 0.270% |
-| Top drop | 2.5% | 6.37% in sign-off's one-point model (`tool:`), 2.144% in `check-ir-top` | 6.33% (`tool:`, H02), 1.921% in `check-ir-top-d2` (H02); trial before the outline 1.370% |
+| Top drop | 2.5% | 6.37% in sign-off's one-point model (`tool:`), 2.144% of 0.7 V in `check-ir-top` | 6.33% (`tool:`, H02), 1.921% of 0.7 V in `check-ir-top-d2` (H02), not measured again at 0.63 V; trial before the outline 1.370% |
 | SLVT share | at most 28% of cells | front end 0%, slice 3.33%, top 1.73% | front end 0%, slice 3.09% (G04), top 2.23% (H02) |
-| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, top 6.74% | slice 2.38%, 22.1 um, all in the spine or under B10 (G04), top 5.85%, 21.3 um (H02) |
+| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, top 6.74% | slice 2.38%, top 5.85% (G04, H02); in Manhattan distance to a complete group G05 reaches 33.45 um and H05 33.51 um, which miss (`spare_reach_d2` in `signoff/pending`, until the levels are placed again by the current grid) |
 | Partition pins | 160 ps, 30 fF | 153.3 ps, loads pass | 187.9 ps at `u_slice3/cfg_rdata[5]` and 36.8 fF on `u_slice0/win_priority[4]` (H02, open) |
 | Slew and load in the top | Liberty limits | pass | 11 pins up to 385.4 ps (H02, open) |
 | DRC, LVS, routing | clean | clean | slice (G04) and top (H02) clean |
@@ -88,7 +126,8 @@ B1 of every level, the own checks, the layout XOR and the hand-off views.
 The partitions are signed off in both revisions. The top is not: its only failing item is the
 drop, which stays open in the `tool:` rows `acl_top:ir` and `acl_top_b1:ir` (see below), and
 `make check-ir-top` stands in (2.144%). `make signoff-summary` therefore exits 1. Every own check
-passes on both revisions, each with its fault inputs (M05's `own` and `own-b1` steps). In a clone,
+passed on both revisions in M05's `own` and `own-b1` steps. Those steps ran the fault inputs of
+flat timing (two of four), the top drop (one) and the partition pins on A0, and none on B1. In a clone,
 `lock` is not applicable; in the work tree `signoff lock` passes.
 
 What changed since release 1.1 (`runs/s10_causes.rst`, `runs/s11_port_skew.rst`,
@@ -114,9 +153,9 @@ What changed since release 1.1 (`runs/s10_causes.rst`, `runs/s11_port_skew.rst`,
 | Port registers near the mean clock arrival | 44.4 ps | front end 13.0 ps, slice 18.1 ps, top 34.2 ps at SS |
 | Clock-pin slew at TT | 60 ps | front end 28.9 ps, slice 59.2 ps, top 51.3 ps |
 | Slice and front-end drop | 0.5% | slice 0.328%, front end 0.270% |
-| Top drop | 2.5% | 6.37% in sign-off's one-point model (`tool:` row); 2.144% in `make check-ir-top` and `make check-ir-top-b1` |
+| Top drop | 2.5% | 6.37% in sign-off's one-point model (`tool:` row); 2.144% of 0.7 V in `make check-ir-top` and `make check-ir-top-b1`, before the check took the 0.63 V basis |
 | SLVT share | at most 28% of cells | front end 0%, slice 3.33%, top 1.73% |
-| Spare groups | 2% of cell area, one within 25 um of every row site | front end 3.07%, 5.0 um; slice 2.39%, 16.4 um; top 6.74%, 22.3 um |
+| Spare groups | 2% of cell area, one within 25 um of every row site | front end 3.07%, 5.0 um; slice 2.39%, 16.4 um; top 6.74%, 22.3 um, each a straight line to the nearest spare cell (in Manhattan distance to a complete group F09 reaches 11.2 um; R06 and E29 were not measured again) |
 | Partition pins | 160 ps, 30 fF | worst slew 153.3 ps at SS; loads pass in sign-off's electrical check |
 | DRC, LVS, routing | clean | all three levels clean in both revisions |
 | Layout XOR of B1 against A0 | nothing below M1 | front end 732, slice 1,901, top 8,336 differing shapes, none below M1 |
@@ -229,7 +268,10 @@ whose testbench covers the RTL of every level), the slice
 through global placement with its constraint, macro and supply checks, the partition views, the
 top's synthesis, `signoff run --early` on every level, the floorplan and scan check, the SLVT and
 spare checks and the scan shift simulation on the slice's placement, each with its fault input, and
-the four-state simulation of the RTL in Icarus with its fault input, the race runs of the three
+the four-state simulation of the RTL in Icarus with its fault input, the 48-rule slice bench
+(`make slice-rules-test`: a COMMIT of rule 48 or 63 from idle must leave STATUS and the bank map
+as they were, on A0's RTL and on B1's) with a copy of the RTL that starts such a COMMIT, which must
+fail, the race runs of the three
 reset tests with synchronizers that resolve one edge late at random (`make race-test`, about 3.5
 minutes), on the RTL and on a copy that clears the handshake toggles at once, which must fail, and
 the patch planner
@@ -257,8 +299,16 @@ spare groups, floorplan targets and layer use on the final databases, the scan s
 through every chain of the routed netlists (`scripts/scan_shift_sim.py`), flat timing across the
 hierarchy in `sta` (`scripts/flat_timing.sh`), the four-state simulation
 (`scripts/fourstate_sim.sh`), the top's static drop with each partition's power spread over its
-pins (`scripts/check_ir_top.py`), and the slew at every partition pin in the top
-(`scripts/check_partition_pins.tcl`), each with its fault inputs; then the layout XOR of B1 against
+pins, as a share of the 0.63 V SS supply (`scripts/check_ir_top.py`), and the slew at every partition pin in the top
+(`scripts/check_partition_pins.tcl`). Each check runs with its fault inputs wherever it runs
+(`flow/own_faults.mk`), and each fault must fail it: on every final database an SLVT swap, the
+spare groups of the south half removed, the groups moved onto a 30 um grid, and a moved macro, a
+pin on the wrong edge, a wire above the layer limit, a supply pin on M4 and 70% utilization; six
+scan faults (a tied scan input, swapped links, a tied scan enable, a tied clock, a clock from
+scan enable, a synchronizer at a chain's end); four flat-timing faults (the stock reference, a
+partition register as the reference, a 600 ps clock, a slice SPEF without 20 nets); the top's
+drop with the vias over half a slice removed and with every power scaled to 5% over the limit;
+and the partition-pin faults. Then comes the layout XOR of B1 against
 A0 and the hand-off views of both revisions. Every sign-off run is a release run (`--release`).
 The top's detailed routing and each sign-off's coverage compile need over 20 GB, so they and the
 own checks take one lock (`build/.heavy.lock`) and never overlap. `make signoff-summary` lists
