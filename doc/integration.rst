@@ -128,7 +128,7 @@ east   ``pt_out[575:0]``                                               M6     y 
 =====  ==============================================================  =====  =======================
 
 The key link and the result face the parser and the action engine on the south side. Positions
-are those of E25's floorplan, from the block's lower left corner. The block routes signals up to
+are those of A08's routed layout, from the block's lower left corner. The block routes signals up to
 M7 and keeps M8 and M9 for its power grid. The chip must not route over it on M8 or M9.
 
 Scan chains
