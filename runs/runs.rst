@@ -878,7 +878,7 @@ is the global router's total. DRC is the router's count, where a run reached det
    * - A08
      - acl_top
      - fc6f397
-     - global route in M06 (detailed route not finished)
+     - global route in M06 (routed to 0 violations; patch round not finished)
      - +14.1
      - 0
      - not read

@@ -104,12 +104,16 @@ partitions             18:23   front end ``194606cc...`` (F09); slice R07 ``d0ce
 so-acl_slice           19:05   SIGNOFF PASS acl_slice: 29 passed (release run)
 b1-partitions          19:08   B1 front end 7 spare gates, B1 slice 11; abstracts inside A0's
 top-routed             open    A08: global route with no overflow (setup +14.1 ps estimated),
-                               detailed route under way at the session's end
+                               detailed route to 0 violations at 20:25 (78.5 minutes); the patch
+                               round (133 hold buffers, 10 splits, 5 retaps) was routing at 21:30,
+                               when the build was stopped
 =====================  ======  ================================================================
 
 A08's detailed route was slow: its first pass ended with 3,387 violations after about 45
-minutes at 8 threads, against 36 minutes for the whole route of the top in M01. The cause was not
-looked into. The B1 partitions' sign-offs were held back so that the top's route took the lock
+minutes at 8 threads, and it converged in 78.5 minutes (peak 24.2 GB), against 36 minutes for the
+whole route of the top in M01. The patch round's route made a full first pass as well (33
+minutes). The cause was not looked into. On the routed database (before the patch round) the top
+holds 186 spare groups, 10.99% of its cell area, and every row site is within 22.25 um of one. The B1 partitions' sign-offs were held back so that the top's route took the lock
 first, and no B1 sign-off ran.
 
 R07 against R06

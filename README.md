@@ -20,7 +20,7 @@ the slice and the top in release 1.2's sign-off runs are in `runs/release12/`.
 Release 1.3 mends a slice bug and three of the project's own checks, and lays out A0's slice and
 top again for the spare grid that follows. It is not made and not signed off: its build (M06, in
 the work tree at fc6f397, not from a clean clone) reached the slice's release sign-off and the
-top's detailed route, and no B1 level was signed off (`runs/s15_layout_round.rst`).
+top's patch round, and no B1 level was signed off (`runs/s15_layout_round.rst`).
 
 - The slice drops a COMMIT of a rule at or above `RULES` at the decode (Bengaline-ACL Interface,
   section Commit). At `RULES` = 48 such a COMMIT used to start the copy engine on the unused
@@ -43,13 +43,13 @@ top's detailed route, and no B1 level was signed off (`runs/s15_layout_round.rst
 |---|---|---|
 | front end | F09 | rebuilt byte for byte (`194606cc...`); its release sign-off of 12-28 on this machine (SIGNOFF PASS, 28 passed) kept, not run again |
 | slice | R07 | SIGNOFF PASS, 29 passed, release run: setup +10.9 ps, hold +5.3 ps, port skew 24.1 ps, clock-pin slew 37.9 ps, 36.21 mW, drop 0.325% of 0.7 V |
-| top | A08 | global route with no overflow and setup +14.1 ps (estimate); detailed route not finished; no sign-off |
+| top | A08 | global route with no overflow and setup +14.1 ps (estimate); detailed route to no violation in 78.5 minutes, 186 spare groups at 22.25 um; its patch round (133 hold buffers, 10 splits, 5 retaps) was still routing when the build stopped; no sign-off |
 | B1 front end, slice | | 7 and 11 spare gates; XOR 732 and 1,576 differing shapes, none below M1; no sign-off |
 | B1 top | | not built |
 
 | Target | Limit | Release 1.3 so far |
 |---|---|---|
-| Spare groups (Manhattan, to a complete group) | 2% of cell area, 25 um | front end 3.07%, 11.23 um (F09); slice 2.30%, 21.03 um (R07, final); top 14.38%, 22.25 um (A08, placement) |
+| Spare groups (Manhattan, to a complete group) | 2% of cell area, 25 um | front end 3.07%, 11.23 um (F09); slice 2.30%, 21.03 um (R07, final); top 10.99%, 22.25 um (A08, routed, before its patch round) |
 | SLVT share | at most 28% of cells | slice 3.35% (R07) |
 | Layout targets | channels, pins, layers, utilization | slice and front end pass, each layout fault caught (R07, F09, and B1's partitions) |
 
