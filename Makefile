@@ -117,6 +117,7 @@ $(STAMPS)/top-routed: $(STAMPS)/partitions
 	$(HEAVY_LOCK) $(MAKE) --no-print-directory -f flow/top.mk top-route
 	$(MAKE) --no-print-directory -f flow/top.mk top-final
 	$(MAKE) --no-print-directory -f flow/top.mk top-patch HEAVY_LOCK='$(HEAVY_LOCK)'
+	$(MAKE) --no-print-directory -f flow/top.mk top-skew HEAVY_LOCK='$(HEAVY_LOCK)'
 	echo 0 > $@
 
 $(STAMPS)/b1-partitions: $(STAMPS)/partitions

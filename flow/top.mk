@@ -147,6 +147,29 @@ top-patch:
 	cp $(TOP_PATCH)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
 
+# SECOND ROUND: A LEAF DELAYED
+# A second round with the level's own plan (flow/acl_top/skew_plan.txt), after the first: the same
+# patch script, without a planning session. It puts three BUFx2 ahead of clkbuf_leaf_88_clk_regs.
+# That leaf clocks 17 registers of u_pt_stage2; after A08's first round, sign-off read 11 of them,
+# all port registers, up to 61.1 ps before the mean clock arrival at SS (u_pt_stage2.q[213] at
+# 419.8 ps, mean 480.9 ps, limit 44.4 ps) and 46.4 ps at TT. The leaf hangs from
+# clkbuf_4_9_0_clk_regs, whose branch has two repeaters fewer than the port registers' mean. The
+# first round's planner moves single registers to other leaves, and for these it found no move that
+# keeps hold on their scan inputs, since each one's scan predecessor is on the same early leaf.
+# Delaying the whole leaf leaves their scan paths as they are.
+TOP_SKEW = $(TOP_WORK)/results/asap7/$(TOP_LEVEL)/skew
+top-skew:
+	rm -rf $(TOP_SKEW)
+	mkdir -p $(TOP_SKEW)
+	for file in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_SKEW)/6_eco_in.$$file; done
+	$(HEAVY_LOCK) $(TOP_FLOW) FLOW_VARIANT=skew ECO_NAME=eco_skew ECO_PLAN=$(CURDIR)/flow/acl_top/skew_plan.txt ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_REPEATER=BUFx4_ASAP7_75t_L ECO_NEIGHBOUR_HALO_UM=5 ECO_PAD_SITES=1 \
+		ECO_ROUTE_TRIES=3 MIN_CLK_ROUTING_LAYER=M4 \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=skew run
+	$(TOP_FLOW) FLOW_VARIANT=skew do-6_report do-gds
+	for file in odb gds spef v def; do cp $(TOP_SKEW)/6_final.$$file $(TOP_RESULTS)/6_final.$$file; done
+	cp $(TOP_SKEW)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/
+
 TOP_TIMING_ODB ?= $(TOP_RESULTS)/3_place.odb
 TOP_TIMING_CORNER ?= slow
 

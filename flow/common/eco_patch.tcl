@@ -76,6 +76,9 @@ proc sinks {net} {
     return $found
 }
 
+# New cells and nets are named ECO_NAME_... (default eco_patch), so that a second round on a
+# patched database names its own apart from the first round's.
+set ::eco_name [expr {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne "" ? $::env(ECO_NAME) : "eco_patch"}]
 set buffer_master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
 foreach edit $edits {
     set words [split $edit " "]
@@ -87,8 +90,8 @@ foreach edit $edits {
             for {set index 0} {$index < $count} {incr index} {
                 set input [$iterm getNet]
                 touch $input
-                set output [new_net eco_patch_net]
-                set buffer [odb::dbInst_create $block $buffer_master eco_patch_$added]
+                set output [new_net ${::eco_name}_net]
+                set buffer [odb::dbInst_create $block $buffer_master ${::eco_name}_$added]
                 $iterm disconnect
                 $iterm connect $output
                 [$buffer findITerm A] connect $input
@@ -162,8 +165,8 @@ foreach edit $edits {
                 }
                 set cx [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / [llength $far]}]
                 set cy [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
-                set copy [odb::dbInst_create $block [$driver getMaster] eco_patch_clock_$added]
-                set output [new_net eco_patch_clock_net]
+                set copy [odb::dbInst_create $block [$driver getMaster] ${::eco_name}_clock_$added]
+                set output [new_net ${::eco_name}_clock_net]
                 $output setSigType CLOCK
                 [$copy findITerm A] connect [[$driver findITerm A] getNet]
                 [$copy findITerm Y] connect $output
@@ -216,8 +219,8 @@ foreach edit $edits {
                 }
                 set cx [expr {$sx / [llength $far]}]
                 set cy [expr {$sy / [llength $far]}]
-                set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_REPEATER)] eco_patch_repeater_$added]
-                set output [new_net eco_patch_repeater_net]
+                set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_REPEATER)] ${::eco_name}_repeater_$added]
+                set output [new_net ${::eco_name}_repeater_net]
                 [$repeater findITerm A] connect $net
                 [$repeater findITerm Y] connect $output
                 foreach point $far {
@@ -253,8 +256,8 @@ foreach edit $edits {
             set low_mid [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
             set high_mid [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
             set far [expr {abs($high_mid - $driver_at) >= abs($low_mid - $driver_at) ? $high : $low}]
-            set copy [odb::dbInst_create $block [$driver getMaster] eco_patch_split_$added]
-            set output [new_net eco_patch_split_net]
+            set copy [odb::dbInst_create $block [$driver getMaster] ${::eco_name}_split_$added]
+            set output [new_net ${::eco_name}_split_net]
             set input [[$driver findITerm A] getNet]
             [$copy findITerm A] connect $input
             [$copy findITerm Y] connect $output
