@@ -885,9 +885,41 @@ is the global router's total. DRC is the router's count, where a run reached det
      - 0
      - not run
      - not read
+   * - E30
+     - acl_top
+     - bee0b86
+     - A08 after its first patch round (M07); timing, routing, power, size and placement groups of
+       sign-off: port skew 61.1 ps at SS, fails
+     - +42.7
+     - 0
+     - +4.7 (FF)
+     - not read
+     - 0
+     - 2,481.0
+   * - E31
+     - acl_top
+     - a73ba5d
+     - E30 with three BUFx2 ahead of one clock leaf; routing when M07 stopped
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+   * - G06
+     - acl_slice_d2
+     - bee0b86
+     - D2 slice laid out with the Manhattan spare grid (M07); its ECO round stopped with RSZ-0074
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 R07, A08 and M06 (release 1.3's build in the work tree, not finished) are described in
-``runs/s15_layout_round.rst``; M06 also rebuilt the front end byte for byte as F09.
+``runs/s15_layout_round.rst``; M06 also rebuilt the front end byte for byte as F09. E30, E31, G06
+and M07 (its continuation, with B1's partition sign-offs) are in ``runs/s16_release13_top.rst``.
 
 Release 1.2 is commit 236e586, with the figures of M05 (``runs/s12_release.rst``). Release 1.1 is
 commit b21fd85, with the figures of M03 (``runs/s09_repeat.rst``).

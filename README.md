@@ -18,9 +18,11 @@ the slice and the top in release 1.2's sign-off runs are in `runs/release12/`.
 ## Release 1.3 (in progress)
 
 Release 1.3 mends a slice bug and three of the project's own checks, and lays out A0's slice and
-top again for the spare grid that follows. It is not made and not signed off: its build (M06, in
-the work tree at fc6f397, not from a clean clone) reached the slice's release sign-off and the
-top's patch round, and no B1 level was signed off (`runs/s15_layout_round.rst`).
+top again for the spare grid that follows. It is not made and not signed off. Its build ran in the
+work tree, not from a clean clone: M06 at fc6f397 (`runs/s15_layout_round.rst`) and M07 at
+bee0b86 and a73ba5d (`runs/s16_release13_top.rst`). Both partitions of both revisions passed their
+release sign-offs. The top has had its first patch round (E30), and its second (E31, which delays
+one early clock leaf) was routing when M07 stopped. No top has been signed off.
 
 - The slice drops a COMMIT of a rule at or above `RULES` at the decode (Bengaline-ACL Interface,
   section Commit). At `RULES` = 48 such a COMMIT used to start the copy engine on the unused
@@ -35,7 +37,9 @@ top's patch round, and no B1 level was signed off (`runs/s15_layout_round.rst`).
   again (the slice read 25.7 um at placement, and G05 and H05, placed by the same grid, 33.5 um).
 - `scripts/check_ir_top.py` takes shares of the 0.63 V SS supply, with the bump current at 0.63 V
   and each partition's own drop scaled to that basis. The release 1.2 figure below (2.144%) is a
-  share of 0.7 V and no top of release 1.3 has been measured yet.
+  share of 0.7 V. On E30 the check reads 2.453% of 0.63 V (15.46 mV, VDD), against 2.5%. The
+  same inputs read 1.987% of 0.7 V with the script as it was before fc6f397. Its fault input
+  (every power x 1.07) reads 2.625% and fails, and on the old basis it read 2.126% and passed (M07).
 - Each own check runs with its fault inputs wherever it runs (`flow/own_faults.mk`), for A0, B1
   and D2, and CI runs the new spare fault input.
 
@@ -43,15 +47,20 @@ top's patch round, and no B1 level was signed off (`runs/s15_layout_round.rst`).
 |---|---|---|
 | front end | F09 | rebuilt byte for byte (`194606cc...`); its release sign-off of 12-28 on this machine (SIGNOFF PASS, 28 passed) kept, not run again |
 | slice | R07 | SIGNOFF PASS, 29 passed, release run: setup +10.9 ps, hold +5.3 ps, port skew 24.1 ps, clock-pin slew 37.9 ps, 36.21 mW, drop 0.325% of 0.7 V |
-| top | A08 | global route with no overflow and setup +14.1 ps (estimate); detailed route to no violation in 78.5 minutes, 186 spare groups at 22.25 um; its patch round (133 hold buffers, 10 splits, 5 retaps) was still routing when the build stopped; no sign-off |
-| B1 front end, slice | | 7 and 11 spare gates; XOR 732 and 1,576 differing shapes, none below M1; no sign-off |
-| B1 top | | not built |
+| top | A08 | global route with no overflow and setup +14.1 ps (estimate); detailed route to no violation in 78.5 minutes, 186 spare groups at 22.25 um |
+| top | E30 (M07) | A08's patch round (133 hold buffers, 10 splits, 5 retaps), routed to no violation. A run of the timing, routing, power, size and placement groups read setup +42.7 ps, hold +4.7 ps, 165.56 mW, and failed port skew: 61.1 ps at SS against 44.4 ps, 11 registers of `u_pt_stage2` on one early leaf |
+| top | E31 (M07) | E30 with three BUFx2 ahead of that leaf (`flow/acl_top/skew_plan.txt`); still routing when M07 stopped; no sign-off |
+| B1 front end | F09 + change (M07) | SIGNOFF PASS, 29 passed, release run: setup +5.4 ps, hold +0.6 ps, 2.26 mW; 7 spare gates; XOR 732 differing shapes, none below M1 |
+| B1 slice | R07 + change (M07) | SIGNOFF PASS, 30 passed, release run: setup +10.9 ps, hold +5.3 ps, port skew 24.1 ps, 36.21 mW; 11 spare gates; XOR 1,576 differing shapes, none below M1 |
+| B1 top | | built on E30 only; to be built again on E31; no sign-off |
 
 | Target | Limit | Release 1.3 so far |
 |---|---|---|
 | Spare groups (Manhattan, to a complete group) | 2% of cell area, 25 um | front end 3.07%, 11.23 um (F09); slice 2.30%, 21.03 um (R07, final); top 10.99%, 22.25 um (A08, routed, before its patch round) |
 | SLVT share | at most 28% of cells | slice 3.35% (R07) |
 | Layout targets | channels, pins, layers, utilization | slice and front end pass, each layout fault caught (R07, F09, and B1's partitions) |
+| Top drop at 0.63 V (own check) | 2.5% | 2.453%, 15.46 mV on VDD (E30; E31 not measured) |
+| Top port skew | 44.4 ps | 61.1 ps at SS on E30 (fails); E31 not measured |
 
 ## Derivative D2 (release 2.0)
 
