@@ -899,12 +899,12 @@ is the global router's total. DRC is the router's count, where a run reached det
    * - E31
      - acl_top
      - a73ba5d
-     - E30 with three BUFx2 ahead of one clock leaf; routing when M07 stopped
+     - E30 with three BUFx2 ahead of one clock leaf, routed (M07); no sign-off
      - not read
      - not read
      - not read
-     - not run
      - not read
+     - 0
      - not read
    * - G06
      - acl_slice_d2

@@ -75,8 +75,10 @@ later together. ``flow/common/eco_patch.tcl`` now names a round's cells and nets
 (default ``eco_patch``, unchanged), since the first try stopped on a name that the first round
 had taken. The round added 3 cells and routed 128 nets again. Its first full run reached 0
 violations in 82.1 minutes (first pass 15 violations, peak 23.9 GB), but a second start of the
-same target emptied its result folder before the final report, so it was started again at 02:31
-and was still routing when this record was written. No figure of E31 exists yet.
+same target emptied its result folder before the final report, so it was started again at 02:31.
+That run reached 0 violations again and wrote its database at 03:52 (first pass 12 violations).
+Its final report and GDS were still running when this record was written, and no sign-off has
+read E31.
 
 Top drop at 0.63 V
 ------------------

@@ -22,7 +22,7 @@ top again for the spare grid that follows. It is not made and not signed off. It
 work tree, not from a clean clone: M06 at fc6f397 (`runs/s15_layout_round.rst`) and M07 at
 bee0b86 and a73ba5d (`runs/s16_release13_top.rst`). Both partitions of both revisions passed their
 release sign-offs. The top has had its first patch round (E30), and its second (E31, which delays
-one early clock leaf) was routing when M07 stopped. No top has been signed off.
+one early clock leaf) was routed to no violation as M07 stopped. No top has been signed off.
 
 - The slice drops a COMMIT of a rule at or above `RULES` at the decode (Bengaline-ACL Interface,
   section Commit). At `RULES` = 48 such a COMMIT used to start the copy engine on the unused
@@ -49,7 +49,7 @@ one early clock leaf) was routing when M07 stopped. No top has been signed off.
 | slice | R07 | SIGNOFF PASS, 29 passed, release run: setup +10.9 ps, hold +5.3 ps, port skew 24.1 ps, clock-pin slew 37.9 ps, 36.21 mW, drop 0.325% of 0.7 V |
 | top | A08 | global route with no overflow and setup +14.1 ps (estimate); detailed route to no violation in 78.5 minutes, 186 spare groups at 22.25 um |
 | top | E30 (M07) | A08's patch round (133 hold buffers, 10 splits, 5 retaps), routed to no violation. A run of the timing, routing, power, size and placement groups read setup +42.7 ps, hold +4.7 ps, 165.56 mW, and failed port skew: 61.1 ps at SS against 44.4 ps, 11 registers of `u_pt_stage2` on one early leaf |
-| top | E31 (M07) | E30 with three BUFx2 ahead of that leaf (`flow/acl_top/skew_plan.txt`); still routing when M07 stopped; no sign-off |
+| top | E31 (M07) | E30 with three BUFx2 ahead of that leaf (`flow/acl_top/skew_plan.txt`); routed to no violation; no sign-off |
 | B1 front end | F09 + change (M07) | SIGNOFF PASS, 29 passed, release run: setup +5.4 ps, hold +0.6 ps, 2.26 mW; 7 spare gates; XOR 732 differing shapes, none below M1 |
 | B1 slice | R07 + change (M07) | SIGNOFF PASS, 30 passed, release run: setup +10.9 ps, hold +5.3 ps, port skew 24.1 ps, 36.21 mW; 11 spare gates; XOR 1,576 differing shapes, none below M1 |
 | B1 top | | built on E30 only; to be built again on E31; no sign-off |
