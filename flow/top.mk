@@ -149,14 +149,16 @@ top-patch:
 
 # SECOND ROUND: A LEAF DELAYED
 # A second round with the level's own plan (flow/acl_top/skew_plan.txt), after the first: the same
-# patch script, without a planning session. It puts three BUFx2 ahead of clkbuf_leaf_88_clk_regs.
-# That leaf clocks 17 registers of u_pt_stage2; after A08's first round, sign-off read 11 of them,
-# all port registers, up to 61.1 ps before the mean clock arrival at SS (u_pt_stage2.q[213] at
-# 419.8 ps, mean 480.9 ps, limit 44.4 ps) and 46.4 ps at TT. The leaf hangs from
-# clkbuf_4_9_0_clk_regs, whose branch has two repeaters fewer than the port registers' mean. The
-# first round's planner moves single registers to other leaves, and for these it found no move that
-# keeps hold on their scan inputs, since each one's scan predecessor is on the same early leaf.
-# Delaying the whole leaf leaves their scan paths as they are.
+# patch script, without a planning session. After A08's first round, sign-off read 11 port
+# registers of u_pt_stage2 on clkbuf_leaf_88_clk_regs up to 61.1 ps before the mean clock arrival
+# at SS (u_pt_stage2.q[213] at 419.8 ps, mean 480.9 ps, limit 44.4 ps) and 46.4 ps at TT. The leaf
+# hangs from clkbuf_4_9_0_clk_regs, whose branch has two repeaters fewer than the port registers'
+# mean. The first round's planner moves single registers to other leaves, and for these it found no
+# move that keeps hold on their scan inputs, since each one's scan predecessor is on the same early
+# leaf. The plan delays the whole leaf by three BUFx2 (about 64 ps at SS), which leaves their scan
+# paths as they are. The leaf also drives four clock buffers (gate_clock_*) that feed the leaves
+# 84, 86, 96 and 108; those take their clock from the first of the three BUFx2, which keeps them
+# near their earlier arrival. Delayed with the leaf, their 56 port registers ran up to 70.5 ps late.
 TOP_SKEW = $(TOP_WORK)/results/asap7/$(TOP_LEVEL)/skew
 top-skew:
 	rm -rf $(TOP_SKEW)

@@ -6,7 +6,8 @@
 #   split NET           a buffer-driven net of four sinks or more gets a copy of its driver, beside
 #                       it, for its far half of sinks; any other net gets a repeater halfway to
 #                       its far sinks; a clock net's copy goes to its far sinks' centre
-#   retap PIN [LEAF]    a clock pin to the nearest other leaf buffer of its tree, or to LEAF
+#   retap PIN [LEAF]    a clock pin to the nearest other leaf buffer of its tree, or to LEAF, which
+#                       may also name another buffer of the tree
 #   size INSTANCE MASTER  another master of the same function
 #   move INSTANCE X Y   to the legal site nearest (X, Y) in microns
 # Unchanged cells are locked while the new and moved ones are legalized. The result is this
@@ -305,7 +306,21 @@ foreach edit $edits {
             set wanted [lindex $words 2]
             set best ""
             set best_distance 0
-            foreach inst [$block getInsts] {
+            # A named buffer that is not a leaf, such as one that an earlier edit of the same plan
+            # inserted, is taken as it is.
+            if {$wanted ne "" && ![regexp $leaf_name $wanted]} {
+                set best [$block findInst $wanted]
+                if {$best eq "NULL" || [$best findITerm Y] eq "NULL"} {
+                    error "eco_patch: no buffer $wanted for [lindex $words 1]"
+                }
+                lassign [$best getLocation] lx ly
+                set best_distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            }
+            set candidates {}
+            if {$best eq ""} {
+                set candidates [$block getInsts]
+            }
+            foreach inst $candidates {
                 if {$inst eq $driver || ![regexp $leaf_name [$inst getName] - other_tree] || $other_tree ne $tree} {
                     continue
                 }
