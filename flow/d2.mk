@@ -204,3 +204,15 @@ top-d2-grt-report: top-d2-views
 		TOP_TIMING_ODB=$(CURDIR)/$(TOP_D2_RESULTS)/5_1_grt.odb > $(TOP_D2_WORK)/grt_report_slow.log 2>&1
 	$(TOP_D2) top-timing TOP_TIMING_SCRIPT=$(CURDIR)/flow/acl_top_d2/grt_report.tcl \
 		TOP_TIMING_ODB=$(CURDIR)/$(TOP_D2_RESULTS)/5_1_grt.odb TOP_TIMING_CORNER=fast > $(TOP_D2_WORK)/grt_report_fast.log 2>&1
+
+# The D2 slice's patch moves an output port's far driver beside its port (eco_plan.py
+# --port-reach). On G06 after its ECO round, win_rule[0] missed setup by 1.6 ps at SS in the
+# patch's slow session: its BUFx16f and the inverter ahead of it stood 76.5 um from the port.
+slice-d2-patch: PATCH_PLAN_ARGS += --port-reach 20
+
+# On G06 the resizer's buffering move stopped the slice's ECO round in repair_timing with RSZ-0074:
+# it found no route tree in the global routes of a register's output net that feeds one buffer in
+# its own gcell and one in the next, although every net's parasitics were estimated from those
+# routes without an error. The D2 slice's ECO round sizes, clones and splits loads only. (The
+# level's config.mk cannot hold this: check_layout.py reads it and refuses a conditional.)
+slice-d2-eco: export SETUP_MOVE_SEQUENCE = sizeup,clone,split

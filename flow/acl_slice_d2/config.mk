@@ -11,12 +11,3 @@ export SRAM_CLOCK_SPINE = 1
 # PLACEMENT
 # The row under the columns lies inside the halos of B4 and B9, so spare groups keep to the spine.
 export SPARE_CLEAR_OF_HALOS = 1
-
-# ECO ROUND
-# On G06 the resizer's buffering move stopped repair_timing with RSZ-0074: it found no route tree
-# in the global routes of a register's output net that feeds one buffer in its own gcell and one in
-# the next, although every net's parasitics were estimated from those routes without an error. The
-# ECO round's setup repair here sizes, clones and splits loads only.
-ifeq ($(FLOW_VARIANT),eco)
-export SETUP_MOVE_SEQUENCE = sizeup,clone,split
-endif
