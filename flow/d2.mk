@@ -216,3 +216,4 @@ slice-d2-patch: PATCH_PLAN_ARGS += --port-reach 20
 # routes without an error. The D2 slice's ECO round sizes, clones and splits loads only. (The
 # level's config.mk cannot hold this: check_layout.py reads it and refuses a conditional.)
 slice-d2-eco: export SETUP_MOVE_SEQUENCE = sizeup,clone,split
+slice-d2-patch: PATCH_PLAN_ARGS += --moves flow/acl_slice_d2/eco_moves.txt

@@ -71,31 +71,31 @@ acl_slice_d2,timed_endpoints,7510
 acl_slice_d2,wire_length_um,172892
 acl_top,bench_latency_cycles,9
 acl_top,bench_lookup_mlps,1054.74
-acl_top,cell_area_um2,2314.44
+acl_top,cell_area_um2,2481.62
 acl_top,core_area_um2,118979
 acl_top,die_area_um2,119451
 acl_top,excepted_endpoints,494
 acl_top,exceptions,12
-acl_top,hold_slack_ns,0.004747
+acl_top,hold_slack_ns,0.005605
 acl_top,max_delays_ns,0.8888
 acl_top,period_ns,0.8888
-acl_top,power_mw,164.765
-acl_top,setup_slack_ns,0.058381
+acl_top,power_mw,165.564
+acl_top,setup_slack_ns,0.042651
 acl_top,synth_cells,5725
-acl_top,timed_endpoints,11617
-acl_top,wire_length_um,499071
+acl_top,timed_endpoints,11933
+acl_top,wire_length_um,505422
 acl_top_b1,bench_latency_cycles,9
 acl_top_b1,bench_lookup_mlps,1054.74
-acl_top_b1,cell_area_um2,2314.44
+acl_top_b1,cell_area_um2,2481.62
 acl_top_b1,core_area_um2,118979
 acl_top_b1,die_area_um2,119451
 acl_top_b1,excepted_endpoints,494
 acl_top_b1,exceptions,12
-acl_top_b1,hold_slack_ns,0.004747
+acl_top_b1,hold_slack_ns,0.005605
 acl_top_b1,max_delays_ns,0.8888
 acl_top_b1,period_ns,0.8888
-acl_top_b1,power_mw,164.765
-acl_top_b1,setup_slack_ns,0.058381
+acl_top_b1,power_mw,167.824
+acl_top_b1,setup_slack_ns,0.042644
 acl_top_b1,synth_cells,5725
-acl_top_b1,timed_endpoints,11617
-acl_top_b1,wire_length_um,499071
+acl_top_b1,timed_endpoints,11933
+acl_top_b1,wire_length_um,505422
