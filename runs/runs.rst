@@ -899,13 +899,36 @@ is the global router's total. DRC is the router's count, where a run reached det
    * - E31
      - acl_top
      - a73ba5d
-     - E30 with three BUFx2 ahead of one clock leaf, routed (M07); no sign-off
-     - not read
-     - not read
-     - not read
+     - E30 with three BUFx2 ahead of one clock leaf, routed (M07); timing groups of sign-off (M08):
+       port skew 70.5 ps at SS, fails; hold fails
+     - +42.7
+     - 0
+     - -28.2 (SS)
      - not read
      - 0
      - not read
+   * - E32
+     - acl_top
+     - 6782dc5
+     - E30's second round again, the leaf's child branches retapped to the first BUFx2 (M08);
+       timing groups of sign-off: port skew 33.9 ps at SS; hold fails on four scan inputs
+     - +42.7
+     - 0
+     - -4.6 (TT)
+     - not read
+     - 0
+     - 2,481.3
+   * - E33
+     - acl_top
+     - f944b1d
+     - E32's round with one BUFx2 ahead of five scan inputs (M08); timing groups of sign-off
+       (--record): every group passes, port skew 34.2 ps at SS
+     - +42.7
+     - 0
+     - +5.6 (FF)
+     - not read
+     - 0
+     - 2,481.6
    * - G06
      - acl_slice_d2
      - bee0b86
@@ -916,10 +939,22 @@ is the global router's total. DRC is the router's count, where a run reached det
      - not read
      - not read
      - not read
+   * - G06
+     - acl_slice_d2
+     - bcd8ced
+     - G06 after its ECO and patch rounds, with the level's own moves (M08); timing groups of
+       sign-off (not a release run): every group passes
+     - +12.9
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 1,872.0
 
 R07, A08 and M06 (release 1.3's build in the work tree, not finished) are described in
 ``runs/s15_layout_round.rst``; M06 also rebuilt the front end byte for byte as F09. E30, E31, G06
-and M07 (its continuation, with B1's partition sign-offs) are in ``runs/s16_release13_top.rst``.
+and M07 (its continuation, with B1's partition sign-offs) are in ``runs/s16_release13_top.rst``;
+E31's sign-off figures, E32, E33, G06's rounds and M08 in ``runs/s17_release13_signoff.rst``.
 
 Release 1.2 is commit 236e586, with the figures of M05 (``runs/s12_release.rst``). Release 1.1 is
 commit b21fd85, with the figures of M03 (``runs/s09_repeat.rst``).
