@@ -10,19 +10,25 @@ with ten 256x64 and one 128x64 SRAM.
 
 ![Routed top: slices and front end as grey blocks, pass-through stage 1 red, stage 2 blue, ring stop green, spare groups orange](runs/acl_top_final.png)
 
-The picture is the routed top of release 1.2 (run M05, equal to E29, see `runs/runs.rst`), with
-every port's buffer beside its port; the slice of release 1.3's build (R07) and the front end
-(F09) are in `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`. The worst setup and hold paths of
-the slice and the top in release 1.2's sign-off runs are in `runs/release12/`.
+The picture is the routed top of release 1.3's build in the work tree (run E33, M08, see
+`runs/runs.rst`), with every port's buffer beside its port; the slice of that build (R07) and the
+front end (F09) are in `runs/acl_slice_final.png` and `runs/acl_frontend_final.png`. The worst
+setup and hold paths of E33's release sign-off run are in `runs/release13/`, with the slice's, and
+those of release 1.2's sign-off runs in `runs/release12/`.
 
 ## Release 1.3 (in progress)
 
 Release 1.3 mends a slice bug and three of the project's own checks, and lays out A0's slice and
-top again for the spare grid that follows. It is not made and not signed off. Its build ran in the
-work tree, not from a clean clone: M06 at fc6f397 (`runs/s15_layout_round.rst`) and M07 at
-bee0b86 and a73ba5d (`runs/s16_release13_top.rst`). Both partitions of both revisions passed their
-release sign-offs. The top has had its first patch round (E30), and its second (E31, which delays
-one early clock leaf) was routed to no violation as M07 stopped. No top has been signed off.
+top again for the spare grid that follows. It is not made from a clean clone. Its build ran in the
+work tree: M06 at fc6f397 (`runs/s15_layout_round.rst`), M07 at bee0b86 and a73ba5d
+(`runs/s16_release13_top.rst`) and M08 from 6d657b8 on (`runs/s17_release13_signoff.rst`). Both
+partitions of both revisions passed their release sign-offs. The top took two patch rounds after
+its route: A08's planned round (E30), then a second round from its own plan that delays one early
+clock leaf, keeps that leaf's child branches near their arrival and puts a hold buffer on five scan
+inputs (E33). E33's release run fails on its `tool:` drop row and on levels, since the front end's
+release run judged the GDS of the front end's earlier build, and the top merges that of its
+rebuild (equal database, GDS differing in date records); both are in `signoff/pending`. No top is
+signed off.
 
 - The slice drops a COMMIT of a rule at or above `RULES` at the decode (Bengaline-ACL Interface,
   section Commit). At `RULES` = 48 such a COMMIT used to start the copy engine on the unused
@@ -33,34 +39,38 @@ one early clock leaf) was routed to no violation as M07 stopped. No top has been
 - `scripts/check_spares.py` measures the reach in Manhattan distance, from each row site to the
   farthest kind of cell of its nearest complete group, and `flow/common/spares.tcl` sizes its grid
   and fill for it. The release 1.2 figures below are straight-line distances to the nearest spare
-  cell. On the new basis F09 reaches 11.2 um; the release 1.2 slice and top were not measured
-  again (the slice read 25.7 um at placement, and G05 and H05, placed by the same grid, 33.5 um).
+  cell. On the new basis F09 reaches 11.2 um, R07 21.03 um and the final top E33 22.25 um; the
+  release 1.2 slice and top were not measured again (the slice read 25.7 um at placement, and G05
+  and H05, placed by the same grid, 33.5 um). The D2 slice G06 reads 31.32 um and misses.
 - `scripts/check_ir_top.py` takes shares of the 0.63 V SS supply, with the bump current at 0.63 V
   and each partition's own drop scaled to that basis. The release 1.2 figure below (2.144%) is a
-  share of 0.7 V. On E30 the check reads 2.453% of 0.63 V (15.46 mV, VDD), against 2.5%. The
+  share of 0.7 V. On E30 and on the final top E33 the check reads 2.453% of 0.63 V (15.46 mV,
+  VDD), against 2.5% (M07, M08). The
   same inputs read 1.987% of 0.7 V with the script as it was before fc6f397. Its fault input
   (every power x 1.07) reads 2.625% and fails, and on the old basis it read 2.126% and passed (M07).
 - Each own check runs with its fault inputs wherever it runs (`flow/own_faults.mk`), for A0, B1
   and D2, and CI runs the new spare fault input.
 
-| Level | Run | Result (M06) |
+| Level | Run | Result (run) |
 |---|---|---|
 | front end | F09 | rebuilt byte for byte (`194606cc...`); its release sign-off of 12-28 on this machine (SIGNOFF PASS, 28 passed) kept, not run again |
 | slice | R07 | SIGNOFF PASS, 29 passed, release run: setup +10.9 ps, hold +5.3 ps, port skew 24.1 ps, clock-pin slew 37.9 ps, 36.21 mW, drop 0.325% of 0.7 V |
 | top | A08 | global route with no overflow and setup +14.1 ps (estimate); detailed route to no violation in 78.5 minutes, 186 spare groups at 22.25 um |
 | top | E30 (M07) | A08's patch round (133 hold buffers, 10 splits, 5 retaps), routed to no violation. A run of the timing, routing, power, size and placement groups read setup +42.7 ps, hold +4.7 ps, 165.56 mW, and failed port skew: 61.1 ps at SS against 44.4 ps, 11 registers of `u_pt_stage2` on one early leaf |
-| top | E31 (M07) | E30 with three BUFx2 ahead of that leaf (`flow/acl_top/skew_plan.txt`); routed to no violation; no sign-off |
+| top | E31 (M07, M08) | E30 with three BUFx2 ahead of that leaf: the leaf's four child branches moved 64 ps later with it, port skew 70.5 ps at SS (56 registers late) and hold -28.2 ps (timing groups, fails) |
+| top | E32 (M08) | the child branches retapped to the first BUFx2: port skew 33.9 ps at SS, hold -4.6 ps at TT on four scan inputs (timing groups, fails) |
+| top | E33 (M08) | E32's round with one BUFx2 ahead of five scan inputs (`flow/acl_top/skew_plan.txt`), routed to no violation: setup +42.7 ps, hold +5.6 ps (FF), port skew 34.2 ps at SS, clock-pin slew 26.7 ps, 165.56 mW, cell area 2,481.6 um2 (record run, timing groups). Release run (M08): SIGNOFF FAIL, 28 passed; failed ir (its `tool:` row) and levels (no run of the front end's own has judged the GDS of its rebuild, which differs from F09's in date records alone) |
 | B1 front end | F09 + change (M07) | SIGNOFF PASS, 29 passed, release run: setup +5.4 ps, hold +0.6 ps, 2.26 mW; 7 spare gates; XOR 732 differing shapes, none below M1 |
 | B1 slice | R07 + change (M07) | SIGNOFF PASS, 30 passed, release run: setup +10.9 ps, hold +5.3 ps, port skew 24.1 ps, 36.21 mW; 11 spare gates; XOR 1,576 differing shapes, none below M1 |
-| B1 top | | built on E30 only; to be built again on E31; no sign-off |
+| B1 top | E33 + B1 partitions (M08) | setup +42.6 ps, hold +5.6 ps, port skew 34.2 ps, 167.82 mW (record run, timing groups); its release run was still running when this was written |
 
 | Target | Limit | Release 1.3 so far |
 |---|---|---|
-| Spare groups (Manhattan, to a complete group) | 2% of cell area, 25 um | front end 3.07%, 11.23 um (F09); slice 2.30%, 21.03 um (R07, final); top 10.99%, 22.25 um (A08, routed, before its patch round) |
+| Spare groups (Manhattan, to a complete group) | 2% of cell area, 25 um | front end 3.07%, 11.23 um (F09); slice 2.30%, 21.03 um (R07, final); top 10.93%, 22.25 um (E33, final) |
 | SLVT share | at most 28% of cells | slice 3.35% (R07) |
 | Layout targets | channels, pins, layers, utilization | slice and front end pass, each layout fault caught (R07, F09, and B1's partitions) |
-| Top drop at 0.63 V (own check) | 2.5% | 2.453%, 15.46 mV on VDD (E30; E31 not measured) |
-| Top port skew | 44.4 ps | 61.1 ps at SS on E30 (fails); E31 not measured |
+| Top drop at 0.63 V (own check) | 2.5% | 2.453%, 15.46 mV on VDD; VSS 1.766% (E33, final) |
+| Top port skew | 44.4 ps | 34.2 ps at SS on E33 (E30: 61.1 ps, fails) |
 
 ## Derivative D2 (release 2.0)
 
@@ -81,7 +91,10 @@ checks besides its `tool:` drop row and its missing record, each pending with it
 second attempt, H05 (f0400ce, around G05), balances the port registers on a first global route and
 reads, at global route, setup +11.9 ps, hold +3.0 ps at FF and every port register within 17.5 ps
 of their mean (`runs/s14_d2_top.rst`); its detailed route converged to no violation (70.8 minutes), but it was not
-taken to sign-off, so H05 has no sign-off figure (its global-route figures: `runs/d2/h05_global_route.txt`). `make signoff-d2`, the one-command build from a clean clone, has not
+taken to sign-off, so H05 has no sign-off figure (its global-route figures: `runs/d2/h05_global_route.txt`). G06 (M08, `runs/s17_release13_signoff.rst`), the slice laid out again with the Manhattan spare grid and the
+mended RTL, passes every group of a run of the timing groups after its rounds (setup +12.9 ps,
+hold +8.1 ps), but misses the spare reach (31.32 um) and has had no release run; the D2 top was not
+built around it. `make signoff-d2`, the one-command build from a clean clone, has not
 been run to its end, so no figure below comes from a release of D2. The worst setup and hold paths
 of G04's release sign-off and of H02's sign-off are in `runs/d2/`.
 
@@ -102,7 +115,7 @@ of G04's release sign-off and of H02's sign-off are in `runs/d2/`.
 | Slice and front-end drop | 0.5% | slice 0.328%, front end 0.270% | slice 0.318% (G04), front end 0.270% |
 | Top drop | 2.5% | 6.37% in sign-off's one-point model (`tool:`), 2.144% of 0.7 V in `check-ir-top` | 6.33% (`tool:`, H02), 1.921% of 0.7 V in `check-ir-top-d2` (H02), not measured again at 0.63 V; trial before the outline 1.370% |
 | SLVT share | at most 28% of cells | front end 0%, slice 3.33%, top 1.73% | front end 0%, slice 3.09% (G04), top 2.23% (H02) |
-| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, top 6.74% | slice 2.38%, top 5.85% (G04, H02); in Manhattan distance to a complete group G05 reaches 33.45 um and H05 33.51 um, which miss (`spare_reach_d2` in `signoff/pending`, until the levels are placed again by the current grid) |
+| Spare groups | 2% of cell area, one within 25 um of every row site | slice 2.39%, top 6.74% | slice 2.38%, top 5.85% (G04, H02); in Manhattan distance to a complete group G05 reaches 33.45 um and H05 33.51 um, and G06, placed by the current grid, 31.32 um; all miss (`spare_reach_d2` in `signoff/pending`) |
 | Partition pins | 160 ps, 30 fF | 153.3 ps, loads pass | 187.9 ps at `u_slice3/cfg_rdata[5]` and 36.8 fF on `u_slice0/win_priority[4]` (H02, open) |
 | Slew and load in the top | Liberty limits | pass | 11 pins up to 385.4 ps (H02, open) |
 | DRC, LVS, routing | clean | clean | slice (G04) and top (H02) clean |
