@@ -96,10 +96,11 @@ xor                    09:37   exit 0: XOR PASS at every level (top: 7,036 diffe
                                below M1; front end 732, slice 1,576), each fault input caught
 handoff                09:37   exit 0
 so-acl_top             10:12   SIGNOFF FAIL acl_top, release run: 28 passed; failed: ir, levels
-so-b1-acl_top          not     started 10:12 and still running when this record was written
-                       ended
-own, own-b1            not     they wait on the build's memory lock behind B1's top, and had not
-                       run     run when this record was written
+so-b1-acl_top          10:56   SIGNOFF FAIL acl_top_b1, release run: 29 passed (levels among
+                               them); failed: ir (its ``tool:`` row) and coverage, whose model
+                               compile was killed for memory (see below)
+own, own-b1            not     own had started when the build was stopped at 10:59, so that CI
+                       run     would have the machine's memory; neither ended
 =====================  ======  =================================================================
 
 E33's release run passed lock, placement, size, structure, equiv, parasitics, crossings,
@@ -117,6 +118,16 @@ paths are in ``runs/release13/acl_top_setup_SS.txt`` and ``acl_top_hold_FF.txt``
   byte for byte and its GDS differing in the date records alone, and the top merges the later
   GDS. A release run of the front end on it, then of the top, was not reached (``acl_top:levels``
   in ``signoff/pending``).
+
+B1's top read setup +42.6 ps, hold +5.6 ps, port skew 34.2 ps and 167.82 mW, as its record run.
+Its coverage group stopped with "c++: fatal error: Killed signal terminated program cc1plus": its
+model's compile ran out of memory, because a release run of the front end (below) and the top's
+drop check were run beside it outside the build's memory lock. That is a fault of how M08 ran the
+machine, not of the design, but the run is not a pass, and B1's top release run must be repeated.
+
+A release run of the front end on its present build (``make signoff-acl_frontend
+SIGNOFF_ARGS=--release``), for the top's levels check, was started at 10:15 outside the lock and
+stopped unfinished at 10:59 with the rest of the build.
 
 Own checks on E33, run by hand beside B1's sign-off (``make check-spares-acl_top`` and ``make
 check-ir-top``, which read the top's release run):

@@ -27,7 +27,10 @@ its route: A08's planned round (E30), then a second round from its own plan that
 clock leaf, keeps that leaf's child branches near their arrival and puts a hold buffer on five scan
 inputs (E33). E33's release run fails on its `tool:` drop row and on levels, since the front end's
 release run judged the GDS of the front end's earlier build, and the top merges that of its
-rebuild (equal database, GDS differing in date records); both are in `signoff/pending`. No top is
+rebuild (equal database, GDS differing in date records); both are in `signoff/pending`. B1's top
+passes levels, and its release run failed on its drop row and on a coverage compile killed for
+memory by runs beside it; it is to be run again. The own checks of the tops with all their fault
+inputs have not run on E33 (its spare reach and drop were checked by hand and pass). No top is
 signed off.
 
 - The slice drops a COMMIT of a rule at or above `RULES` at the decode (Bengaline-ACL Interface,
@@ -62,7 +65,7 @@ signed off.
 | top | E33 (M08) | E32's round with one BUFx2 ahead of five scan inputs (`flow/acl_top/skew_plan.txt`), routed to no violation: setup +42.7 ps, hold +5.6 ps (FF), port skew 34.2 ps at SS, clock-pin slew 26.7 ps, 165.56 mW, cell area 2,481.6 um2 (record run, timing groups). Release run (M08): SIGNOFF FAIL, 28 passed; failed ir (its `tool:` row) and levels (no run of the front end's own has judged the GDS of its rebuild, which differs from F09's in date records alone) |
 | B1 front end | F09 + change (M07) | SIGNOFF PASS, 29 passed, release run: setup +5.4 ps, hold +0.6 ps, 2.26 mW; 7 spare gates; XOR 732 differing shapes, none below M1 |
 | B1 slice | R07 + change (M07) | SIGNOFF PASS, 30 passed, release run: setup +10.9 ps, hold +5.3 ps, port skew 24.1 ps, 36.21 mW; 11 spare gates; XOR 1,576 differing shapes, none below M1 |
-| B1 top | E33 + B1 partitions (M08) | setup +42.6 ps, hold +5.6 ps, port skew 34.2 ps, 167.82 mW (record run, timing groups); its release run was still running when this was written |
+| B1 top | E33 + B1 partitions (M08) | setup +42.6 ps, hold +5.6 ps, port skew 34.2 ps, 167.82 mW (record run, timing groups). Release run (M08): SIGNOFF FAIL, 29 passed; failed ir (its `tool:` row) and coverage, whose compile was killed for memory while other runs shared the machine; to be run again |
 
 | Target | Limit | Release 1.3 so far |
 |---|---|---|
